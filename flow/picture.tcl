@@ -1,0 +1,29 @@
+source flow/settings.tcl
+set level $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/scw_slice"}]
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+if {$level eq "scw_top"} {
+  read_lef $slice_dir/scw_slice.lef
+}
+read_def $build_dir/$stage.def
+
+# cells, macros and pins
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Instances/Physical/*} {
+  lappend options -display_option [list $control false]
+}
+save_image {*}$options -width [expr {$level eq "scw_top" ? 2400 : 900}] [file normalize $build_dir/$stage.png]
+
+# west region of the top
+if {$level eq "scw_top"} {
+  set slice0 [[ord::get_db_block] findInst u_slice0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set west [expr {double([[$slice0 getBBox] xMin]) / $dbu}]
+  set height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $dbu}]
+  save_image {*}$options -area [list 0 0 $west $height] -width 1200 [file normalize $build_dir/${stage}_west.png]
+}

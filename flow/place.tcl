@@ -1,0 +1,93 @@
+source flow/settings.tcl
+source flow/read.tcl
+read_db $build_dir/1_floorplan.odb
+
+# Read the functional constraints with scan_mode held, because a free scan_mode shows false
+# paths through the reset bypass to every register.
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops a drop analysis.
+if {$level eq "scw_top"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+}
+if {$level eq "scw_slice"} {
+  set signal_layers $slice_signal_layers
+  set clock_layers $clock_layers_slice
+} else {
+  set signal_layers $top_signal_layers
+  set clock_layers $clock_layers_top
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* TAPCELL* DECAP* FILLER*}
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+if {$level eq "scw_top"} {
+  source flow/spares.tcl
+}
+
+# port buffers
+# buffer_ports leaves out the inputs under case analysis, so those get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {scan_en scan_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# hops between slices
+# Keep the hops as wires, because the channels have no rows for a repeater.
+if {$level eq "scw_top"} {
+  set hops 0
+  foreach net [[ord::get_db_block] getNets] {
+    set terms [$net getITerms]
+    if {[llength [$net getBTerms]] > 0 || [llength $terms] < 2} {
+      continue
+    }
+    set between_slices 1
+    foreach term $terms {
+      if {[[[$term getInst] getMaster] getName] ne "scw_slice"} {
+        set between_slices 0
+        break
+      }
+    }
+    if {$between_slices} {
+      $net setDoNotTouch 1
+      incr hops
+    }
+  }
+  puts "placement: $hops hop nets between slices kept as wires"
+}
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Repair setup again, because legalization moves port buffers off the macros.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# supplies of new cells
+global_connect
+
+# placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_wns
+report_tns
+report_design_area
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+write_verilog $build_dir/2_place.v
+
+# routing probe, not saved
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/2_place_congestion.rpt -verbose

@@ -1,0 +1,115 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+set lib_dir $platform_dir/lib/NLDM
+set lib_vts {R L SL}
+set macro_libs [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_64x64.lib]
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# placement grid
+# Both levels step on 1.728 um in x (sites, M3, M5 and M7 tracks) and 2.16 um in y (rows, M4 tracks).
+set x_grid 1.728
+set y_grid 2.16
+
+# slice outline
+set slice_rows 592
+set slice_width 155.520
+set slice_utilization 0.46
+
+# slice macros
+set acc_master fakeram7_64x256
+set tag_master fakeregfile_64x64
+set acc_bank_regexp {bank\W*([01])}
+set acc_lower_regexp {low}
+set acc_column_gap 0.72
+set tag_x_fraction 0.40
+set macro_halo 1.08
+
+# slice pins
+set slice_band_m4_top 60.0
+set slice_m4_step 2
+set slice_m6_step 2
+set slice_north_ports {core_clk core_rst scan_en scan_mode}
+
+# top outline
+set top_rows 622
+set top_west_width 140.0
+set slice_channel 8.64
+set top_east_margin 8.64
+set slice_instances_regexp {^u_slice[0-3]$}
+set staging_master fakeram7_64x256
+set staging_north_margin 10.8
+set staging_gap 21.6
+set staging_west_regexp {low}
+
+# top pins
+set top_pin_step 3
+set pin_edge_inset 4.32
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 4.0
+
+# power grid up to M6
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# power grid above the slices
+set m7_width 0.544
+set m7_spacing 0.224
+set m7_pitch 10.8
+set m7_offset 2.0
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 21.6
+set m8_offset 4.0
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 10.8
+set m9_offset 2.8
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set bump_pitch 43.2
+set bump_pad 16.0
+
+# routing layers
+set slice_signal_layers M2-M6
+set top_signal_layers M2-M7
+set clock_layers_slice M4-M6
+set clock_layers_top M4-M7
+
+# placement
+set port_buffer BUFx4_ASAP7_75t_R
+set route_adjustment 0.25
+set place_density 0.62
+set place_seed 1
+
+# scan chains
+set sync_first_stage_regexp {stage1}
+
+# spares
+set spare_prefix spare_
+set spare_count_min 32
+set router_regexp {^u_router}
+set spare_cells {NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx2_ASAP7_75t_R 6 AND4x1_ASAP7_75t_R 4 OR4x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4}
+set spare_inputs_per_tie 16
+set flop_room {4.32 1.08}
