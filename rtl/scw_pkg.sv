@@ -4,6 +4,10 @@
 
 package scw_pkg;
 
+  // constants and helpers serve both levels, so each level leaves some unused
+  /* verilator lint_off UNUSEDPARAM */
+  /* verilator lint_off UNUSEDSIGNAL */
+
   // sizing
   localparam int FWD_DEPTH = `SCW_FWD_DEPTH;
   localparam int IN_DEPTH = 8;
@@ -47,5 +51,8 @@ package scw_pkg;
   function automatic logic [TAG_W-1:0] hash_tag(input logic [KEY_W-1:0] hashed);
     hash_tag = hashed[31:8];
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

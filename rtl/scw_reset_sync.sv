@@ -26,7 +26,21 @@ module scw_reset_sync (
     .QN    (stage2_qn)
   );
 
-  // scan capture takes the reset straight from the pin
-  assign rst_n_sync = scan_mode ? rst_n_async : stage2_qn;
+  logic scan_mode_n;
+
+  // scan capture takes the reset straight from the pin; the select is built from kit cells,
+  // because synthesis would otherwise give it a consensus term that bypasses scan_mode
+  INVx1_ASAP7_75t_R u_mode_n (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1(scan_mode),
+    .A2(rst_n_async),
+    .B1(scan_mode_n),
+    .B2(stage2_qn),
+    .Y (rst_n_sync)
+  );
 
 endmodule
