@@ -1,5 +1,5 @@
 `ifndef SCW_FWD_DEPTH
-`define SCW_FWD_DEPTH 4
+`define SCW_FWD_DEPTH 6
 `endif
 
 package scw_pkg;
