@@ -4,7 +4,7 @@
 
 package scw_pkg;
 
-  // constants and helpers serve both levels, so each level leaves some unused
+  // constants and functions serve both levels, so each level leaves some unused
   /* verilator lint_off UNUSEDPARAM */
   /* verilator lint_off UNUSEDSIGNAL */
 
