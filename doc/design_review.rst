@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+by hand: area and pin counts against the floorplan, timing budgets, clock and
+power plans, and the design's own hazards. Nothing was simulated or placed for
+the review. A second review of the revised plan added cases 11 to 13. Every
+case below held against the plan as it then stood. Each fix is part of the
+design specification and the interface specification, and each case has a
+testbench run or a model that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``FWD_DEPTH`` = 4. A goes to slot S, four updates to other slots
+       follow, then B goes to S. At B's read, A is in the window and the read
+       is skipped, but A has left by B's add, so B adds to zero and A's sum is
+       lost. The same hole exists at distance ``FWD_DEPTH``\ +1 for every
+       depth
+     - high
+     - the read stage chooses the source for the add a cycle later. The read
+       is skipped only for a match still held then, and only a newer update
+       may override it
+     - ``repeats`` (distances 1 to 8, at ``FWD_DEPTH`` 2, 4 and 6) and the
+       pipeline model
+   * - 2
+     - each staged line needs a 512-bit write and a 512-bit read of the
+       single-port staging macros, so a flush of 512 lines takes at least
+       1,024 cycles and spills are capped at half a line a cycle
+     - high
+     - lines pass straight from the chain to W. The staging SRAMs only absorb
+       backpressure and gather bursts, and drain requests pause while a
+       backlog is written out
+     - ``tile_done`` and ``axi_backpressure`` (full-table flush with and
+       without ``axi_wready`` stalls, cycles counted)
+   * - 3
+     - with a hold threshold of 8 free lines, a spill storm into one set of
+       ``u_slice3`` with AXI stalled delivers the 4 lines on the chain and 4
+       more inserted before the hold arrives, 8 lines into 7 free rows, so one
+       spill is lost
+     - high
+     - threshold derived from the loop (chain, hold hops, top registers on
+       both paths), at least 10 as the top is built and set at 16
+     - ``spill_storm`` with ``axi_wready`` held low, every spill line
+       checked, and the message model
+   * - 4
+     - the busy chain adds a register per slice and one at the port, so
+       ``seq_idle`` rises well after the write to ``u_slice3``, and a bench
+       that takes the rise as the write reports a missed bound
+     - medium
+     - the lag behind the last write is specified for each slice, and the
+       bench subtracts it
+     - ``latency`` (one lone contribution to each slice)
+   * - 5
+     - both ports send key K in cycle 0 and port 0 sends K again in cycle 1.
+       Port 1's waiting contribution is added after port 0's second one. With
+       S = 2^31-10, +20 and -20 the two orders give different sums
+     - low
+     - the order is the router's send order, port 0 first in a tie, and the
+       interface specification states that port 1 can be overtaken
+     - ``saturation`` (both ports on one key)
+   * - 6
+     - valid bits in the tag SRAM are not reset, so the first lookup after
+       power-up reads unknown bits, and after a core reset alone in mid-tile
+       stale slots merge into the next tile
+     - high
+     - 128 resettable valid flops per slice. The SRAM holds tags only
+     - four-state reset simulation and ``core_reset`` (reset in mid-traffic,
+       then a new tile)
+   * - 7
+     - K1 and K2 to ``u_slice2`` are accepted in the cycle of the tile-done
+       transfer. K2 waits in the skid buffer, has spent no credit, and the
+       flush ends without it, so it lands in the next tile
+     - high
+     - everything accepted at or before the tile-done transfer belongs to the
+       tile. The router keeps sending, and the flush waits for empty skid
+       buffers, every credit, no pending spill and an idle busy chain
+     - ``tile_done`` (tile-done in the same cycle as a port 1 conflict) and
+       the message model
+   * - 8
+     - with synchronous resets, ``contrib0_ready`` stays high until the next
+       edge after ``core_rst_n`` falls, so the array retires a transfer that
+       the block drops. A reset after beat 2 of a 4-beat burst leaves the
+       slave waiting for WLAST
+     - high
+     - handshake outputs are gated by the asynchronously asserted reset and
+       are low from power-up. The integration notes require the AXI slave
+       side to be reset with ``core_rst_n``
+     - ``core_reset`` (reset asserted between edges with valid high, and in
+       mid-burst)
+   * - 9
+     - after an odd number of configuration writes, ``fabric_rst_n`` alone
+       clears the request toggle, and the core side sees a write of zeros that
+       nobody made
+     - high
+     - either reset clears both ends of every crossing. Data is held until
+       acknowledged, and core-side registers answer ERROR until the crossing
+       is idle after either reset
+     - ``fabric_reset`` (after odd and even write counts, first access after
+       the reset) and ``ahb``
+   * - 10
+     - if the router registers the returning credit, the loop to ``u_slice3``
+       is 9 cycles, and 8 credits cap that slice at 8/9 of a contribution a
+       cycle
+     - low
+     - ``IN_DEPTH`` equals the loop as built, 8 with the credit used in the
+       cycle it arrives, which the router does
+     - ``latency`` (a stream to ``u_slice3`` whose reads alternate banks,
+       accepted at one a cycle)
+   * - 11
+     - voxels A and B fill both ways of a set. Voxel C maps to the same set and
+       contributes 5 and then 7 in one lane. C never gets a slot, so the block
+       writes two partial lines to one address and no full line. A memory that
+       overwrites ends with 7, one that adds ends with 12 plus whatever the
+       address held. The correct result is 12
+     - high
+     - the receiver saturating-adds ``axi_awuser`` = 1 lines in issue order
+       under the block's one AXI ID, and the tile's region is cleared before
+       the tile (integration notes). The testbench memory starts with stale
+       data, the bench clears each tile's region first, as software must, and
+       its slave adds spill lines
+     - ``spill_storm`` and ``tile_sequence``
+   * - 12
+     - ``FWD_DEPTH`` = 4, ``u_slice0``, with c0 to c5 back to back to distinct
+       existing slots in bank 0. The reads block every write-back, so in
+       cycle 9 the window holds c0 to c3 unwritten, c4 is in the add stage on
+       bank 0's unregistered output and c5 is in the read stage. A stall of the
+       whole pipeline writes c0, which replaces the macro's output, and c4 adds
+       to the wrong line. Repeating c4's read instead would win over the write
+       every cycle and hang the slice
+     - high
+     - a full window holds only the read stage and earlier. The oldest entry
+       is then written and the add completes into its place. The project's
+       SRAM model shows the complement of the last word read after any cycle
+       without a read, so a design that relies on a held output fails
+     - ``bank_conflict`` (this sequence, lengthened to c0 to c7 at the
+       design's ``FWD_DEPTH`` of 6) and the pipeline model, whose variant with
+       the whole-pipeline stall fails
+   * - 13
+     - dense addresses use the tile registers for spills during a tile and
+       for the drain after it, and an AHB write lands whenever its crossing
+       completes. A write of tile N+1's base during tile N's drain sends N's
+       last lines to N+1's region. Waiting for ``seq_flush_done`` instead lets
+       the ports reopen, and a spill within about ten core cycles uses N's
+       values before the write has crossed
+     - medium
+     - pending and active tile registers in the core domain. The active set
+       follows the pending set while no tile is active and holds while one
+       is. The interface specification states when a write takes effect
+     - ``tile_sequence`` (next tile's registers written during the current
+       tile, and a spill right after ``seq_flush_done``) and ``ahb``
+
+The review also recomputed, and found sound, the macro area of 6,458 um2 per
+slice, the 840 x 168 um strip with 8 um channels, about 1,410 pins per slice
+edge against the M4 and M6 slots, the horizontal tracks over a slice for the
+crossing nets, the router's 1.75 contributions a cycle on uniform keys, the
+inverse of the hash, drain responses that never meet on the chain, the port
+budgets, and room for both revisions in the top's router with the slices frozen.

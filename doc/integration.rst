@@ -1,0 +1,202 @@
+Integration notes
+=================
+
+hopsack-scw is a hardened strip of about 807 x 168 um (an estimate until RTL
+freeze) that stands between the sparse-convolution array to the south and the
+feature-map buffer and NoC strip to the north. It holds four ``scw_slice``
+partitions and the top ``scw_top``. These notes give what the chip must provide
+at the block's boundary. The ports and registers are specified in the interface
+specification (Interfaces).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pin
+     - requirement
+   * - ``core_clk``
+     - 937 ps (1.067 GHz), the memory controller's clock, so flushed lines need
+       no crossing. It enters at the middle of the north edge
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``, on the west edge
+   * - ``core_rst_n``
+     - active low, asserted asynchronously, released inside through a
+       synchronizer. The AXI slave side must be reset with it, because a burst
+       cut by the reset is never finished
+   * - ``fabric_rst_n``
+     - active low, asserted asynchronously, released inside through a
+       synchronizer. While it is asserted the slave performs no transfer and
+       drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB master
+       is expected to drive IDLE. A transfer may start in the first cycle after
+       it rises
+
+Each reset may be applied alone, and each must be held for at least 8 cycles
+of the slower clock with both clocks running, because the flops have
+synchronous resets and each reset also clears the far end of the
+configuration crossing. The handshake and sequencer outputs fall with
+``core_rst_n`` without a clock edge and are low from power-up.
+
+Contribution ports
+------------------
+
+The array drives ``contrib0_*`` and ``contrib1_*`` on the south edge of the
+west region with 375 ps of input delay, and ``contrib*_ready`` leaves a
+register with 375 ps of output delay. The array must treat a contribution as
+taken only in a cycle in which its valid and ready are both high.
+
+AXI4 write master
+-----------------
+
+The block writes only, on the north edge of the west region, with 470 ps of
+input and output delay. It uses one AXI ID. The signals that it omits take
+these values at the slave side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - value
+     - meaning
+   * - AWID
+     - 0
+     - one ID for every write
+   * - AWSIZE
+     - 3'b110
+     - 64 bytes a beat
+   * - AWBURST
+     - 2'b01
+     - INCR
+   * - AWLOCK
+     - 0
+     - normal access
+   * - AWCACHE
+     - 4'b0000
+     - device, non-bufferable
+   * - AWPROT
+     - 3'b000
+     - unprivileged, secure, data. The block makes no distinction of its own,
+       so the system may tie another value
+   * - AWQOS, AWREGION
+     - 0
+     - no QoS, one region
+   * - WSTRB
+     - all 64 bits 1
+     - every byte written
+
+The block has no read channels. BID is not used, and ``axi_bready`` is high
+whenever the core is out of reset. A burst has one to four beats and never
+crosses a 4 KB boundary.
+
+Memory side
+-----------
+
+A full line (``axi_awuser`` = 0) is an ordinary write. A spill line
+(``axi_awuser`` = 1) is a partial sum of a voxel that found no slot, and the
+receiver must add it to the line in memory, lane by lane as INT32 with
+saturation to -2^31 and 2^31-1, in the order in which the block issued the
+lines. The block issues the spill lines of one voxel in the order of its
+contributions, and the slave must apply them in that order, as AXI4 requires
+for writes of one ID to one address. The
+tile's region must be cleared before the tile's first contribution, so that
+the spill lines of a voxel add up from zero. Within a tile a voxel gets either
+one full line or only spill lines, never both.
+
+The region of a tile is the set of line addresses that the tile registers and
+the keys of the tile can give (Interfaces, section Dense address).
+
+Software sequence
+-----------------
+
+For each tile, software clears the tile's region, and writes the tile
+registers either while no tile is active or at any time during the previous
+tile, since they take effect when the next tile begins. The array then sends the
+tile's contributions, and the sequencer ends the tile with ``seq_done_valid``.
+The block flushes every slot and pulses ``seq_flush_done`` once every write
+of the tile has its B response, after which the ports reopen. Software reads
+STATUS and clears AXI_ERROR when it is set.
+
+Sequencer and configuration
+---------------------------
+
+The sequencer port stands on the west edge with 515 ps of input and output
+delay. ``seq_idle`` rises a fixed number of cycles after the last write, which
+the interface specification gives for each slice. The AHB-Lite slave stands on
+the west edge with 1.1 ns of input and output delay, in a 256-byte region.
+Accesses to core-side registers wait for the crossing, which adds a few cycles
+of each clock to the data phase.
+
+Scan
+----
+
+Scan uses ASAP7's scan flops in full scan. In shift mode ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 10 ns. ``scan_mode`` also makes
+both reset synchronizers pass their pins, so the tester controls the resets
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+   * - 0 to 3
+     - ``core_clk``
+     - ``scan_in[i]``, west region, east through ``u_slice0`` to ``u_slice3``,
+       the loop in the east margin, west through the slices, ``scan_out[i]``
+   * - 4
+     - ``fabric_clk``
+     - fabric domain of the west region
+
+The reset synchronizer flops are on no chain. ASAP7's scan flop has only an
+inverting output, so the data inverts at every flop of a chain, and the test
+patterns must allow for it. The chains are stitched by location in the layout,
+and their lengths are not known yet.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - edge
+     - pins
+     - layers
+   * - south
+     - ``contrib0_*``, ``contrib1_*`` (west region only)
+     - M5 and M7
+   * - north
+     - ``axi_*`` (west region), ``core_clk`` (middle)
+     - M5 and M7
+   * - west
+     - ``ahb_*``, ``seq_*``, ``scan_*``, ``fabric_clk``, both resets
+     - M4 and M6
+   * - east
+     - none
+     -
+
+The block routes signals on M1 to M7, and the slices inside it on M1 to M6.
+M8 and M9 carry the power grid and no signal.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 straps at a 2.16 um pitch and M6
+straps at 5.4 um in each slice, whose supply pins are on M6, and M7 (10.8 um),
+M8 (21.6 um) and M9 (10.8 um) straps at the top, whose supply pins are on M9.
+It is fed from bumps on a 43.2 um square pitch, VDD and VSS alternating, in 4
+rows of 19, each feeding the M9 straps of its net under it. The static IR drop
+limit of 3% of the supply per rail is shared out between the levels, because
+their drops add. A slice may drop 1% and the top 2%. Drop analysis takes 6 mW
+for each 64x256 macro and 3 mW for each 64x64 macro (18 and 4 of them, 120 mW
+in all). These macro figures are assumptions, and the macros have only an
+abstract, typical-only model, so every power and drop figure for the block is
+an estimate.
+
+The placement flow's own grid analysis of the placed slice, with a guessed
+input activity of 0.2 and the typical SRAM Liberty (38 mW), gave a static drop
+of 0.50% at a 2.16 um M5 pitch against the slice's 1%. It is not the sign-off
+figure, and the top's drop has not been estimated.

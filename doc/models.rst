@@ -1,0 +1,363 @@
+Protocol models
+===============
+
+Two explicit-state models in Murphi check the accumulate protocol at the
+smallest sizes at which requests collide. The pipeline model steps one slice
+cycle by cycle with all of its tables. The message model covers the messages
+between the router, the slices and the flush unit. Both are run by
+``make model`` with the Rumur checker, outside CI, and every configuration must
+finish within 300 s or the target fails. ``make model-bad`` runs the known bad
+variants, each of which must fail with its own error message.
+
+The figures below come from one ``make model`` run and one ``make model-bad``
+run on four checker threads, whose logs are in ``build/murphi/NAME.log``, from
+a later run of ``make model-run-messages_deadlock`` after that configuration was
+cut down, and from the runs named in the text. A configuration is named by its target,
+for example ``model-run-pipeline_fwd2``. Times are wall-clock seconds on a
+shared machine and vary between runs.
+
+Slice pipeline model
+--------------------
+
+``model/murphi/slice_pipeline.m`` fires one rule per ``core_clk`` cycle. The
+rule takes the contribution that arrives in the slice's lane register, if any,
+and whether the spill buffer has room. A second rule ends the tile when the
+slice is idle and drains every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - element
+     - as modeled
+   * - lane register and input queue
+     - ``IN_DEPTH`` = 2 entries, bypassed when empty. The router may send while
+       the lane register and the queue together hold fewer than ``IN_DEPTH``
+   * - tag stage
+     - tag SRAM word and the set's valid bits taken at the edge at which the
+       contribution enters, and kept while it is held. A bypass register holds
+       the allocation made at that edge and supplies that way's tag and valid
+       bit. Hit, allocation of the first invalid way, or
+       spill when both ways are valid. The allocation takes effect at the end
+       of the cycle in which the contribution leaves the stage
+   * - coordinate table
+     - 2 sets of 2 ways, 4 keys: three keys share set 0 (so set 0 can spill)
+       and one key uses set 1
+   * - read stage
+     - chooses the old-value source for the add stage in the cycle it
+       advances: zero for a new slot, the entering add result when the add
+       stage holds the same slot, else the newest window match that is still
+       held in the next cycle, else the SRAM, which it reads only then
+   * - accumulator banks
+     - 2 banks (bank = set[0]), single-port, one read or one write a cycle.
+       The read data are valid only in the cycle after the read and garbage
+       after any edge without a read, as in the project's macro model
+   * - add stage
+     - never stalls. Its result enters the window
+   * - forwarding window
+     - ``FWD_DEPTH`` registers, newest first. It shifts only when a result
+       enters. One write-back a cycle, the oldest unwritten entry, when no
+       read uses its bank. Written entries stay until they are pushed out
+   * - spill buffer
+     - may refuse a spill in any cycle (nondeterministic), which holds the tag
+       stage
+
+Values carry no numbers. Every accumulator word, window entry and SRAM output
+holds the identity of the key whose latest sum it is, or a stale mark once a
+younger add to that key has finished. An add must find the latest sum of its
+own key, or start from zero on the key's first contribution of the tile. A
+lost, repeated or stale update therefore fails at the first add that uses it,
+whatever the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - ownership
+     - a key owns at most one slot, a slot at most one key. Hits, allocations,
+       spills, adds and write-backs are checked against a ghost owner table,
+       and no two valid ways of a set hold one tag
+   * - data
+     - every add finds the latest sum of its key (or zero on the first
+       contribution), and an idle slice holds the latest sum of every valid
+       slot in its SRAM. The tile end checks every drained slot
+   * - order
+     - every contribution carries the number of older contributions of its
+       key still in the slice, which must be zero when it adds or spills
+   * - deadlock
+     - from every reachable state an idle slice can be reached (Rumur
+       liveness property), and no state is stuck
+   * - stalls
+     - a read stall for an update neither written nor held raises an error,
+       so each run shows that it never fires apart from the full-window stall
+
+The model leaves out the arithmetic and its saturation (the testbench covers
+them), the other slices, the lanes and chains, the router, the drain responses
+and the flush's address path. The tile end is one atomic step while the slice
+is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 12 14
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - time
+   * - ``pipeline_fwd2``
+     - ``FWD_DEPTH`` = 2, tile ends, spill backpressure
+     - 370,186
+     - 3,338,115
+     - 34 s
+   * - ``pipeline_fwd4``
+     - ``FWD_DEPTH`` = 4, one tile, spill backpressure
+     - 1,420,869
+     - 12,295,602
+     - 157 s
+   * - ``pipeline_fwd4_tiles``
+     - ``FWD_DEPTH`` = 4, tile ends, spill backpressure, safety only
+     - 6,737,596
+     - 62,717,861
+     - 149 s
+
+A run at ``FWD_DEPTH`` = 4 with tile ends, even without spill backpressure,
+was still in its liveness pass after 300 s. At that depth the liveness property
+is therefore checked with one tile, and the tile ends with the safety
+properties only. Depths 3, 5 and 6 were not run.
+
+All three configurations found no error. The model shows the following about
+the rules of the design specification (Slice pipeline):
+
+* The read stall for an update that is neither written nor held never fires on
+  its own. Such an update would be the oldest window entry, unwritten, with an
+  add result arriving, which is the full-window stall. One stall condition
+  serves: the add stage holds a result and the oldest window entry is valid
+  and unwritten.
+* A new slot must take zero and ignore the window. Held entries survive the
+  flush, because the window shifts only when a result enters, and one of them
+  can match the slot when it is allocated again in the next tile.
+* The tag bypass is required. Without it, a contribution that enters the tag
+  stage as an allocation to its set is made takes the set from before that
+  allocation and allocates the same way again.
+* The add stage must not stall. Its SRAM operand is gone after one edge
+  without a read.
+
+Message model
+-------------
+
+``model/murphi/messages.m`` fires one rule per ``core_clk`` cycle. The rule
+takes an offer on each port (none, or one of the keys), a tile-done offer and
+``axi_wready``. The model holds two slices. Slice 1 stands for the far slice
+and holds the one set that every key maps to, so its third key spills. Slice 0
+only passes lanes, credits, busy, ``spill_hold`` and drain traffic, and answers
+its drain requests with misses. With one target slice the router sends at most
+one contribution a cycle, so the two lanes are folded into one. Keys are a
+scalarset of three, so Rumur reduces states by symmetry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - element
+     - as modeled
+   * - ports
+     - one-entry skid buffer per port, ready while it is empty and the tile is
+       open
+   * - router
+     - port 0 first on a shared slice, ``IN_DEPTH`` credits per slice, a
+       returning credit usable in the cycle it arrives, a transit cover of
+       2k+1 cycles after a send to slice k
+   * - slices
+     - one register per slice on every chain: lane, credit vector, busy,
+       ``spill_hold``, drain request and drain chain. The far slice has an
+       input queue, one lookup stage for the tag and accumulate stages, a
+       set of two ways and a two-entry spill buffer. A spill enters the chain
+       only while the slice's registered ``spill_hold`` is low, its east input
+       is empty and no local drain response is due
+   * - drain
+     - a request is registered at the slice's west edge, reads and clears the
+       way one cycle later, and the response enters the chain register the
+       cycle after that
+   * - flush unit
+     - the tile-done barrier of the design specification (Tile-done
+       barrier and flush), requests one a cycle in drain order while staging is empty and
+       fewer than 4 are unanswered, three pipeline registers, staging of
+       ``STAGING_LINES`` lines, a two-line W queue, and ``spill_hold`` from a
+       register that rises in the cycle after the staged and pipeline lines
+       exceed ``STAGING_LINES`` - ``SPILL_HOLD_FREE``
+   * - AXI
+     - one beat per line, W stalls at random, B returns one cycle after W
+
+Every message has a state that expects it, and any other is an error: a credit
+returned to a full counter, a contribution that reaches a full queue or
+reaches a slice during the drain, a drain request that reaches a busy slice, a
+drain response without a request or out of order, a response that meets an
+entry on the chain, a spill line during the drain, and a line that finds
+staging full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - ownership and data
+     - a ghost count per key of accepted contributions not yet merged into a
+       slot or sent as a spill line, and a flag per key for a slot that holds
+       contributions not yet drained. At ``seq_flush_done`` every count must
+       be zero and every flag clear, and each key may give at most one full
+       line per tile
+   * - tile-done barrier
+     - a contribution of the tile that reaches a slice after the drain has
+       started is an error, as is one left unmerged at the end of the tile
+   * - spill hold
+     - staging never overflows while ``axi_wready`` is held low
+   * - order
+     - drain responses reach the top in request order and never collide on
+       the chain
+   * - deadlock
+     - from every reachable state the block can reach idle with its tile
+       flushed (liveness), and no state is stuck
+
+A line is counted when it leaves ``u_slice0`` into the top. The top path is in
+order and may not drop a line, so such a line reaches W. The far slice's
+pipeline is one lookup stage, whose busy ends when the contribution merges,
+while the slice's own busy lasts until the write (the pipeline model checks
+that the slice drains). The model also leaves out the data, the dense address
+and the tile registers, bursts and AW, the staging SRAM's read latency (its
+head line is committed in the cycle it is read), the AHB side and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 12 14
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - time
+   * - ``messages``
+     - ``IN_DEPTH`` = 2, tiles end, 8 staging lines, safety only
+     - 2,654,715
+     - 21,144,734
+     - 63 s
+   * - ``messages_deadlock``
+     - as ``messages`` with a one-entry spill buffer, 7 staging lines and a
+       one-line W queue, liveness
+     - 467,158
+     - 3,057,600
+     - 96 s
+   * - ``messages_storm``
+     - ``IN_DEPTH`` = 4 (the credit loop to the far slice, so it takes one
+       contribution a cycle), no tile end, 7 staging lines, safety only
+     - 5,640,175
+     - 42,788,182
+     - 136 s
+
+The liveness pass is slow, so deadlock freedom is checked in a smaller
+configuration: a one-entry spill buffer, which spills at most every other
+cycle, 7 staging lines and a one-line W queue. With 8 staging lines and a
+two-line W queue the same check passed in 187 s and in 220 s, too close to the
+limit. A spill storm at one line a cycle needs ``IN_DEPTH`` = 4, so that
+configuration checks safety only and has no tile end. The tile-done barrier
+and the drain are therefore checked at ``IN_DEPTH`` = 2 only.
+
+All three configurations found no error. The model shows the following about
+the design specification (Spills and spill hold, Tile-done barrier and
+flush):
+
+* ``SPILL_HOLD_FREE`` must be at least 2 x ``NUM_SLICES`` + 2. In the cycle in
+  which the staged and pipeline lines first exceed the limit, one line beyond
+  it is already counted. After that, the far slice can still insert lines
+  until its registered hold is high, and its last line enters the top's first
+  register 2 x ``NUM_SLICES`` + 1 cycles later. The chain carries one line a
+  cycle, so 2 x ``NUM_SLICES`` + 1 more lines can arrive. The model
+  at two slices overflows with 5 and holds with 6. At four slices the bound is
+  10, so the planned 16 leaves six lines of margin.
+* The barrier's skid-buffer term and its hold of ``NUM_SLICES`` quiet cycles
+  each keep the barrier sound alone in this model: a skid entry that waits
+  with every credit back is sent in the next cycle and then shows as transit.
+  Without both, a single contribution accepted in the tile-done cycle reaches
+  its slice after the drain has started. The design keeps both.
+* Draining nearer slices first never collides on the drain chain, and the
+  responses reach the top in request order. Farthest first collides at
+  ``u_slice0`` once three requests are unanswered. The design's limit of 16
+  unanswered requests does not throttle the round trip of 9 cycles to
+  ``u_slice3``, so the order alone prevents the collision.
+
+Bad variants
+------------
+
+Each model keeps its known bad variants as constants, all false in the design
+as planned. ``make model-bad`` sets one at a time, and each run must end with
+its own error. The counterexample column gives the scenario of a directed
+testbench case for each variant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 26 24
+
+   * - target
+     - constant
+     - error
+     - counterexample
+   * - ``pipeline_bad_window``
+     - ``BAD_WINDOW_OFF_BY_ONE``
+     - add starts from zero although its key already has a sum
+     - ``FWD_DEPTH`` = 2: A, B, A, A, B in consecutive cycles to one set
+   * - ``pipeline_bad_window_fwd4``
+     - ``BAD_WINDOW_OFF_BY_ONE``, ``FWD_DEPTH`` = 4
+     - the same
+     - A, B, B, C, B, B, A, where C spills
+   * - ``pipeline_bad_add_stall``
+     - ``BAD_ADD_STALL``
+     - add uses an SRAM output that is no longer valid
+     - A, B, X, C, A, A, B, where X is in the other bank and C spills
+   * - ``pipeline_bad_tag_bypass``
+     - ``BAD_NO_TAG_BYPASS``
+     - allocation of a slot that another key owns
+     - A, B in consecutive cycles to one empty set
+   * - ``pipeline_bad_new_slot``
+     - ``BAD_NEW_SLOT_FORWARDS``
+     - add forwards a stale sum
+     - X, X, tile end, then X as the first contribution of the next tile
+   * - ``messages_bad_barrier``
+     - ``BAD_QUIET_IGNORES_SKID`` and ``BAD_QUIET_ONE_CYCLE``
+     - contribution reaches a slice during the drain
+     - one contribution accepted in the tile-done cycle
+   * - ``messages_bad_drain_order``
+     - ``BAD_DRAIN_FAR_FIRST``
+     - drain response collides on the chain
+     - the drain of any tile, even an empty one
+   * - ``messages_bad_spill_hold``
+     - ``BAD_SPILL_HOLD_LOW`` (threshold 5), storm configuration
+     - staging overflow
+     - A and B fill the set, then C at one a cycle with W stalled
+
+Each barrier constant alone was also run once in the ``messages``
+configuration (``make model-run-messages messages_SET=BAD_QUIET_IGNORES_SKID=true``
+and the same with ``BAD_QUIET_ONE_CYCLE``), and both passed with 2,654,782 and
+2,654,707 states. They are not ``make model-bad`` targets, because neither
+fails.
+
+Decisions
+---------
+
+The models rest on these points of the design:
+
+* The tag stage keeps the tag word and valid bits taken at its entry edge
+  while it is held. The bypass register holds the allocation made at that
+  edge, is kept while the stage is held and is cleared when the stage is
+  empty, so an allocation of an earlier tile can never return after a
+  flush.
+* The full-window stall needs the add stage to hold a result. A stall without
+  that term only adds stalls and was not run.
+* A spill leaves the tag stage whenever the spill buffer has room, also while
+  the read stage is stalled. Holding it as well was not run.
+* A new slot takes zero and never uses the window.
+* Contributions accepted in the tile-done cycle belong to the tile, and those
+  accepted in the ``seq_flush_done`` cycle belong to the next tile.
+* ``SPILL_HOLD_FREE`` is at least 2 x ``NUM_SLICES`` + 2.

@@ -1,0 +1,843 @@
+hopsack-scw design specification
+================================
+
+hopsack-scw is the sparse scatter-accumulate writer of a lidar perception
+accelerator. It takes partial sums from a sparse-convolution array on two
+contribution ports, accumulates them per output voxel in four identical slices,
+and writes each voxel's line to memory over AXI4 when the sequencer ends a
+tile. It is built in ASAP7 for a core clock of 1.067 GHz (937 ps) with two
+levels: the partition ``scw_slice``, placed four times as ``u_slice0`` to
+``u_slice3`` from west to east, and the top ``scw_top``. The ports, registers
+and ordering rules are given in the interface specification (Interfaces).
+Figures in this document are planning estimates unless a run is named.
+
+Data flow
+---------
+
+A contribution is a 32-bit key and sixteen 24-bit partial sums (416 bits).
+Each contribution port has a two-entry skid buffer, so ``contrib*_ready``
+comes from a register. The router hashes the key of each skid buffer head and
+sends it to the slice h[1:0] on one of two eastward lanes, one per port. When
+both heads target one slice, port 0 is sent and port 1 waits. Each lane carries
+a one-hot slice vector, the key and the partial sums. Every slice registers both
+lanes at its west edge, takes the contribution whose vector bit 0 is set, and
+passes the lanes east with the vector shifted down one place, so the four
+placements of the slice need no index.
+
+Flow control is by credits. The router holds ``IN_DEPTH`` credits per slice,
+spends one for each contribution sent, and gets one back on the westward credit
+vector, which each slice shifts up one place and fills at bit 0.
+
+In each slice a two-way coordinate table maps the voxel to one of 128 slots
+(64 sets of two ways), and the slot's sixteen INT32 accumulators are
+read, added to and written back. A contribution that finds both ways of its set
+holding other voxels spills, and its partial sums go to memory as a flagged
+partial line.
+
+When the sequencer ends a tile, the flush unit at the top waits until every
+contribution of the tile has been written, then drains every slot over a
+westward chain, computes each voxel's dense address and writes the lines over
+AXI4. Configuration is a 32-bit AHB-Lite slave on ``fabric_clk``, which reaches
+the core domain through a request/acknowledge crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - level
+     - module
+     - function
+   * - slice
+     - ``scw_lane_hop``
+     - lane registers, two per slice
+   * - slice
+     - ``scw_input_queue``
+     - ``IN_DEPTH`` entries, bypassed when empty, returns the credit
+   * - slice
+     - ``scw_tag_table``
+     - tag SRAM, 128 valid flops, compare, allocate, spill, bypass
+   * - slice
+     - ``scw_accumulate``
+     - bank control, forwarding window (``scw_window``), sixteen
+       ``scw_sat_add``
+   * - slice
+     - ``scw_slice_drain``
+     - drain responses, spill buffer, drain chain register
+   * - slice
+     - ``scw_slice_chains``
+     - credit, busy, spill hold and drain request registers
+   * - top
+     - ``scw_skid``
+     - two-entry skid buffer per port
+   * - top
+     - ``scw_router``
+     - hash, fixed priority, credits
+   * - top
+     - ``scw_flush``
+     - tile-done barrier, drain requests, dense address, cut-through, staging
+   * - top
+     - ``scw_axi_writer``
+     - AW, W and B channels, bursts, error status
+   * - top
+     - ``scw_ahb_slave``, ``scw_cfg_crossing``, ``scw_core_regs``
+     - AHB-Lite slave and ID register, crossing, tile registers, status and
+       counters
+   * - top
+     - ``scw_seq_port``
+     - tile-done handshake, flush done, idle
+
+Slice pipeline
+--------------
+
+Cycles count from the transfer at the south port (cycle 0) for a contribution
+to slice k that meets no stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - transfer. The skid buffer takes the contribution
+   * - 1
+     - route
+     - hash, arbitration and credit check. ``u_slice0``'s lane registers
+       take it at the end of the cycle
+   * - 2+k
+     - queue
+     - slice k's lane register holds it. It enters the input queue, or
+       bypasses an empty queue, and the tag SRAM is read at set h[7:2]
+   * - 3+k
+     - tag
+     - compare both ways, allocate on a miss or spill when both ways hold
+       other voxels, tag write, bypass of the allocation in flight
+   * - 4+k
+     - read
+     - accumulator read at bank set[0], row {set[5:1], way}, unless the slot
+       is new or the window supplies the old value. The old-value source is
+       chosen here
+   * - 5+k
+     - add
+     - sixteen saturating adds of the sign-extended partial sums to the old
+       value. The result enters the forwarding window
+   * - 6+k
+     - write
+     - the window writes its oldest unwritten entry, if the read stage does
+       not read that bank in this cycle
+
+The farthest slice therefore writes in cycle 9.
+
+Input queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A contribution whose lane register has target bit 0 set enters the input queue
+at the end of that cycle, or moves straight into the tag stage when the queue is
+empty and the tag stage can take it. The credit is returned in the cycle in
+which the contribution leaves the queue for the tag stage, and appears on the
+slice's ``west_credit[0]`` one cycle later. The lanes never stall, so the
+queue must hold every contribution for which the router has spent a credit.
+
+Tag stage
+~~~~~~~~~
+
+The tag SRAM (``scw_sram_64x64_2p``) holds the two 24-bit tags of a set in one
+word, way 0 in bits 23:0 and way 1 in bits 55:32. The valid bits are 128
+resettable flops, so no slot is valid after a reset. The lookup behaves as if
+the table were read in the cycle in which the contribution enters the tag
+stage, with every earlier allocation in it. The tag SRAM is read, and the set's
+two valid bits are taken, at the edge at which the contribution enters the
+stage, and a held contribution keeps its lookup.
+
+A way hits when it is valid and its tag equals h[31:8]. On a miss the first
+invalid way is allocated, way 0 if it is invalid and otherwise way 1. On a miss
+with both ways valid the contribution spills. The valid bit is set and the tag
+written at the end of the cycle in which the contribution leaves the tag
+stage.
+
+Because a read and a write of one row at the same edge return the old word,
+the contribution that enters the tag stage at that edge does not see the
+allocation just made, in the tag or in the valid bits taken with it. The tag
+stage therefore compares its set with the allocation made by the contribution
+ahead of it, one cycle earlier, and takes that way's tag and valid bit from it.
+No other allocation can be in flight, because the tag stage is the only stage
+that allocates.
+
+The tag stage passes a slot contribution to the read stage and a spill to the
+spill buffer, and advances whenever the stage it feeds can take the
+contribution.
+
+Read stage and old-value source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulators are four ``scw_sram_64x256`` macros, two banks of two, one
+for lanes 0 to 7 and one for lanes 8 to 15. A slot lies in bank set[0] at row
+{set[5:1], way}. The single-port macros give valid read data only in the cycle
+after the read, so a read is issued only in the cycle in which the read stage
+advances to the add stage.
+
+In the cycle n in which the read stage advances, it decides where the add stage
+will find the old value in cycle n+1, when the window has moved by one entry if
+the add stage held a contribution in cycle n. A stalled read stage decides
+again in the cycle in which it advances. The choice, in order, is:
+
+#. zero, for a slot allocated by this contribution, with no read
+#. the newest matching window entry that will still be in the window in cycle
+   n+1, with no read. These are entries 0 to ``FWD_DEPTH``-2 when an update
+   enters at the end of cycle n, and all ``FWD_DEPTH`` entries otherwise
+#. otherwise the SRAM, read in cycle n
+
+In cycle n+1 the add stage takes instead the update that entered the window at
+the end of cycle n, if that update is to the same slot, because it is newer
+than any choice above. Stale window entries of a previous tile can match a slot
+that is allocated again, and rule 1 makes them harmless.
+
+Forwarding window and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds the last ``FWD_DEPTH`` updates, newest first, each with its
+slot, its line and a written flag. It is also where an update waits out a bank
+conflict. In every cycle the oldest unwritten entry is written to its bank
+unless the read stage, or a drain request, reads that bank in that cycle, so
+the read goes first and the updates are written in age order. An entry stays in
+the window until it has been written and ``FWD_DEPTH`` younger updates have
+entered.
+
+Stalls
+~~~~~~
+
+The slice has two stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition in cycle n
+     - effect
+   * - the add stage holds a contribution and all ``FWD_DEPTH`` window
+       entries are unwritten
+     - the read stage and every stage before it hold, and no read is issued.
+       The oldest entry is therefore written in cycle n, and the add stage
+       completes and enters the window as that entry leaves
+   * - the tag stage holds a spill and the spill buffer is full
+     - the tag stage and the queue hold
+   * - either stall, while contributions keep arriving
+     - the queue fills and stops returning credits, so the router stops
+       sending to the slice
+
+The add stage never stalls, so it always uses the SRAM output of the cycle
+right after the read. A stall that wrote while the add stage waited would
+replace the macro's output before the add used it.
+
+A third condition, a read of a slot with an update in flight that is neither
+written nor held, cannot arise under these rules. Updates are written in age
+order, so the unwritten updates are always the youngest entries, and the oldest
+of them reaches the end of the window only when the window is full, whose stall
+writes it first. The slice therefore has no logic for it. An assertion in
+``scw_accumulate`` checks that such a read never occurs, and the pipeline model
+checks the same property.
+
+Spills and spill hold
+~~~~~~~~~~~~~~~~~~~~~
+
+A spill carries its partial sums, sign-extended to sixteen INT32 lanes, as a
+partial line with ``axi_awuser`` = 1 to the voxel's dense address. The spill
+buffer holds two lines. A slice puts its oldest spill line on the drain chain in
+a cycle in which no entry comes from the east, no drain response of its own is
+due, and its registered spill hold is low. Spill lines of one slice leave in
+order, the chain and the top keep that order, and every spill of a voxel comes
+from the same slice, so the spill lines of one voxel reach AXI in the order in
+which the router sent their contributions.
+
+The flush unit raises ``spill_hold`` while fewer than ``SPILL_HOLD_FREE`` of the
+64 staging lines are free, counting the lines on their way into staging. The
+threshold is derived under Sizes and margins.
+
+A voxel that spills once in a tile spills for the rest of the tile, since no
+way is freed before the flush. Its result is the saturating sum of its spill
+lines in issue order, which the receiver forms on a region cleared before the
+tile (Integration notes, section Memory side).
+
+Tile-done barrier and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every contribution accepted in the cycle of the tile-done transfer or earlier
+belongs to the tile. From the next cycle both ports are closed. The router
+still sends what the skid buffers hold. The flush starts once all of the
+following have held for four consecutive cycles:
+
+* both skid buffers are empty and no port transfer takes place
+* no contribution is in transit to its slice (see Idle lag below)
+* the router holds all ``IN_DEPTH`` credits of every slice
+* ``u_slice0``'s ``west_busy`` is low
+* no spill line is inside the top
+
+Once every credit is back, every contribution is past the lanes and in its own
+slice, where it is busy without a gap until it is written. A slice's busy and
+its credit reach the top with the same lag, so no slice can show busy again
+after the conditions first hold. The four cycles cover the busy chain's hops
+without relying on that argument.
+
+The flush unit then sends drain requests, at most one a cycle: ``u_slice0``
+first, and within a slice set 0 to 63 and way 0 before way 1, 512 requests in
+all. A request is issued only while the staging SRAMs hold no line and fewer
+than 16 requests are unanswered, so the answers always fit in staging. A
+request on a slice's ``west_drain_req_*`` pins in cycle r gives its response on
+that slice's ``west_drain_*`` in cycle r+3, so a request issued at the top in
+cycle r for slice k returns there in cycle r+3+2k. Nearer slices are drained
+first, so a response never meets another on the chain. The flush unit discards
+entries with hit = 0, rebuilds the hash from the tag, the set and the origin's
+slice index, inverts it and computes the dense address from the active tile
+registers. Full lines are written at one a cycle. ``seq_flush_done`` pulses
+after the last B response, and the tile ends. In the top's unit testbench
+(``tests/unit/scw_top_unit_tb.sv``), with a behavioural stand-in for the
+slices, a flush of a full table took 536 cycles without stalls and 1,638 with
+AW and W stalled in 40% of the cycles.
+
+Cut-through and staging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line arriving on the chain goes to the W channel through a short delay line
+that covers the address computation. The staging SRAMs, two
+``scw_sram_64x256`` macros side by side (64 lines of 512 bits), take lines
+only while AXI holds the writer back. They are single-port, so a staged line
+cannot be written and another read in one cycle. Drain requests therefore pause
+while a staged backlog is written out. A line passes straight through when
+staging is empty and the AW and W output queues have room, and it is then a
+burst of one beat. Without backpressure a line is on ``axi_wvalid`` 4 cycles
+after it is on ``u_slice0``'s ``west_drain``. Bursts of up to four beats are
+gathered from staged lines at consecutive addresses with the same
+``axi_awuser``. Spill lines take the same path.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB access to a core-side register is passed to the core domain by a
+four-phase request/acknowledge handshake whose address and data are held until
+the acknowledge returns. The request is raised at the end of the first
+data-phase cycle, takes two core edges to synchronize and one core cycle to
+perform, and the acknowledge takes two fabric edges back. A following access
+also waits for the acknowledge to fall. Each reset clears both ends of the
+crossing, because each reset is also synchronized into the other domain.
+The core end sends a ready level back to the fabric end through a synchronizer.
+Core-side registers answer ERROR while that level is low or the core reset, as
+seen in the fabric domain, is asserted, and an access that is waiting then is
+ended with ERROR. After a core reset they answer ERROR until 2 fabric edges
+after the core end leaves reset, and after a fabric reset until 2 fabric edges
+after the slave leaves reset.
+
+Resets
+------
+
+Each reset has a synchronizer (``scw_reset_sync``) in its own domain and one
+in the other domain for the far end of the crossing. A synchronizer's output is
+asserted asynchronously and released on the second rising edge of its clock.
+Every other flop has a synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. The handshake and sequencer outputs are ANDed with the
+synchronizer output, so they fall with ``core_rst_n`` without a clock edge and
+are low from power-up. Both clocks must run while a reset is asserted, for the
+time given in the integration notes, so that every synchronous reset, those of
+the far end of the crossing included, has edges to act on.
+
+``core_rst_n`` alone clears the core domain: the pipelines, the valid flops,
+the credits (the router holds ``IN_DEPTH`` for every slice again), the flush
+and staging state, the AXI writer, STATUS, the counters, and both tile register
+sets. Slice k's ``core_rst`` comes from the same synchronizer through k+1
+registers on the spine, so the slices leave reset one after another from west
+to east. The top's own logic is held in reset until ``u_slice3`` leaves it, so
+the ports stay closed until every core-domain register is out of reset.
+Contributions not yet written are lost, and a burst in progress is cut, so the
+AXI slave side is reset with ``core_rst_n``. The fabric domain keeps running.
+Its accesses to core-side registers get ERROR until the crossing is idle again.
+SRAM contents survive a reset but are never used, because no slot is valid and
+a new slot starts from zero without a read.
+
+``fabric_rst_n`` alone clears the AHB slave and both ends of the crossing. The
+core domain, its tile and its traffic continue. A core-side write in the
+crossing when the reset is asserted is applied once or not at all, never with
+other data. While ``fabric_rst_n`` is asserted the slave performs no
+transfer. The slave's synchronized reset is held off in any cycle with a valid
+address phase, so a transfer in the first cycle after ``fabric_rst_n`` rises is
+served, although the synchronizer has not yet released.
+Every port therefore accepts nothing while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The die figures below are estimates until RTL freeze, when the outline is fixed
+from 46% slice utilization. The height is set by the neighbours, and the slice
+is 592 rows (159.84 um) tall under an 8 um top-level spine along the north edge.
+
+The planning estimate put the strip at about 840 x 168 um (5:1). From west to
+east it holds
+the top's west region, then ``u_slice0`` to ``u_slice3`` with channels of
+8.64 um between them (12 um at most), and an east margin. The outline
+derivation (``flow/outline.py``) on the slice's first synthesis, made at
+``FWD_DEPTH`` = 4 (25,205 cells, 9,019 flops), gives the figures in the table.
+The outline is derived again from the netlist at the design's depth of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planning estimate
+     - first synthesis
+   * - slice cells
+     - about 5,500 um2
+     - 4,780 um2 with scan flops
+   * - slice macros
+     - 6,458 um2
+     - 6,458.5 um2
+   * - slice
+     - about 165 x 160 um
+     - 155.52 x 159.84 um
+   * - west region width
+     - about 140 um
+     - 150.34 um
+   * - strip
+     - about 840 x 168 um
+     - 806.98 x 167.94 um (4.81:1)
+
+The spine carries the clock trunk, the reset and the scan enable, because
+the top has no horizontal signal layer of its own over a slice. M7 is vertical,
+and M1 to M6 belong to the slice there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - content
+   * - west region, south edge
+     - contribution pins and the router
+   * - west region, north edge
+     - the two staging SRAMs, the flush unit, the AXI writer and the AXI pins
+   * - west region, west edge
+     - AHB, sequencer and scan pins, ``fabric_clk`` and both resets
+   * - spine
+     - ``core_clk`` trunk from the pin at the middle of the north edge, the
+       slices' ``core_rst``, ``scan_en`` and ``scan_mode``
+   * - slice, north band
+     - the four accumulator macros in two columns flush under the north edge.
+       Bank 0 stands on the west edge, mirrored so that its pins face east, bank
+       1 on the east edge facing west, and the adders and window stand between
+       them. Every macro has a halo of 1.08 um
+   * - slice, south band
+     - lane hops, input queue, tag SRAM (on the south edge at 40% of the width,
+       pins facing west toward the lane registers), drain hop. The lanes and
+       the drain chain cross the slice here on M2, M4 and M6, and over the
+       macros on M6 only
+   * - channels
+     - no rows, because rows narrower than 14 um get no tap. The slice hops
+       cross them as plain wires, and the ties for ``u_slice3``'s east inputs
+       stand in the spine or the west region
+   * - beside the router
+     - 36 spare gates with tied inputs and room for four flops, for the
+       revisions
+   * - east margin
+     - the loops from ``u_slice3``'s ``east_scan_out`` to its
+       ``east_scan_ret_in``. The east edge carries no pins
+
+The 64x256 macro is 33.25 x 46.8 um with its pins on M4 along one short edge,
+so each bank column is 93.6 um tall. The 64x64 macro is 8.36 x 28 um.
+
+About 1,410 pins stand on each of a slice's west and east edges: two lanes of
+420 bits, 512 + 37 bits of drain chain, 11 bits of drain request and the credit,
+busy, hold and scan bits. Each west pin has its east twin at the same height
+and layer, on every second track of M4 below 60 um and of M6 along the whole
+edge. The north edge pins are on M5 at the middle of the edge. The top's pins on
+the north and south edges are on M5 and M7 (``core_clk`` on M7), and those on
+the west edge on M4 and M6. Slices route on M1 to M6, the top on M1 to M7. M8
+and M9 carry power only.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the north edge. The top's tree runs along
+the spine with a non-default rule (double width and spacing) to each slice's
+``core_clk`` pin and to the west region, and is balanced against the slice's
+own insertion delay from its timing view. SRAM clock pins are on the register
+tree. ``fabric_clk`` drives only the AHB slave and the fabric end of the
+crossing in the west region, on a tree of its own. The two clocks are
+asynchronous, and every path between them goes through the crossing.
+
+In shift mode both clocks run at 10 ns with ``scan_en`` = 1 and ``scan_mode``
+= 1. ``scan_mode`` makes each reset synchronizer pass its raw pin, so that the
+resets can be controlled from the pins during test. Registers are gated by
+``scw_clock_gate``, an ICG whose test enable is ``scan_en``, so every gated flop
+is clocked while shifting. The core domain has four chains, each running east
+through the slices and back. The fabric domain has one chain. The reset
+synchronizer flops are on no chain.
+
+Power
+-----
+
+The supply grid, the bumps and the share of the static drop between the two
+levels are given in the integration notes (Integration notes, section Power).
+Register groups that load on an enable are behind ``scw_clock_gate``, except the
+lane registers. Their key and partial-sum flops, 832 in each slice and 3,328 in
+all, are clocked in every cycle because their gate could not meet its enable
+timing (Slice port budgets). Their clock power is part of the power figure that
+the workload run gives.
+
+Sizes and margins
+-----------------
+
+Credit loop and input queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router spends a credit in cycle 1. Slice k's lane register holds the
+contribution in cycle 2+k, where it bypasses the empty queue, so the credit is
+in slice k's credit register in cycle 3+k and reaches the router on
+``u_slice0``'s ``west_credit`` in cycle 3+2k. The router uses a credit in the
+cycle it arrives, so the loop is 2+2k cycles, 8 for ``u_slice3``. With
+``IN_DEPTH`` = 8 every slice can take one contribution a cycle. A router that
+registered the returning credit would make the loop 9 cycles and need
+``IN_DEPTH`` = 9.
+
+Spill hold threshold
+~~~~~~~~~~~~~~~~~~~~
+
+Let the free count fall below the threshold F in cycle c. Lines arrive at
+most one a cycle, so the count is then exactly F-1. Let the top raise
+``u_slice0``'s ``west_spill_hold`` H cycles later (H >= 1, since the compare is
+registered). Slice k's hold register is high from cycle c+H+1+k, so it can
+still insert a line in cycle c+H+k, which reaches ``u_slice0``'s
+``west_drain`` in cycle c+H+1+2k, at most c+H+7. A line counts against the
+free count D cycles after it reaches the top. Up to 7+H+D lines therefore
+arrive that the count in cycle c did not see, and they must fit in the F-1 free
+lines, so F >= 8+H+D. With at most four registers on the two paths together, F
+must be at least 12.
+
+The top raises ``spill_hold`` in the cycle after the staged lines and the lines
+in its three address registers exceed 64 - ``SPILL_HOLD_FREE`` = 48. A line
+counts from the cycle after it reaches the top, so H = 1 and D = 1, and F must
+be at least 10, which is 2 x ``NUM_SLICES`` + 2. ``SPILL_HOLD_FREE`` = 16
+leaves six lines of margin. The message model confirms the bound (Protocol
+models, section Message model).
+
+Latency bound
+~~~~~~~~~~~~~
+
+Without contention a contribution to slice k is written in cycle 6+k, and
+``u_slice3`` writes in cycle 9, within the bound of 10 cycles. If placed timing
+of the add stage still misses, the fallback is a register on the SRAM read
+data, which moves every write one cycle later and puts ``u_slice3`` at the
+bound.
+
+Idle lag
+~~~~~~~~
+
+A slice is busy in the cycle of its last write and idle from the next, so
+slice k's ``west_busy`` is high last in cycle 7+k. Each slice to the west adds
+one register, so ``u_slice0``'s ``west_busy`` is high last in cycle 7+2k, and
+``seq_idle``, registered from it, is high from cycle 9+2k. The lag after the
+write is 3+k cycles. While a contribution travels east one slice a cycle, busy
+travels west one slice a cycle, so ``u_slice0``'s ``west_busy`` shows a
+contribution bound for slice k only every other cycle until it arrives. The
+top's own busy therefore covers the transfer cycle, the skid buffers, cycles
+t+1 to t+1+2k after a send to slice k in cycle t, and a spill line from the
+cycle after it leaves ``u_slice0`` until the cycle after its W transfer. This
+cover ends before the busy chain's own tail, so the lag stays 3+k cycles, and
+``seq_idle`` is low from cycle 1. After a lone spill line it rises 3 cycles
+after the W transfer.
+
+Router throughput and sustained rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On uniform keys each port head targets one of four slices at random. Port 0 is
+always sent. Port 1 is sent unless it targets port 0's slice, which happens in
+one cycle of four, and port 0's head is new in every cycle. The router
+therefore sends 1.75 contributions a cycle, each slice taking about 0.44 (0.47
+for the busiest slice of the uniform workload).
+
+A slice needs a read and a write-back on a single-port bank for every update to
+an existing slot, and the read goes first. Fed one such update a cycle on
+random slots, a slice that reads in a fraction x of the cycles can write in the
+other 1-x cycles and in about half of the reading ones, so x <= 1 - x/2 and it
+sustains at most 2/3 of a contribution a cycle, at any window depth. New slots
+and forwarded repeats need no read and raise that figure, and a stream whose
+reads alternate banks runs at one a cycle from ``FWD_DEPTH`` = 3. The slice's
+unit testbench (``tests/unit/scw_slice_unit_tb.sv``, seeds 1 and 2) measured
+256 contributions to random slots in 301 to 320 cycles at every depth, and an
+alternating stream at one a cycle at depths 4 and 6. The slice load of the
+workload stays below these rates, so the target of 1.5 leaves 0.25 a cycle for
+credits and window stalls.
+
+Forwarding window depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With one read a cycle, the read stage in cycle n sees the update read in cycle
+n-1 in the add stage and the updates read in cycles n-2 to n-``FWD_DEPTH``
+in entries 0 to ``FWD_DEPTH``-2, so a repeat up to ``FWD_DEPTH`` reads back
+is forwarded and its read skipped. A repeat further back reads the SRAM, which
+then holds the update, because an unwritten update never leaves the window. A
+forwarded repeat issues no read, which frees the bank, so a repeat never stalls
+by itself.
+
+The window fills when reads keep the bank of the oldest unwritten update busy.
+An update read in cycle m enters the window at the end of cycle m+1 and can be
+written from cycle m+2. If the reads of cycles m+2 to m+``FWD_DEPTH`` all use
+its bank, it is still unwritten in cycle m+1+``FWD_DEPTH`` with a full window,
+and the pipeline stalls once, which writes it. An update is therefore written
+by cycle m+1+``FWD_DEPTH`` at the latest. A repeat up to ``FWD_DEPTH`` reads
+later is forwarded, one exactly ``FWD_DEPTH``\ +1 reads later waits one cycle
+when that stall occurs, and one further back always finds the update written.
+At ``FWD_DEPTH`` = 2 a repeat within four cycles thus stalls at most once, and
+only when the read between the two used the same bank. At 4 a stall takes three
+reads in a row on one bank, and at 6 five.
+
+The table gives the stalls, from stepping these rules cycle by cycle, for a
+directed stream at one contribution a cycle into one slice: slot A, then d-1
+other existing slots, then A again. The stalls come from the reads between the
+two contributions to A, and the same stream with another existing slot of A's
+bank in place of the second A gives the same count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FWD_DEPTH``
+     - others in A's bank, d = 1 to 8
+     - others in the other bank, d = 1 to 8
+   * - 2
+     - 0 0 1 2 3 4 5 6
+     - 0 0 0 1 2 3 4 5
+   * - 4
+     - 0 0 0 0 1 2 3 4
+     - 0 0 0 0 0 1 2 3
+   * - 6
+     - 0 0 0 0 0 0 1 2
+     - 0 0 0 0 0 0 0 1
+
+The depth is the slice's main size parameter, and 2 to 6 are accepted. One
+synthesis of the same slice RTL at each depth (``make
+build/scw_slice_fwdN/synth.v``) gave these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FWD_DEPTH``
+     - cells
+     - registers
+     - cell area (um2)
+   * - 2
+     - 20,949
+     - 8,038
+     - 9,903
+   * - 4
+     - 23,479
+     - 9,112
+     - 10,389
+   * - 6
+     - 24,905
+     - 10,185
+     - 10,801
+
+Each entry holds 520 bits and adds about 537 registers. The design uses
+``FWD_DEPTH`` = 6, the deepest accepted, for two reasons. First, a deeper window
+forwards repeats further back and stalls less on streams to one bank: a
+full-window stall needs five reads in a row on one bank against three at 4, and
+in the stall table the same-bank repeats at d = 5 to 8 stall 1, 2, 3 and 4
+times at depth 4 against 0, 0, 1 and 2 at depth 6. The depth does not raise the
+rate on random slots, which the write-back sets (Router throughput and
+sustained rate). Second, at 24,905 cells the slice stays within the planned
+27,000.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C with 5% OCV and 28 ps of setup uncertainty a core path
+has 909 ps. The figures below are planning estimates. The slack measured by
+synthesis and placement is recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - path
+     - estimate
+     - note
+   * - accumulate: SRAM clock to output, bank or window select, 32-bit add,
+       saturation, window register
+     - about 820 ps
+     - LVT adders. SRAM output 218 ps typical, 240 ps with the 10% derate of
+       a typical-only view. RVT misses by about 40 ps
+   * - tag: compare, bypass, allocate, tag write
+     - about 680 ps
+     -
+   * - router to ``u_slice0``, with the credit check
+     - about 650 ps
+     - sets the slices' west input budget
+   * - slice-to-slice hop
+     - about 300 ps
+     -
+
+The top's port budgets leave 534 ps inside for the contribution ports, 439 ps
+for AXI, 394 ps for the sequencer and 1,325 ps for AHB, so every top port has a
+register next to its pins.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's budgets follow from the router's path and the hop. Every eastward
+input is registered at the west edge and gets the router's 650 ps, which leaves
+259 ps inside. An eastward output is that register passed across the slice, and
+its budget is the next slice's 259 ps plus 20 ps for the channel. Westward
+chain outputs come from a register at the west edge, because the router uses a
+returning credit in the cycle it arrives. Their budget leaves 209 ps inside, and
+the top 441 ps from ``u_slice0``'s credit pins to its lane target pins.
+Westward inputs get the next slice's 209 ps plus the channel. Every -min delay
+is 0.
+
+The lane registers have no clock gate. A gate enabled by the incoming target
+bits would be clocked a subtree's delay, about 160 ps at SS, before the
+registers whose mean arrival the budgets count from, and the slice's first
+clock tree missed its enable setup by up to 83 ps within the 650 ps budget. An
+enable from a register would cost a cycle that the latency bound cannot spare.
+The key and partial-sum registers of both lanes therefore load in every cycle,
+and their clock power is the cost (Power below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 12 38
+
+   * - slice port group
+     - dir
+     - delay (ps)
+     - reason
+   * - ``west_lane*``, ``west_drain_req_*``, ``west_spill_hold``
+     - in
+     - 650
+     - router and credit check at the top, registered at the west edge
+   * - ``east_lane*``, ``east_drain_req_*``, ``east_spill_hold``
+     - out
+     - 280
+     - channel plus the next slice's west input path
+   * - ``west_credit``, ``west_busy``, ``west_drain_*``
+     - out
+     - 700
+     - the top uses the credit in its arrival cycle
+   * - ``east_credit``, ``east_busy``, ``east_drain_*``
+     - in
+     - 230
+     - the next slice's clock to output plus the channel
+   * - ``core_rst``
+     - in
+     - 450
+     - driven from a register on the spine, spread to every flop inside
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - constant
+     - held by case analysis in functional mode
+   * - every data port, shift mode
+     - in, out
+     - 3,000
+     - 30% of the 10 ns shift period, as at the top
+
+Revisions
+---------
+
+Two revisions follow the base design and change only the top's router. The
+slices stay frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - revision
+     - change
+   * - ECO 1
+     - per-slice round-robin in place of fixed priority, with one state flop
+       per slice. When both heads target a slice, the port that lost the last
+       such tie at that slice goes first
+   * - ECO 2
+     - a contribution whose key is 32'hFFFF_FFFF is accepted at its port and
+       dropped at the router, so it spends no credit and allocates no slot
+
+Verification
+------------
+
+The reference model (``model/scw_model.py``) is transaction level. It takes
+contributions in the router's send order, gives the lines of each flush, and
+writes the testbench's cases.
+
+Two Murphi models check the accumulate protocol at the smallest sizes at which
+requests collide: the pipeline model steps one slice cycle by cycle with all
+its tables, and the message model covers the messages between the router, the
+slices and the flush unit. Their sizes, what they leave out, their runs and
+their findings are given in the model document (Protocol models). Each known
+bad variant of a model fails, and each counterexample is a directed case of a
+testbench run below.
+
+Assertions in the slice check the rules it relies on: the input queue is never
+pushed when full, the router never sets bit 0 on both lanes in one cycle, a
+drain response never meets an entry from the east, and no read finds an update
+that is neither written nor held. Each was seen to fire in the slice's unit
+testbench on a bad input.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench is self-checking and has twelve runs. Its AXI slave starts with
+stale data in memory, clears each tile's region before the tile and adds spill
+lines with saturation. In the cases below A, B and C share one set of one
+slice, X lies in the other bank of that slice, and the contributions are sent
+on port 0 in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - checks
+   * - ``workload``
+     - the uniform workload, every line against the model, and the sustained
+       rate (figure ``sustained_rate``)
+   * - ``latency``
+     - a lone contribution to each slice, the write cycle from ``seq_idle``
+       less the lag (figure ``write_latency_cycles``), and a stream to
+       ``u_slice3`` whose reads alternate banks, which must be accepted at one
+       a cycle
+   * - ``repeats``
+     - repeats to one slot at distances 1 to 8, with the sums checked and the
+       stalls measured at the ports against the rules under Forwarding window
+       depth. It includes the window counterexamples A, B, A, A, B at
+       ``FWD_DEPTH`` = 2 and A, B, B, C, B, B, A at 4, where C spills
+   * - ``bank_conflict``
+     - c0 to c(``FWD_DEPTH``\ +1) back to back to distinct existing slots of
+       bank 0 in ``u_slice0`` (c0 to c7 at 6), so that the window fills while
+       the add stage holds an update, and the add-stall counterexample A, B, X,
+       C, A, A, B, where C spills
+   * - ``spill_storm``
+     - A and B fill one set of ``u_slice3``, then C at one a cycle with
+       ``axi_wready`` held low for more than 64 spill lines, then released.
+       Every C contribution appears as exactly one spill line, and none is
+       lost
+   * - ``saturation``
+     - both ports on one key near the INT32 limits, in send order
+   * - ``tile_done``
+     - tile-done in the cycle of a port 1 conflict, one contribution to
+       ``u_slice3`` in the tile-done cycle, and a flush of a full table (512
+       lines in drain order, none missing or repeated) with its cycles
+       counted
+   * - ``axi_backpressure``
+     - a full-table flush with ``axi_wready`` and ``axi_awready`` stalls
+   * - ``ahb``
+     - every register, ERROR cases and the STATUS clear
+   * - ``core_reset``
+     - a core reset between edges with valid high, in mid-burst and in
+       mid-traffic, then a new tile, and a transfer in the first cycle the
+       ports open
+   * - ``fabric_reset``
+     - a fabric reset after odd and even numbers of writes, with traffic
+       running, and an access in the first cycle after the reset ends
+   * - ``tile_sequence``
+     - tiles back to back, the next tile's registers written during the
+       current one, a spill right after ``seq_flush_done``, the new-slot
+       counterexample (X, X, tile end, then X first in the next tile) and the
+       tag-bypass one (B alone in one tile, then A, B in the next)
+
+The signed-off build has ``FWD_DEPTH`` = 6. The ``repeats`` run at depths 2
+and 4 needs a build of its own with the define ``SCW_FWD_DEPTH``.
