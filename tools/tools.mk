@@ -72,3 +72,7 @@ define equivalence
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|differen' run.log | tail -3; exit $$status
 endef
+
+# netlist simulation with the kit's cell views
+SIM_NETLIST := -nospecify
+sim_library = $(addprefix -v ,$(1))
