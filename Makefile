@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_FILES := $(call design_files,scw_slice)
+TOP_FILES := $(call design_files,scw_top)
+
+LEVEL ?= scw_slice
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+include model/model.mk
+include model/cases.mk
+include tests/checks.mk
+
+SIGNOFF := signoff
+
+.PHONY: synth-slice synth-top place-slice place-top equiv ci signoff signoff-slice signoff-top early-slice early-top
+
+# synthesis
+synth-slice: build/scw_slice/synth.v
+synth-top: build/scw_top/synth.v
+
+# other forwarding window sizes, as in make build/scw_slice_fwd2/synth.v
+
+# placement
+place-slice: build/scw_slice/2_place.def
+place-top: build/scw_top/2_place.def
+
+# equivalence, as in make equiv LEVEL=scw_slice EQUIV_NETLIST=build/scw_slice/2_place.v
+equiv: build/$(LEVEL)/synth.v $(EQUIV_NETLIST)
+	$(equivalence)
+
+# constraints and taps before routing
+early-slice: build/scw_slice/2_place.def
+	$(SIGNOFF) run signoff/scw_slice.toml --early $< --out build/signoff/scw_slice.early
+
+early-top: build/scw_top/synth.v
+	$(SIGNOFF) run signoff/scw_top.toml --early $< --out build/signoff/scw_top.early
+
+# continuous integration, without the installs of a fresh machine
+ci:
+	CI_INSTALL=0 bash .ci/run
+
+# sign-off of both levels, slice first, outside CI
+signoff: signoff-slice signoff-top
+
+signoff-slice: build/scw_slice/6_final.def build/scw_slice/6_final.gds
+	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice
+
+signoff-top: signoff-slice build/scw_top/6_final.def build/scw_top/6_final.gds
+	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top
+
+# hand-off views for chip integration
+CORNER_NAMES := SS TT FF
+VIEW_FILES := build/scw_top/6_final.gds build/scw_top/6_final.v build/scw_top/scw_top.lef \
+	$(foreach corner,$(CORNER_NAMES),build/scw_top/scw_top_$(corner).lib build/scw_top/6_final_$(corner).spef) \
+	constraints/scw_top.func.sdc constraints/scw_top.shift.sdc
+
+.PHONY: views
+views: $(VIEW_FILES)
+	mkdir -p build/views
+	cp $^ build/views/
+
+# crossings of the synthesized top, before its layout
+build/scw_top/linked.def: build/scw_top/synth.v tests/link_netlist.tcl flow/settings.tcl flow/read.tcl
+	env LEVEL=scw_top $(PNR) tests/link_netlist.tcl > build/scw_top/linked.log 2>&1 || { tail -20 build/scw_top/linked.log; exit 1; }
+
+.PHONY: crossings-top
+crossings-top: build/scw_top/linked.def
+	$(SIGNOFF) run signoff/scw_top.toml -D stage=linked --only crossings --out build/signoff/scw_top.crossings

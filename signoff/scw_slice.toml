@@ -1,0 +1,95 @@
+include = "signoff/scw_slice.limits.toml"
+design = "designs/scw_slice.json"
+
+# CI judges the placed database with -D stage=2_place
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/scw_slice/synth.v"
+def = "build/scw_slice/$stage.def"
+gds = "build/scw_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scw_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scw_slice.shift.sdc"]
+
+# the slice's port budgets, as the specification derives them (Slice port budgets)
+[[timing.port]]
+name = ["west_lane0_*", "west_lane1_*", "west_drain_req_*", "west_spill_hold"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["east_lane0_*", "east_lane1_*", "east_drain_req_*", "east_spill_hold"]
+modes = ["func"]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = ["east_credit*", "east_busy", "east_drain_valid", "east_drain_spill", "east_drain_hit", "east_drain_origin*", "east_drain_tag*", "east_drain_set*", "east_drain_line*"]
+modes = ["func"]
+input_ns = [0.0, 0.23]
+
+[[timing.port]]
+name = ["west_credit*", "west_busy", "west_drain_valid", "west_drain_spill", "west_drain_hit", "west_drain_origin*", "west_drain_tag*", "west_drain_set*", "west_drain_line*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["core_rst", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["west_scan_in*", "east_scan_ret_in*", "east_scan_out*", "west_scan_ret_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["west_scan_in*", "east_scan_ret_in*", "east_scan_out*", "west_scan_ret_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[[allow]]
+what = "constant_output"
+names = ["east_lane0_target[3]", "east_lane1_target[3]", "east_drain_req_target[3]"]
+reason = "the one-hot targets move down one place at each slice, so the top bit leaves every slice as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["east_credit[3]", "east_drain_origin[3]"]
+reason = "credit and origin vectors move up one place at each slice, so the top bit from the east falls off"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode only selects the reset source, and the slice takes its reset already synchronized from the top"
