@@ -3,10 +3,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 CORNERS := SS TT FF
+REPAIR_CORNERS := SS FF
 
 FLOW_COMMON := flow/settings.tcl flow/read.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.py
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
+# stage outputs are kept even where make sees them as intermediate
+.PRECIOUS: build/%/2_place.odb build/%/3_cts.odb build/%/3_cts.def build/%/4_route.odb build/%/4_route.def build/%/6_final.odb
+
 SLICE_VIEWS := build/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),build/scw_slice/scw_slice_$(corner).lib)
 
 define run_stage
@@ -28,10 +32,22 @@ build/%/2_place.odb build/%/2_place.def build/%/2_place.v &: build/%/1_floorplan
 	grep -E '^(wns|tns|Design area|scan_stitch:|spares:|\[INFO GRT-90(10|11)\])' build/$*/2_place.log || true
 
 # slice views, one session a corner
-build/scw_slice/scw_slice_%.lib: build/scw_slice/2_place.odb constraints/scw_slice.func.sdc flow/abstract.tcl $(FLOW_COMMON)
-	$(call run_stage,scw_slice,abstract,CORNER=$*,abstract_$*)
+# They come from the routed slice; SLICE_VIEW_STAGE=2_place gives placement views for an early top.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_INPUTS = build/scw_slice/$(SLICE_VIEW_STAGE).odb \
+	$(if $(filter 2_place,$(SLICE_VIEW_STAGE)),,build/scw_slice/$(SLICE_VIEW_STAGE)_$*.spef)
+
+.SECONDEXPANSION:
+build/scw_slice/scw_slice_%.lib: $$(SLICE_VIEW_INPUTS) constraints/scw_slice.func.sdc flow/abstract.tcl $(FLOW_COMMON)
+	$(call run_stage,scw_slice,abstract,CORNER=$* STAGE=$(SLICE_VIEW_STAGE),abstract_$*)
 
 build/scw_slice/scw_slice.lef: build/scw_slice/scw_slice_SS.lib
+
+# views of the routed top for chip integration
+build/scw_top/scw_top_%.lib: build/scw_top/6_final.odb build/scw_top/6_final_%.spef constraints/scw_top.func.sdc flow/abstract.tcl $(FLOW_COMMON)
+	$(call run_stage,scw_top,abstract,CORNER=$* STAGE=6_final,abstract_$*)
+
+build/scw_top/scw_top.lef: build/scw_top/scw_top_SS.lib
 
 # pictures
 build/%/2_place.png: build/%/2_place.def flow/picture.tcl
@@ -39,13 +55,54 @@ build/%/2_place.png: build/%/2_place.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null \
 	    || { tail -20 build/$*/picture.log; exit 1; }
 
+build/%/6_final.png: build/%/6_final.def flow/picture.tcl
+	env LEVEL=$* STAGE=6_final FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_final.log 2>&1 < /dev/null \
+	    || { tail -20 build/$*/picture_final.log; exit 1; }
+
 # floorplan and scan targets
 .PHONY: check-targets pictures
 check-targets: build/$(LEVEL)/2_place.def
 	$(PYTHON) tests/check_floorplan.py --level $(LEVEL) --build build/$(LEVEL)
 
-pictures: build/scw_slice/2_place.png build/scw_top/2_place.png
+pictures: build/scw_slice/2_place.png build/scw_top/2_place.png build/scw_slice/6_final.png build/scw_top/6_final.png
 
 # bump sources of the top
 signoff/scw_top.sources.toml: build/scw_top/1_floorplan.def flow/bumps.py flow/settings.tcl
 	$(PYTHON) flow/bumps.py --supply build/scw_top/supply_shapes.txt --def $< --out $@
+
+# clock tree, repaired at the slow and fast corners
+build/%/3_cts.odb build/%/3_cts.def &: build/%/2_place.odb constraints/%.func.sdc $(FLOW_COMMON) flow/cts.tcl
+	$(call run_stage,$*,cts,TIMING_CORNERS="$(REPAIR_CORNERS)",3_cts)
+	grep -E '^(cts:|wns|tns|worst slack)' build/$*/3_cts.log || true
+
+# global and detailed route
+build/%/4_route.odb build/%/4_route.def &: build/%/3_cts.odb constraints/%.func.sdc $(FLOW_COMMON) flow/route.tcl
+	$(call run_stage,$*,route,TIMING_CORNERS="$(REPAIR_CORNERS)",4_route)
+	grep -E '^route:|GRT-90(10|11)' build/$*/4_route.log || true
+	grep -E 'DRT-0199' build/$*/4_route.log | tail -1
+
+# fill, final database, netlist and parasitics
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final_SS.spef build/%/6_final_TT.spef build/%/6_final_FF.spef &: \
+    build/%/4_route.odb constraints/%.func.sdc $(FLOW_COMMON) flow/final.tcl
+	$(call run_stage,$*,final,TIMING_CORNERS="$(REPAIR_CORNERS)",6_final)
+	grep -E '^final:' build/$*/6_final.log || true
+
+# GDS, with the kit's cells and at the top the routed slices
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+build/scw_slice/6_final.gds: build/scw_slice/6_final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top scw_slice --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) --out $@ > build/scw_slice/gds.log 2>&1 \
+	    || { tail -20 build/scw_slice/gds.log; exit 1; }
+	cat build/scw_slice/gds.log
+
+build/scw_top/6_final.gds: build/scw_top/6_final.def build/scw_slice/6_final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top scw_top --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS) build/scw_slice/scw_slice.lef,--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) build/scw_slice/6_final.gds,--gds $(gds)) --out $@ > build/scw_top/gds.log 2>&1 \
+	    || { tail -20 build/scw_top/gds.log; exit 1; }
+	cat build/scw_top/gds.log

@@ -22,7 +22,7 @@ set y_grid 2.16
 
 # slice outline
 set slice_rows 592
-set slice_width 155.520
+set slice_width 160.704
 set slice_utilization 0.46
 
 # slice macros
@@ -113,3 +113,33 @@ set router_regexp {^u_router}
 set spare_cells {NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx2_ASAP7_75t_R 6 AND4x1_ASAP7_75t_R 4 OR4x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4}
 set spare_inputs_per_tie 16
 set flop_room {4.32 1.08}
+
+# clock tree
+# A skew limit of 0 asks for no skew on purpose, so that repair keeps the tree as built: port
+# budgets count from the mean arrival, and port registers must stay near it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 0
+set clock_max_slew 55
+set clock_wire_layer M5
+set clock_ndr clock_double
+
+# SRAM clock pins
+set sram_clock_masters {fakeram7_64x256 fakeregfile_64x64}
+set sram_clock_reach 40.0
+set sram_buffer_offset 2.5
+set sram_clock_tolerance 15.0
+
+# repair after the tree
+# Slew and load margins cover the sign-off extraction, which reads some nets about 10% heavier.
+set setup_margin 5
+set hold_margin 10
+set slew_margin 15
+set cap_margin 10
+set late_gate_master ICGx2_ASAP7_75t_SL
+
+# routing
+set route_start_slack -60.0
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

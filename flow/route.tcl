@@ -1,0 +1,88 @@
+source flow/settings.tcl
+source flow/read.tcl
+read_db $build_dir/3_cts.odb
+set block [ord::get_db_block]
+
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
+read_layout_constraints $sdc 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+if {$level eq "scw_top"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set signal_layers $top_signal_layers
+  set clock_layers $clock_layers_top
+} else {
+  set signal_layers $slice_signal_layers
+  set clock_layers $clock_layers_slice
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* TAPCELL* DECAP* FILLER*}
+
+proc report_stage {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts "route: $label $name setup [format %.1f [worst_slack -max -scene $name]] hold [format %.1f [worst_slack -min -scene $name]]"
+  }
+}
+
+# global route
+# Without -allow_congestion the router stops on overflow, so no detailed route starts on one.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/4_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair on global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  with_scan_enable_free {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "repaired global route"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Detailed routing starts only near timing closure, because repair on routed wires mends small misses only.
+set worst [worst_slack -max]
+if {$worst < $route_start_slack} {
+  error "route: setup misses by [format %.1f [expr {-$worst}]] ps at global route, beyond the $route_start_slack ps at which detailed routing starts"
+}
+
+# detailed route
+global_connect
+detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
+
+# repair on extracted wires
+# Hold at the ports moves most from the estimates, once the clock nets are routed.
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -all_gains \
+  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -output_drc $build_dir/4_route_drc.rpt]
+report_stage "routed"
+
+# shift hold on extracted wires
+# The repair above times the functional mode alone, so scan paths get their own hold pass.
+with_scan_enable_free {
+  report_stage "routed, scan_en free,"
+  if {[worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_stage "routed after shift hold repair, scan_en free,"
+  }
+}
+detailed_route -check_only
+
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def

@@ -1,0 +1,126 @@
+# own checks of the targets, the scan chains and flat timing
+# CHECK_STAGE=2_place runs them on the placed levels, the default on the final ones.
+CHECK_STAGE ?= 6_final
+CHECKS_DIR := build/checks
+SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_STAGE)
+FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_STAGE)
+
+.PHONY: check-targets-all check-targets-cases scan-shift scan-shift-slice scan-shift-top scan-shift-broken flat-timing
+
+# targets that sign-off does not measure
+# The floorplan check holds the outline, channels, utilization and each level's SLVT share at placement.
+check-targets-all: build/scw_slice/$(CHECK_STAGE).def build/scw_top/$(CHECK_STAGE).def
+	status=0; \
+	for level in scw_slice scw_top; do \
+	    $(PYTHON) tests/check_floorplan.py --level $$level --build build/$$level || status=1; \
+	done; \
+	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) || status=1; \
+	exit $$status
+
+# the target check on made-up levels in tests/cases/targets, which must fail exactly the listed items
+TARGET_CASES := tests/cases/targets
+
+check-targets-cases:
+	mkdir -p $(CHECKS_DIR)
+	for reports in signoff signoff_stale; do \
+	    expected=$(TARGET_CASES)/expected$${reports#signoff}.txt; \
+	    $(PYTHON) tests/check_targets.py --stage 6_final --build $(TARGET_CASES)/build --signoff $(TARGET_CASES)/$$reports \
+	        --flat $(TARGET_CASES)/flat > $(CHECKS_DIR)/targets_$$reports.log; \
+	    status=$$?; \
+	    cat $(CHECKS_DIR)/targets_$$reports.log; \
+	    [ $$status -eq 1 ] || { echo "check_targets.py gave exit $$status on $$reports"; exit 1; }; \
+	    diff <(grep '^FAIL' $(CHECKS_DIR)/targets_$$reports.log | cut -d: -f1) $$expected || exit 1; \
+	done
+
+# kit cell models
+# The kit models only its RVT cells. LVT and SLVT cells have the same functions, so their models
+# are copies under the other names.
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODEL_FILES := $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_CELL_MODELS)/empty.v
+LOW_VT_MODELS := $(foreach vt,L SL,$(patsubst %.v,$(CHECKS_DIR)/cells/%_$(vt).v,$(notdir $(KIT_MODEL_FILES))))
+
+$(CHECKS_DIR)/cells/%_L.v: $(KIT_CELL_MODELS)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_DIR)/cells/%_SL.v: $(KIT_CELL_MODELS)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+$(CHECKS_DIR)/cells.f: $(LOW_VT_MODELS)
+	$(if $(SIM_NETLIST),,$(error tools/tools.mk gives no SIM_NETLIST and sim_library for netlist runs))
+	printf '%s\n' $(call sim_library,$(KIT_MODEL_FILES) $(LOW_VT_MODELS)) > $@
+
+# scan shift
+# Every chain is shifted with scan_en and scan_mode held at 1. The top runs with four copies of the
+# slice's netlist of the same stage, and each run sums its chains against the scan flops of its netlists.
+SCAN_FLOP := ^\s*SDFHx[0-9]+_ASAP7_75t_(R|L|SL)\s
+SCAN_SOURCES := rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_64x64.sv tests/scan_shift/scan_chain_check.sv
+scan_flops = $$(grep -cE '$(SCAN_FLOP)' $(1))
+
+# run folder, testbench, netlists, scan flops
+define shift_chains
+	$(if $(SIM_NETLIST),,$(error tools/tools.mk gives no SIM_NETLIST for netlist runs))
+	printf '%s\n' -f $(CHECKS_DIR)/cells.f $(SCAN_SOURCES) $(3) tests/scan_shift/$(2).sv > $(1)/files.f
+	$(call simulate,$(2),$(1)/files.f,$(SIM_NETLIST) +scan_flops=$(4),$(1)/shift.log)
+	grep -E '^(chain|scan flops)' $(1)/shift.log
+	tail -1 $(1)/shift.log | grep -qx 'SCAN PASS'
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+# netlists are copied first, so that a stage written meanwhile cannot change a run
+scan-shift-slice: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
+	rm -rf $(SCAN_DIR)/scw_slice
+	mkdir -p $(SCAN_DIR)/scw_slice
+	cp build/scw_slice/$(CHECK_STAGE).v $(SCAN_DIR)/scw_slice/scw_slice.v
+	$(call shift_chains,$(SCAN_DIR)/scw_slice,scan_shift_slice_tb,$(SCAN_DIR)/scw_slice/scw_slice.v,$(call scan_flops,$(SCAN_DIR)/scw_slice/scw_slice.v))
+
+TOP_SCAN_DIR = $(SCAN_DIR)/scw_top
+TOP_SCAN_FLOPS = $$(( $(call scan_flops,$(TOP_SCAN_DIR)/scw_top.v) + 4 * $(call scan_flops,$(TOP_SCAN_DIR)/scw_slice.v) ))
+
+scan-shift-top: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v
+	rm -rf $(TOP_SCAN_DIR)
+	mkdir -p $(TOP_SCAN_DIR)
+	cp build/scw_slice/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_slice.v
+	cp build/scw_top/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_top.v
+	$(call shift_chains,$(TOP_SCAN_DIR),scan_shift_top_tb,$(TOP_SCAN_DIR)/scw_slice.v $(TOP_SCAN_DIR)/scw_top.v,$(TOP_SCAN_FLOPS))
+
+# Chains broken on purpose must fail: one flop bypassed, which only the flop count shows, and one
+# scan input moved to the flop's functional data.
+scan-shift-broken: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
+	for mode in skip cut; do \
+	    rm -rf $(SCAN_DIR)/broken_$$mode && mkdir -p $(SCAN_DIR)/broken_$$mode || exit 1; \
+	    $(PYTHON) tests/scan_shift/break_chain.py --netlist build/scw_slice/$(CHECK_STAGE).v --mode $$mode \
+	        --out $(SCAN_DIR)/broken_$$mode/scw_slice.v || exit 1; \
+	    printf '%s\n' -f $(CHECKS_DIR)/cells.f $(SCAN_SOURCES) $(SCAN_DIR)/broken_$$mode/scw_slice.v \
+	        tests/scan_shift/scan_shift_slice_tb.sv > $(SCAN_DIR)/broken_$$mode/files.f; \
+	    flops=$$(grep -cE '$(SCAN_FLOP)' $(SCAN_DIR)/broken_$$mode/scw_slice.v); \
+	    if ( $(call simulate,scan_shift_slice_tb,$(SCAN_DIR)/broken_$$mode/files.f,$(SIM_NETLIST) +scan_flops=$$flops,$(SCAN_DIR)/broken_$$mode/shift.log) ) > /dev/null; then \
+	        echo "broken chain ($$mode) was not found"; exit 1; \
+	    fi; \
+	    tail -1 $(SCAN_DIR)/broken_$$mode/shift.log | grep -qx 'SCAN FAIL' || exit 1; \
+	    echo "broken chain ($$mode) found:"; grep -E '^ERROR' $(SCAN_DIR)/broken_$$mode/shift.log; \
+	done
+
+# flat timing
+# Both levels' netlists of the stage, the top linked with four slices, each with its own parasitics, in every
+# mode and corner, beside the top timed against the slice's view. Placed levels bring placement estimates.
+FLAT_RUNS := $(foreach view,flat abstract,$(foreach mode,func shift,$(foreach corner,SS FF,$(view)_$(mode)_$(corner))))
+
+flat-timing: build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v $(SLICE_VIEWS)
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	$(if $(filter 2_place,$(CHECK_STAGE)),for level in scw_slice scw_top; do \
+	    env LEVEL=$$level OUT=$(FLAT_DIR) $(PNR) tests/estimate_parasitics.tcl > $(FLAT_DIR)/estimate_$$level.log 2>&1 \
+	        || { tail -20 $(FLAT_DIR)/estimate_$$level.log; exit 1; }; \
+	done)
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    set -- $$(echo $$run | tr _ ' '); \
+	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
+	        > $(FLAT_DIR)/$$run.log 2>&1 || { tail -20 $(FLAT_DIR)/$$run.log; status=1; }; \
+	    grep '^flat_timing:' $(FLAT_DIR)/$$run.log; \
+	done; \
+	$(PYTHON) tests/flat_summary.py --dir $(FLAT_DIR) || status=1; \
+	exit $$status
