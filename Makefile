@@ -36,7 +36,7 @@ equiv: build/$(LEVEL)/synth.v $(EQUIV_NETLIST)
 early-slice: build/scw_slice/2_place.def
 	$(SIGNOFF) run signoff/scw_slice.toml --early $< --out build/signoff/scw_slice.early
 
-early-top: build/scw_top/synth.v
+early-top: build/scw_top/synth.v $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/scw_top.toml --early $< --out build/signoff/scw_top.early
 
 # continuous integration, without the installs of a fresh machine
@@ -64,7 +64,7 @@ views: $(VIEW_FILES)
 	cp $^ build/views/
 
 # crossings of the synthesized top, before its layout
-build/scw_top/linked.def: build/scw_top/synth.v tests/link_netlist.tcl flow/settings.tcl flow/read.tcl
+build/scw_top/linked.def: build/scw_top/synth.v $(SLICE_VIEWS) tests/link_netlist.tcl flow/settings.tcl flow/read.tcl
 	env LEVEL=scw_top $(PNR) tests/link_netlist.tcl > build/scw_top/linked.log 2>&1 || { tail -20 build/scw_top/linked.log; exit 1; }
 
 .PHONY: crossings-top
