@@ -32,6 +32,7 @@
     "top": "scw_tb",
     "files": [
       "rtl/scw_reset_sync.sv",
+      "rtl/scw_slice_reset.sv",
       "rtl/scw_sync.sv",
       "rtl/scw_skid.sv",
       "rtl/scw_router.sv",

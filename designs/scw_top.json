@@ -15,6 +15,7 @@
     "rtl/scw_slice_drain.sv",
     "rtl/scw_slice.sv",
     "rtl/scw_reset_sync.sv",
+    "rtl/scw_slice_reset.sv",
     "rtl/scw_sync.sv",
     "rtl/scw_skid.sv",
     "rtl/scw_router.sv",

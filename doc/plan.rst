@@ -334,8 +334,8 @@ Resets
 Each reset has a synchronizer (``scw_reset_sync``) in its own domain and one
 in the other domain for the far end of the crossing. A synchronizer's output is
 asserted asynchronously and released on the second rising edge of its clock.
-Every other flop has a synchronous reset, because ASAP7's scan flops have no
-asynchronous reset. The handshake and sequencer outputs are ANDed with the
+Every other flop but the four slice reset registers has a synchronous reset,
+because ASAP7's scan flops have no asynchronous reset. The handshake and sequencer outputs are ANDed with the
 synchronizer output, so they fall with ``core_rst_n`` without a clock edge and
 are low from power-up. Both clocks must run while a reset is asserted, for the
 time given in the integration notes, so that every synchronous reset, those of
@@ -344,10 +344,13 @@ the far end of the crossing included, has edges to act on.
 ``core_rst_n`` alone clears the core domain: the pipelines, the valid flops,
 the credits (the router holds ``IN_DEPTH`` for every slice again), the flush
 and staging state, the AXI writer, STATUS, the counters, and both tile register
-sets. Slice k's ``core_rst`` comes from the same synchronizer through k+1
-registers on the spine, so the slices leave reset one after another from west
-to east. The top's own logic is held in reset until ``u_slice3`` leaves it, so
-the ports stay closed until every core-domain register is out of reset.
+sets. Each slice's ``core_rst`` comes from a register of its own on the spine
+beside it (``scw_slice_reset``). The reset pin clears that register at once,
+and it follows the synchronizer one edge later, so a slice is in reset from
+the pin's first low level, with no clock edge needed, and leaves it one cycle
+after the top's own logic. A contribution that the ports accept in their first
+open cycle reaches a slice only after that. An asserting edge that needed a
+clock would leave the slices undefined at the first edge after power-up.
 Contributions not yet written are lost, and a burst in progress is cut, so the
 AXI slave side is reset with ``core_rst_n``. The fabric domain keeps running.
 Its accesses to core-side registers get ERROR until the crossing is idle again.

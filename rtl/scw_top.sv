@@ -86,12 +86,19 @@ module scw_top
   );
 
   // one reset register per slice, placed on the spine beside it
+  // Each is cleared by the reset pin itself, because a slice whose reset waited for a clock edge
+  // would spend the first edge after power-up with an undefined reset.
   logic [NUM_SLICES-1:0] slice_reset;
   logic                  core_reset;
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < NUM_SLICES; k++)
-      slice_reset[k] <= !core_rst_n_sync;
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_slice_reset
+    scw_slice_reset u_reset (
+      .clk        (core_clk),
+      .rst_n_async(core_rst_n),
+      .rst_n_sync (core_rst_n_sync),
+      .scan_mode  (scan_mode),
+      .reset      (slice_reset[k])
+    );
   end
 
   assign core_reset = !core_rst_n_sync;

@@ -5,6 +5,7 @@ rtl/scw_sram_64x256.sv
 rtl/scw_sram_64x64_2p.sv
 rtl/scw_clock_gate.sv
 rtl/scw_reset_sync.sv
+rtl/scw_slice_reset.sv
 rtl/scw_sync.sv
 rtl/scw_lane_hop.sv
 rtl/scw_input_queue.sv
