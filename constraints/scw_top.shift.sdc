@@ -59,6 +59,15 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $port_delay $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# asynchronous resets
+# the tester holds both reset pins released while it shifts, and the eight synchronizer flops that they clear are
+# off the chains and bypassed by scan_mode, so a release has no removal check and only the assertion is bounded
+set reset_pins [get_ports {core_rst_n fabric_rst_n}]
+# bound on the asserting edge of both resets
+set_max_delay $shift_period -ignore_clock_latency -from $reset_pins
+# no removal check on the asynchronous resets
+set_false_path -hold -from $reset_pins
+
 # configuration crossing
 # the functional crossings keep their bounds in shift mode, where the flops take SI and not these paths, so each path
 # is bounded by the shift period without the clock trees and has no hold check, since the two trees are not balanced
