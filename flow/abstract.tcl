@@ -27,6 +27,16 @@ if {$stage eq "2_place"} {
 }
 write_timing_model -cell_name $level -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 
+# mean register arrival, which the level above aligns its own registers with
+if {$stage ne "2_place"} {
+  source flow/clock_tree.tcl
+  lassign [register_mean [ord::get_db_block] core_clk] mean
+  set handle [open $build_dir/clock_mean_$corner.txt w]
+  puts $handle [format %.1f $mean]
+  close $handle
+  puts "abstract: mean register clock arrival [format %.1f $mean] ps at $corner"
+}
+
 # abstract
 # The occupied layers are blocked over the die, but the bloat also takes the ends of supply
 # straps and rails that stand a few nanometres past the edge, and that band would then cover the

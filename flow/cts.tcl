@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/read.tcl
+source flow/clock_tree.tcl
 read_db $build_dir/2_place.odb
 set block [ord::get_db_block]
 
@@ -72,25 +73,6 @@ proc is_register_clock {term} {
   return [expr {[[$term getMTerm] getName] eq "CLK" && ([string match {*DFF*} $master] || [string match {SDF*} $master])}]
 }
 
-proc signal_term {inst direction} {
-  foreach term [$inst getITerms] {
-    if {$direction eq "output" && [$term isOutputSignal] || $direction eq "input" && [$term isInputSignal]} {
-      return $term
-    }
-  }
-  return ""
-}
-
-proc output_net {inst} {
-  set term [signal_term $inst output]
-  return [expr {$term eq "" || [$term getNet] eq "NULL" ? "" : [$term getNet]}]
-}
-
-proc term_xy {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # ungated buffers of a tree
 # These are the tree's buffers reached from the root through buffers alone, so a copy of one
 # carries the clock as the registers get it, with no clock gate on the way.
@@ -115,11 +97,6 @@ proc ungated_buffers {root} {
     }
   }
   return $found
-}
-
-proc clock_arrival {pin_name} {
-  set value [get_property [get_pins $pin_name] arrival_max_rise]
-  return [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : 1e9}]
 }
 
 # SRAM clock pins on the register tree
@@ -184,6 +161,39 @@ foreach item $sram_clocks {
   }
   puts "cts: $pin_name by a copy of [$best getName] ([[$best getMaster] getName]),\
     [format %.1f [clock_arrival $pin_name]] ps against [format %.1f $target] ps, $step levels up"
+}
+
+# slice clock pins against the top's registers
+# The tree builder balances a slice's clock pin against the latest path of the slice's view, so
+# the slice's registers, which sit near their own mean, came out about 55 ps before the top's.
+# Each slice pin gets buffers until its mean register arrival, from the slice's own run, meets
+# the top's within the tolerance.
+if {$level eq "scw_top"} {
+  set handle [open $slice_dir/clock_mean_SS.txt]
+  set slice_mean [string trim [read $handle]]
+  close $handle
+  estimate_parasitics -placement
+  lassign [register_mean $block core_clk] top_mean
+  foreach inst [$block getInsts] {
+    if {![regexp $slice_instances_regexp [$inst getName]]} {
+      continue
+    }
+    set pin_name [$inst getName]/core_clk
+    set added 0
+    while {$added < $slice_clock_buffers_max} {
+      set early [expr {$top_mean - [clock_arrival $pin_name] - $slice_mean}]
+      if {$early <= $slice_clock_tolerance} {
+        break
+      }
+      lassign [term_xy [$inst findITerm core_clk]] x y
+      insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
+        -buffer_name slice_clock -net_name slice_clock
+      incr added
+      estimate_parasitics -placement
+    }
+    puts "cts: $pin_name with $added buffers, slice registers [format %.1f [expr {[clock_arrival $pin_name] + $slice_mean}]] ps against the top's [format %.1f $top_mean] ps"
+  }
 }
 
 # trunk rule at the top

@@ -27,6 +27,8 @@ foreach spef_corner {SS TT FF} {
   write_spef $build_dir/6_final_$spef_corner.spef
 }
 read_spef $build_dir/6_final_SS.spef
+# port budgets count from the mean arrival on these wires
+read_layout_constraints $sdc 1
 
 # extracted timing
 foreach scene [sta::scenes] {

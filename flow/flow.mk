@@ -60,10 +60,24 @@ build/%/6_final.png: build/%/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_final.log 2>&1 < /dev/null \
 	    || { tail -20 build/$*/picture_final.log; exit 1; }
 
+# picture of the routed top for the README
+doc/images/scw_top.png: build/scw_top/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_top STAGE=6_final WIDTH=1000 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_readme.log 2>&1 < /dev/null \
+	    || { tail -20 build/scw_top/picture_readme.log; exit 1; }
+
 # floorplan and scan targets
 .PHONY: check-targets pictures
 check-targets: build/$(LEVEL)/2_place.def
 	$(PYTHON) tests/check_floorplan.py --level $(LEVEL) --build build/$(LEVEL)
+
+# the same check with the slice's signal layers raised to M7, which must fail
+.PHONY: check-targets-broken
+check-targets-broken: build/scw_slice/2_place.def
+	! $(PYTHON) tests/check_floorplan.py --level scw_slice --build build/scw_slice --settings flow/settings.tcl \
+	    --settings tests/cases/floorplan_signal_layers.tcl > build/scw_slice/targets_broken.log 2>&1
+	grep '^FAIL' build/scw_slice/targets_broken.log
 
 pictures: build/scw_slice/2_place.png build/scw_top/2_place.png build/scw_slice/6_final.png build/scw_top/6_final.png
 
@@ -72,12 +86,12 @@ signoff/scw_top.sources.toml: build/scw_top/1_floorplan.def flow/bumps.py flow/s
 	$(PYTHON) flow/bumps.py --supply build/scw_top/supply_shapes.txt --def $< --out $@
 
 # clock tree, repaired at the slow and fast corners
-build/%/3_cts.odb build/%/3_cts.def &: build/%/2_place.odb constraints/%.func.sdc $(FLOW_COMMON) flow/cts.tcl
+build/%/3_cts.odb build/%/3_cts.def &: build/%/2_place.odb constraints/%.func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl
 	$(call run_stage,$*,cts,TIMING_CORNERS="$(REPAIR_CORNERS)",3_cts)
 	grep -E '^(cts:|wns|tns|worst slack)' build/$*/3_cts.log || true
 
 # global and detailed route
-build/%/4_route.odb build/%/4_route.def &: build/%/3_cts.odb constraints/%.func.sdc $(FLOW_COMMON) flow/route.tcl
+build/%/4_route.odb build/%/4_route.def &: build/%/3_cts.odb constraints/%.func.sdc $(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl
 	$(call run_stage,$*,route,TIMING_CORNERS="$(REPAIR_CORNERS)",4_route)
 	grep -E '^route:|GRT-90(10|11)' build/$*/4_route.log || true
 	grep -E 'DRT-0199' build/$*/4_route.log | tail -1

@@ -3,6 +3,8 @@ set level $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/scw_slice"}]
 set stage $::env(STAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : ($level eq "scw_top" ? 2400 : 900)}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/$stage.png"}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -17,10 +19,10 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Instances/Physical/*} {
   lappend options -display_option [list $control false]
 }
-save_image {*}$options -width [expr {$level eq "scw_top" ? 2400 : 900}] [file normalize $build_dir/$stage.png]
+save_image {*}$options -width $width [file normalize $image]
 
 # west region of the top
-if {$level eq "scw_top"} {
+if {$level eq "scw_top" && ![info exists ::env(IMAGE)]} {
   set slice0 [[ord::get_db_block] findInst u_slice0]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set west [expr {double([[$slice0 getBBox] xMin]) / $dbu}]

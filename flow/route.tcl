@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/read.tcl
+source flow/clock_tree.tcl
 read_db $build_dir/3_cts.odb
 set block [ord::get_db_block]
 
@@ -31,6 +32,8 @@ proc report_stage {label} {
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/4_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# port budgets count from the mean arrival on these wires
+read_layout_constraints $sdc 1
 report_stage "global route"
 
 # repair on global routes
@@ -60,9 +63,23 @@ if {$worst < $route_start_slack} {
 global_connect
 detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
 
+# port registers on extracted wires
+# Branches of the tree come out later once routed, and the estimates do not show which, so port
+# registers are checked against the mean arrival on extracted wires, and moved nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_layout_constraints $sdc 1
+global_route -start_incremental
+set moved [hang_late_port_registers $block $port_skew_free_ports $port_clock_tolerance ""]
+global_route -end_incremental
+if {$moved} {
+  detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+report_stage "port registers moved,"
+
 # repair on extracted wires
 # Hold at the ports moves most from the estimates, once the clock nets are routed.
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -all_gains \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -all_gains \
   -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $build_dir/4_route_drc.rpt]

@@ -67,8 +67,9 @@ if {$level eq "scw_slice"} {
     lappend segments [list return$i core_clk "east_scan_ret_in\[$i\]" "west_scan_ret_out\[$i\]" west]
   }
 } else {
+  # The top's flops join each core chain after the slices, so that the slices' scan inputs stay
+  # wired to the scan input pins as in the RTL, and equivalence can compare them.
   for {set i 0} {$i < 4} {incr i} {
-    lappend segments [list out$i core_clk "scan_in\[$i\]" "u_slice0/west_scan_in\[$i\]" east]
     lappend segments [list back$i core_clk "u_slice0/west_scan_ret_out\[$i\]" "scan_out\[$i\]" west]
   }
   lappend segments [list fabric fabric_clk "scan_in\[4\]" "scan_out\[4\]" west]

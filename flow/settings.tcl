@@ -78,7 +78,8 @@ set m7_pitch 10.8
 set m7_offset 2.0
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+# M8 at the M9 pitch: at 21.6 um the top's own drop read 2.34% against its 2% share
+set m8_pitch 10.8
 set m8_offset 4.0
 set m9_width 1.6
 set m9_spacing 1.0
@@ -119,7 +120,9 @@ set flop_room {4.32 1.08}
 # budgets count from the mean arrival, and port registers must stay near it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 0
+# Without a bound the tree builder spends skew on data paths, which left the slice's drain chain
+# registers 55 ps after the mean, beyond the 5% of the period that port registers may stray.
+set clock_max_skew 50
 set clock_max_slew 55
 set clock_wire_layer M5
 set clock_ndr clock_double
@@ -129,6 +132,16 @@ set sram_clock_masters {fakeram7_64x256 fakeregfile_64x64}
 set sram_clock_reach 40.0
 set sram_buffer_offset 2.5
 set sram_clock_tolerance 15.0
+
+# slice clock pins at the top
+set slice_clock_buffer BUFx4_ASAP7_75t_L
+set slice_clock_tolerance 15.0
+set slice_clock_buffers_max 4
+
+# port registers
+# sign-off allows 5% of the period (46.85 ps) between a port register and the mean arrival
+set port_clock_tolerance 30.0
+set port_skew_free_ports {core_clk fabric_clk core_rst core_rst_n fabric_rst_n scan_en scan_mode}
 
 # repair after the tree
 # Slew and load margins cover the sign-off extraction, which reads some nets about 10% heavier.
@@ -140,6 +153,8 @@ set late_gate_master ICGx2_ASAP7_75t_SL
 
 # routing
 set route_start_slack -60.0
+# The sign-off extraction read a lane input path 4 ps slower than the flow's own, so routed repair keeps 10 ps in hand.
+set routed_setup_margin 10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

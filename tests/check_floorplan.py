@@ -403,7 +403,7 @@ def main():
     scan = sum(v for m, v in masters.items() if m.startswith("SDFH"))
     kept = sum(v for m, v in masters.items() if m.startswith("DFFASRHQN"))
     report.check("scan flops", plain == 0 and scan > 0,
-                 f"{scan} SDFH, {plain} plain flops, {kept} reset synchronizer flops left off the chains")
+                 f"{scan} SDFH, {plain} plain flops, {kept} asynchronous reset flops left off the chains")
     gates = sum(v for m, v in masters.items() if m.startswith("ICG"))
     report.check("clock gates", gates > 0, f"{gates} ICG cells")
     logic = sum(v for m, v in masters.items() if m.endswith(("_R", "_L", "_SL"))
@@ -416,8 +416,7 @@ def main():
         sources = [(("PIN", f"west_scan_in[{i}]"), ("PIN", f"east_scan_out[{i}]")) for i in range(4)]
         sources += [(("PIN", f"east_scan_ret_in[{i}]"), ("PIN", f"west_scan_ret_out[{i}]")) for i in range(4)]
     else:
-        sources = [(("PIN", f"scan_in[{i}]"), ("u_slice0", f"west_scan_in[{i}]")) for i in range(4)]
-        sources += [(("u_slice0", f"west_scan_ret_out[{i}]"), ("PIN", f"scan_out[{i}]")) for i in range(4)]
+        sources = [(("u_slice0", f"west_scan_ret_out[{i}]"), ("PIN", f"scan_out[{i}]")) for i in range(4)]
         sources += [(("PIN", "scan_in[4]"), ("PIN", "scan_out[4]"))]
     lengths = trace_chains(design, sources, report)
     core = [v for k, v in lengths.items() if k[1] != "scan_in[4]"]
