@@ -78,3 +78,8 @@ reason = "request and acknowledge levels of the configuration handshake and the 
 scheme = "qualified"
 from = ["u_crossing.write_q", "u_crossing.index_q", "u_crossing.wdata_q", "u_crossing.rdata_q"]
 reason = "request data and read data, held in their registers until the synchronized request or acknowledge is seen"
+
+[[coverage.exclude]]
+module = "scw_ahb_slave"
+text = ["default: state <= READY;"]
+reason = "the state register only ever holds the five encoded states, so the default arm is a defensive recovery that no input reaches"
