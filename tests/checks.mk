@@ -124,3 +124,29 @@ flat-timing: build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v $(S
 	done; \
 	$(PYTHON) tests/flat_summary.py --dir $(FLAT_DIR) || status=1; \
 	exit $$status
+
+# four-state reset check
+# The top's unit testbench runs in four states, and its smoke run fails when a control output is
+# still unknown ten cycles after both resets end. The broken run drops the reset of the contribution
+# skid buffers' control flops in a copy of the RTL, and must fail.
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+
+.PHONY: x-check x-check-broken
+
+x-check:
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate,scw_top_unit_tb,tests/unit/scw_top_unit.f,+test=smoke,$(XCHECK_DIR)/rtl.log)
+	tail -1 $(XCHECK_DIR)/rtl.log
+	grep -qx 'BENCH PASS' $(XCHECK_DIR)/rtl.log
+
+x-check-broken:
+	mkdir -p $(XCHECK_DIR)/broken
+	sed '/if (core_rst) begin/,/end else begin/{/<= 1.b0;/d}' rtl/scw_skid.sv > $(XCHECK_DIR)/broken/scw_skid.sv
+	! cmp -s rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
+	sed 's#^rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' tests/unit/scw_top_unit.f > $(XCHECK_DIR)/broken/files.f
+	grep -q broken/scw_skid.sv $(XCHECK_DIR)/broken/files.f
+	if $(SIM) sim --threads $(THREADS) --top scw_top_unit_tb -f $(XCHECK_DIR)/broken/files.f +test=smoke \
+	    > $(XCHECK_DIR)/broken/run.log 2>&1; then \
+	    echo "the skid buffers without reset were not found"; exit 1; \
+	fi
+	grep 'control output unknown after reset' $(XCHECK_DIR)/broken/run.log
