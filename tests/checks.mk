@@ -145,8 +145,7 @@ x-check-broken:
 	! cmp -s rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
 	sed 's#^rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' tests/unit/scw_top_unit.f > $(XCHECK_DIR)/broken/files.f
 	grep -q broken/scw_skid.sv $(XCHECK_DIR)/broken/files.f
-	if $(SIM) sim --threads $(THREADS) --top scw_top_unit_tb -f $(XCHECK_DIR)/broken/files.f +test=smoke \
-	    > $(XCHECK_DIR)/broken/run.log 2>&1; then \
+	if ( $(call simulate,scw_top_unit_tb,$(XCHECK_DIR)/broken/files.f,+test=smoke,$(XCHECK_DIR)/broken/run.log) ) > /dev/null; then \
 	    echo "the skid buffers without reset were not found"; exit 1; \
 	fi
 	grep 'control output unknown after reset' $(XCHECK_DIR)/broken/run.log
