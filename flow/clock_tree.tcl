@@ -25,9 +25,9 @@ proc clock_arrival {pin_name} {
 
 # port registers near the mean arrival
 # Port budgets count from the mean register arrival, and a register that talks to a port must be
-# clocked within 5% of the period of it. Where such a register sits on a late branch, its clock
-# pin is moved up to the input net of its tree buffer, one level at a time. Repair changes the
-# tree too, so this runs again after each repair.
+# clocked within 5% of the period of it. Routed clock wires leave some branches late that the
+# estimates had balanced, so on extracted wires each late port register's clock path is walked up
+# to the root, and the buffers on it whose output slew shows a weak drive are sized up one step.
 proc port_registers {block free_ports} {
   set data_ports {}
   foreach port [get_ports *] {
@@ -79,24 +79,24 @@ proc mean_arrivals {block} {
   return $means
 }
 
-proc hang_late_port_registers {block free_ports tolerance estimate} {
-  if {$estimate ne ""} {
-    estimate_parasitics $estimate
-  }
+proc speed_late_branches {block free_ports tolerance ladder slew_limit} {
   set registers [port_registers $block $free_ports]
   set means [mean_arrivals $block]
-  set moved 0
-  set late_left 0
+  set sized {}
+  set late_count 0
   foreach {name inst} $registers {
     if {![dict exists $means $name]} {
       continue
     }
     set mean [dict get $means $name]
-    set term [$inst findITerm CLK]
-    set late [clock_arrival $name/CLK]
-    for {set step 0} {$step < 2 && $late > $mean + $tolerance} {incr step} {
+    if {[clock_arrival $name/CLK] <= $mean + $tolerance} {
+      continue
+    }
+    incr late_count
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
       set driver ""
-      foreach other [[$term getNet] getITerms] {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           set driver [$other getInst]
         }
@@ -104,28 +104,17 @@ proc hang_late_port_registers {block free_ports tolerance estimate} {
       if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
         break
       }
-      # the buffer's input arrival stands for the pin's new one, and no move may overshoot the mean
-      set input [signal_term $driver input]
-      set up [clock_arrival [$driver getName]/[[$input getMTerm] getName]]
-      if {$up < $mean - $tolerance} {
-        break
+      set buffer [$driver getName]
+      set output [signal_term $driver output]
+      set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+      set slew [get_property [get_pins $buffer/[[$output getMTerm] getName]] slew_max]
+      if {![dict exists $sized $buffer] && $step >= 0 && $step < [llength $ladder] - 1 && $slew > $slew_limit} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+        dict set sized $buffer 1
       }
-      $term disconnect
-      $term connect [$input getNet]
-      incr moved
-      if {$estimate ne ""} {
-        estimate_parasitics $estimate
-        set late [clock_arrival $name/CLK]
-      } else {
-        set late $up
-      }
-    }
-    if {$late > $mean + $tolerance} {
-      incr late_left
-      puts "clock: port register $name still at [format %.1f $late] ps against [format %.1f $mean] ps"
+      set net [[signal_term $driver input] getNet]
     }
   }
-  puts "clock: [dict size $registers] port registers, $moved clock pins moved up the tree, $late_left still late"
-  return $moved
+  puts "clock: [dict size $registers] port registers, $late_count late, [dict size $sized] tree buffers sized up"
+  return [dict size $sized]
 }
-

@@ -64,18 +64,22 @@ global_connect
 detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
 
 # port registers on extracted wires
-# Branches of the tree come out later once routed, and the estimates do not show which, so port
-# registers are checked against the mean arrival on extracted wires, and moved nets are routed again.
+# Branches of the tree come out later once routed, and the estimates do not show which, so the
+# weak buffers above late port registers are sized up on extracted wires, and routed again.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_layout_constraints $sdc 1
 global_route -start_incremental
-set moved [hang_late_port_registers $block $port_skew_free_ports $port_clock_tolerance ""]
+set sized [speed_late_branches $block $port_skew_free_ports $port_clock_tolerance $clock_buffers $clock_branch_slew]
+if {$sized} {
+  detailed_placement
+  check_placement -verbose
+}
 global_route -end_incremental
-if {$moved} {
+if {$sized} {
   detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
-report_stage "port registers moved,"
+report_stage "late branches sized up,"
 
 # repair on extracted wires
 # Hold at the ports moves most from the estimates, once the clock nets are routed.

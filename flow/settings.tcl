@@ -140,7 +140,8 @@ set slice_clock_buffers_max 4
 
 # port registers
 # sign-off allows 5% of the period (46.85 ps) between a port register and the mean arrival
-set port_clock_tolerance 30.0
+set port_clock_tolerance 25.0
+set clock_branch_slew 30.0
 set port_skew_free_ports {core_clk fabric_clk core_rst core_rst_n fabric_rst_n scan_en scan_mode}
 
 # repair after the tree
