@@ -43,8 +43,18 @@ early-top: build/scw_top/synth.v $(SLICE_VIEWS)
 ci:
 	CI_INSTALL=0 bash .ci/run
 
-# sign-off of both levels, slice first, outside CI
-signoff: signoff-slice signoff-top
+# sign-off of both levels, slice first, then the project's own checks, outside CI
+# Every step runs even when one before it fails, and the run fails if any did.
+SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build/scw_top/6_final.def build/scw_top/6_final.gds
+
+signoff: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice || status=1; \
+	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top || status=1; \
+	for check in flat-timing scan-shift scan-shift-broken x-check x-check-broken check-targets-cases check-targets-all; do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-slice: build/scw_slice/6_final.def build/scw_slice/6_final.gds
 	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice

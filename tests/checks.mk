@@ -24,7 +24,7 @@ check-targets-cases:
 	mkdir -p $(CHECKS_DIR)
 	for reports in signoff signoff_stale; do \
 	    expected=$(TARGET_CASES)/expected$${reports#signoff}.txt; \
-	    $(PYTHON) tests/check_targets.py --stage 6_final --build $(TARGET_CASES)/build --signoff $(TARGET_CASES)/$$reports \
+	    $(PYTHON) tests/check_targets.py --stage 6_final --build $(TARGET_CASES)/levels --signoff $(TARGET_CASES)/$$reports \
 	        --flat $(TARGET_CASES)/flat > $(CHECKS_DIR)/targets_$$reports.log; \
 	    status=$$?; \
 	    cat $(CHECKS_DIR)/targets_$$reports.log; \
