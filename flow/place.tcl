@@ -37,6 +37,17 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
 }
 
+# Setup repair at the top took the buffer off contrib1_valid, whose path into the skid buffers is
+# among the top's longest, so the top's port nets are kept as they are.
+if {$level eq "scw_top"} {
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni {core_clk fabric_clk}} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # hops between slices
 # Keep the hops as wires, because the channels have no rows for a repeater.
 if {$level eq "scw_top"} {
