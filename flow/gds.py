@@ -65,7 +65,10 @@ def main():
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0 and cell.is_top():
             cell.prune_cell()
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out} with {layout.cells()} cells")
 
 
