@@ -67,6 +67,13 @@ doc/images/scw_top.png: build/scw_top/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_readme.log 2>&1 < /dev/null \
 	    || { tail -20 build/scw_top/picture_readme.log; exit 1; }
 
+# picture of the routed slice for the run records
+runs/images/scw_slice_final.png: build/scw_slice/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_slice STAGE=6_final WIDTH=500 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_slice/picture_record.log 2>&1 < /dev/null \
+	    || { tail -20 build/scw_slice/picture_record.log; exit 1; }
+
 # floorplan and scan targets
 .PHONY: check-targets pictures
 check-targets: build/$(LEVEL)/2_place.def
