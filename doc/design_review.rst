@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it
-by hand: area and pin counts against the floorplan, timing budgets, clock and
+step by step: area and pin counts against the floorplan, timing budgets, clock and
 power plans, and the design's own hazards. Nothing was simulated or placed for
 the review. A second review of the revised plan added cases 11 to 13. Every
 case below held against the plan as it then stood. Each fix is part of the

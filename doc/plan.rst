@@ -366,42 +366,50 @@ address phase, so a transfer in the first cycle after ``fabric_rst_n`` rises is
 served, although the synchronizer has not yet released.
 Every port therefore accepts nothing while the logic behind it is in reset.
 
+With ``scan_mode`` = 1 the reset pins bypass the synchronizers and the slice
+reset registers, so a low level on a pin clears its domain as a functional
+reset does, and release follows the pin with no synchronizing edges. This holds
+in capture as in shift. The ``core_reset`` run resets the core in this mode
+with slots held in every slice, and holds ``scan_mode`` high for some edges
+after the release, so that a slice that missed the reset would keep its slots.
+
 Floorplan
 ---------
 
-The die figures below are estimates until RTL freeze, when the outline is fixed
-from 46% slice utilization. The height is set by the neighbours, and the slice
-is 592 rows (159.84 um) tall under an 8 um top-level spine along the north edge.
-
-The planning estimate put the strip at about 840 x 168 um (5:1). From west to
-east it holds
+The outline was fixed at RTL freeze from 46% slice utilization. The height is
+set by the neighbours, and the slice is 592 rows (159.84 um) tall under an
+8.1 um top-level spine along the north edge. From west to east the strip holds
 the top's west region, then ``u_slice0`` to ``u_slice3`` with channels of
-8.64 um between them (12 um at most), and an east margin. The outline
-derivation (``flow/outline.py``) on the slice's first synthesis, made at
-``FWD_DEPTH`` = 4 (25,205 cells, 9,019 flops), gives the figures in the table.
-The outline is derived again from the netlist at the design's depth of 6.
+8.64 um between them (12 um at most), and an east margin of 8.64 um. The
+outline derivation (``flow/outline.py``) counts the slice's standard cells with
+scan flops, its five macros and its taps against the core, and snaps the width
+to the 1.728 um placement grid. The slice's core is its die, because the slice
+has no power ring of its own and the top's grid reaches it from above.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planning estimate
-     - first synthesis
+     - at RTL freeze (``FWD_DEPTH`` = 6)
    * - slice cells
      - about 5,500 um2
-     - 4,780 um2 with scan flops
-   * - slice macros
+     - 24,900 cells, 5,244.5 um2 with scan flops
+   * - slice macros and taps
      - 6,458 um2
-     - 6,458.5 um2
-   * - slice
+     - 6,458.5 um2 and 75.8 um2
+   * - slice die and core
      - about 165 x 160 um
-     - 155.52 x 159.84 um
+     - 160.704 x 159.84 um (25,687 um2), 45.9% utilization
    * - west region width
      - about 140 um
-     - 150.34 um
-   * - strip
+     - 141.696 um, then a channel of 8.64 um
+   * - strip die
      - about 840 x 168 um
-     - 806.98 x 167.94 um (4.81:1)
+     - 827.712 x 167.94 um (4.93:1)
+
+The RTL is frozen at these figures. A change to it from now on needs a reason
+from a report, a review or a failing test, and is recorded with that reason.
 
 The spine carries the clock trunk, the reset and the scan enable, because
 the top has no horizontal signal layer of its own over a slice. M7 is vertical,
