@@ -1,0 +1,169 @@
+Runs
+====
+
+Each row is one run of the flow on one level, with the commit of the flow and RTL it ran on
+(a + marks uncommitted changes named in its record). Setup is at SS and hold at FF, in ps, from
+the flow's own timing at the stage reached unless the column says sign-off. Overflow counts gcell
+edges over their real capacity after global routing, and DRC the router's violations. Area is the
+standard-cell area of the level in um2, without macros or fill. Paths through the SRAMs use their
+typical-only views, so every slack is an estimate. ``runs/signoff.csv`` holds the main figures
+of the last recorded sign-off of each level, written by the sign-off command's ``--record``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 10 9 9 9 7 6 8 8
+
+   * - run (record)
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - sign-off
+   * - first placement (placement)
+     - 30694fb
+     - slice
+     - placed
+     - -21.3
+     - -26.7
+     - not run
+     - 0
+     - not run
+     - not kept
+     - not run
+   * - first placement (placement)
+     - 30694fb
+     - top
+     - placed
+     - -119.7
+     - -349.7
+     - not run
+     - 0
+     - not run
+     - not kept
+     - not run
+   * - new netlists (placement)
+     - 9bb4726
+     - slice
+     - placed
+     - 0 (+32.1)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not kept
+     - early PARTIAL
+   * - new netlists (placement)
+     - 9bb4726
+     - top
+     - placed
+     - 0 (+59.0)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not kept
+     - early PARTIAL
+   * - abstract cut back (routing)
+     - ff391da+
+     - slice
+     - final
+     - -16.2
+     - not kept
+     - +10.1
+     - 0
+     - 0
+     - not kept
+     - slack, electrical FAIL
+   * - abstract cut back (routing)
+     - ff391da+
+     - top
+     - final
+     - +52.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - not kept
+     - not run
+   * - wider slice outline (signoff_first)
+     - 2fdee50
+     - slice
+     - final
+     - -5.6
+     - -22.8
+     - +10.1
+     - 0
+     - 0
+     - 6,358
+     - FAIL: slack (-4.0 ps), clocks (port skew 54.5 ps), record
+   * - wider slice outline (signoff_first)
+     - 2fdee50
+     - top
+     - final
+     - +12.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,527
+     - FAIL: mutants, gatesim, equiv, rtl, ir (2.34%), levels, record
+   * - port pins moved up the tree (signoff_first)
+     - 89ccfcb
+     - slice
+     - final
+     - -4.0
+     - -4.0
+     - +10.4
+     - 0
+     - 0
+     - 6,358
+     - FAIL: clocks (port skew 75.1 ps, clock slew 83.4 ps at TT), record
+   * - slices' clocks aligned, grid, reset (signoff_first)
+     - 89ccfcb
+     - top
+     - final
+     - +11.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not kept
+     - not run; flat timing -2.0 ps at SS
+   * - late branches sized up (signoff_final)
+     - 2b75ab5
+     - slice
+     - final
+     - +1.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6,356
+     - PASS
+   * - late branches sized up (signoff_final)
+     - 2b75ab5
+     - top
+     - final
+     - +13.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 5,459
+     - FAIL: electrical (port buffer of contrib1_valid)
+   * - top port nets kept (signoff_final)
+     - 413c1ac
+     - top
+     - final
+     - +11.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 5,313
+     - PASS
