@@ -35,6 +35,10 @@ build/scw_slice_fwd%/synth.v: $(SLICE_FILES) constraints/scw_slice.func.sdc tool
 build/scw_top/synth.v: $(TOP_FILES) constraints/scw_top.func.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	$(call synthesize,scw_top,constraints/scw_top.func.sdc,$(TOP_FILES),scw_slice,$(SLICE_SLOW_VIEW),)
 
+# a revision's top from its patched copy, for the equivalence of its layout
+build/eco%/scw_top/synth.v: build/eco%/src/applied constraints/scw_top.func.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
+	$(call synthesize,scw_top,constraints/scw_top.func.sdc,$(addprefix build/eco$*/src/,$(TOP_FILES)),scw_slice,$(SLICE_SLOW_VIEW),)
+
 # simulation, as in $(call simulate,top,file list,options and plusargs,log)
 # a netlist run takes the kit's cell models and -nospecify among its options
 define simulate
