@@ -4,8 +4,9 @@ Interfaces
 hopsack-scw accumulates partial sums from two contribution ports into four
 slices and writes one line per voxel over AXI4 when the sequencer ends a tile.
 This document gives what is seen at the ports of ``scw_top`` and ``scw_slice``
-and in the register map. The pipeline behind the ports and the derivation of
-every size are in the design specification.
+and in the register map for the base design, and the section Revisions gives
+what the two revisions change. The pipeline behind the ports and the
+derivation of every size are in the design specification.
 
 Conventions
 -----------
@@ -237,14 +238,16 @@ Contribution ports
 Each port accepts at most one contribution a cycle. ``contrib*_ready`` comes
 from the port's two-entry skid buffer and is high while the buffer has room, the
 core is out of reset and no tile-done has been accepted whose flush is still
-running. A port may hold ``contrib*_valid`` high with ready low. The block never
-drops an accepted contribution except by a core reset.
+running. A port may hold ``contrib*_valid`` high with ready low. The base
+design never drops an accepted contribution except by a core reset. The
+revised design also drops a contribution with the padding key (Revisions).
 
 A contribution's sixteen partial sums are sign-extended to 32 bits and added
 to its voxel's accumulators with saturation to the range -2^31 to 2^31-1.
 Contributions to one voxel are added in the order in which the router sends
-them. The router sends at most one contribution to each slice in a cycle, and
-port 0 goes first when both port heads target the same slice.
+them. The router sends at most one contribution to each slice in a cycle. In
+the base design port 0 goes first when both port heads target the same slice.
+With ECO 1 a turn kept for each slice decides (Revisions).
 
 AXI4 write port
 ---------------
@@ -288,7 +291,8 @@ contribution transfer until every accepted contribution has been written, and
 then rises after a fixed lag. A contribution is written in the cycle in which
 its slice writes its sum into the accumulator SRAM, or, for a spill, in the
 cycle in which its line is transferred on W. ``seq_idle`` rises 3 cycles after
-the W transfer of a lone spill line. It is low while the core is in reset.
+the W transfer of a lone spill line. It is low while the core is in reset. A
+padding contribution of the revised design is covered under Revisions.
 
 Idle and latency
 ----------------
@@ -509,12 +513,13 @@ Requests that meet
      - outcome
    * - both ports to one slice, or to one slot, in one cycle
      - port 0 is sent first. Port 1 waits at the router and is sent in a later
-       cycle
+       cycle. With ECO 1 the turn at that slice decides (Revisions)
    * - port 1 waiting while port 0 offers more to the same slice
      - port 0's next head is sent first again. Port 1 waits as long as port 0's
        heads target that slice, so a later port 0 contribution to the same
        slot is added before the waiting port 1 one. The final sum follows that
-       order, which matters only near saturation
+       order, which matters only near saturation. With ECO 1 the waiting head
+       is sent next (Revisions)
    * - both ports to different slices in one cycle
      - both are sent in the same cycle. Their relative order is free, since
        they meet no common slot
@@ -718,4 +723,169 @@ offer. It is the number of contributions accepted from the cycle of the first
 accepted contribution to the cycle in which either port accepts its last one,
 divided by the number of those cycles, both included. It must be at least 1.5.
 Port 1 falls behind port 0 whenever both target one slice, so the cycles after
-port 0's last contribution carry port 1 alone and are left out.
+port 0's last contribution carry port 1 alone and are left out. With ECO 1
+either port can fall behind, and the measure, which ends at the last
+acceptance of either port, is unchanged. The workload holds no padding key, so
+it is the same for every revision.
+
+Revisions
+---------
+
+The base design ships unchanged. The revised design is the base with ECO 1 and
+then ECO 2, and the base with ECO 1 alone is the intermediate revision. All
+three have the ports, widths, port timing, register map and slice ports given
+above, and behave as given above except where this section says otherwise.
+ECO 1 adds four flops to the top's scan chains, so the chain lengths differ
+from those of the base design.
+
+Round-robin (ECO 1)
+~~~~~~~~~~~~~~~~~~~
+
+This holds for the intermediate and the revised design. A tie at slice j is a
+cycle in which both skid buffer heads hold contributions that hash to slice j
+and slice j has a credit, a credit returning in that cycle included. The
+router keeps one turn flop per slice, ``u_router.port1_turn[j]``, which a
+testbench may read. At a tie port 1's contribution is sent if the flop is 1
+and port 0's otherwise, and the flop inverts at the end of the cycle. In the
+revised design a padding contribution is never part of a tie. Whether two
+heads that meet form a tie depends on their slice having a credit, which
+follows the slice's stalls, so a case that needs a known winner either keeps
+the slice's credits free or reads the flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - tie at slice j
+     - the contribution of the port given by ``port1_turn[j]`` is sent, and
+       the other waits at the router. ``port1_turn[j]`` inverts
+   * - both heads to slice j, which has no credit
+     - neither is sent. This is not a tie, and ``port1_turn[j]`` keeps its
+       value
+   * - heads to different slices, or a single head
+     - as in the base design. No turn flop changes
+   * - both ports to one voxel at a tie
+     - the winner's partial sums are added first. The order follows the turn
+       flop and is not free
+   * - both ports to different voxels of one set with one free way, at a tie
+     - the winner's voxel takes the way and the loser's spills
+   * - both ports on key K in cycle 0 and port 0 on K again in cycle 1, with
+       K's slice holding free credits and its ``port1_turn`` bit at 0
+     - sent in cycles 1, 2 and 3 as port 0, port 1, port 0, and added in that
+       order. The base design adds port 0, port 0, port 1
+   * - a head that loses a tie
+     - it is sent in the first later cycle in which its slice has a credit.
+       A head loses at most one tie and waits at most 1 cycle behind ties.
+       Waits for a credit come on top, as in the base design
+   * - both heads on slice j for several cycles
+     - every send to slice j is a tie and the ports alternate strictly. With
+       a credit in every cycle, slice j gets one contribution a cycle, port 0
+       and port 1 in turn
+   * - a send without a tie
+     - no turn flop changes, so a port that sends alone to a slice keeps the
+       turn that the last tie there left it
+   * - ties at different slices
+     - independent. A tie changes only its own slice's flop, and a cycle has
+       at most one tie
+   * - core reset
+     - every turn flop is 0 after the reset, so the first tie at each slice
+       goes to port 0. Contributions to one slice accepted on both ports in
+       the first open cycle (cycle 0) are sent in cycle 1 (port 0) and cycle 2
+       (port 1)
+   * - fabric reset
+     - no turn flop changes
+
+Padding key (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+This holds for the revised design only. In the base and intermediate designs
+32'hFFFF_FFFF is an ordinary key (x = 4095, y = 4095, z = 255), which hashes
+to ``u_slice3``, set 63, and is accumulated and written like any other. A
+padding contribution is one whose key is 32'hFFFF_FFFF. Its port accepts it
+like any other contribution, and it is then dropped without any effect on a
+line. The block may drop it at the transfer, or hold it in its skid buffer
+behind the port's earlier contributions and drop it in the cycle in which it
+reaches the head. Which of the two is free, the outcomes below hold for both,
+and the order in which a padding contribution is dropped relative to other
+contributions is free. The 10-cycle bound and the sustained rate concern
+ordinary contributions as in the base design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - seen at
+     - padding contribution
+   * - ``contrib*_valid``, ``contrib*_ready``
+     - a transfer as for any contribution, with ready by the same rule.
+       Because it may take no skid buffer entry, ready can stay high after a
+       padding transfer in a cycle in which an ordinary transfer would have
+       lowered it, and a testbench must accept either. An open port whose skid
+       buffer holds no ordinary contribution accepts padding contributions at
+       one a cycle
+   * - the other port
+     - its contribution is routed as if the padding contribution were absent.
+       It is sent when its slice has a credit, it is in no tie, and no turn
+       flop changes
+   * - credits, lanes and slices
+     - no credit is spent and no lane target is raised. No slice sees the
+       contribution, so no slot is looked up or allocated, nothing spills,
+       and stalls and window behaviour follow from the ordinary contributions
+       alone
+   * - AXI4
+     - no line, full or spill, is written for it
+   * - CONTRIB_COUNT
+     - counts it like any port transfer
+   * - SPILL_COUNT, LINE_COUNT
+     - unchanged by it
+   * - STATUS.TILE_ACTIVE, tile registers
+     - the transfer begins a tile when none is active, as any accepted
+       contribution does, so the active tile registers hold from then on.
+       The contribution belongs to the tile of its transfer cycle
+   * - ``seq_idle``
+     - low from the cycle after the transfer. The contribution counts as
+       written in the cycle in which it is dropped, and the lag is 2 cycles.
+       A lone padding contribution transferred in cycle 0 gives ``seq_idle``
+       low in cycle 1 and high from cycle 2 or 3
+   * - tile-done and flush
+     - it adds no line and never delays the flush or ``seq_flush_done``. A
+       tile with only padding contributions ends as an empty tile does, with
+       the pulse and no line
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - padding on one port and an ordinary contribution on the other in one
+       cycle, either way round, the ordinary one to any slice (``u_slice3``,
+       the padding key's slice, included)
+     - the ordinary contribution is sent as if it were alone, in the cycle
+       after the transfer when its slice has a credit. No turn flop changes
+   * - padding on both ports in one cycle
+     - both are dropped and nothing is sent
+   * - padding before or after ordinary contributions on one port
+     - the ordinary contributions keep their order. A padding contribution
+       held behind a waiting head is dropped by the cycle after that head is
+       sent
+   * - ordinary keys X and Y of one set, with padding contributions before,
+       between and after them (for example set 63 of ``u_slice3``)
+     - X and Y take the two ways and each gets a full line. Nothing spills,
+       because the padding key never takes a way
+   * - padding while the other port's head waits for a slice whose window is
+       full
+     - the padding contribution is dropped without waiting for any credit
+   * - tile-done in the cycle of a padding transfer, or while padding
+       contributions are held in the skid buffers
+     - they belong to the tile that ends, add no line, and the flush starts
+       and ends as it would without them
+   * - padding offered in the first cycle with ready high after a core reset
+     - accepted and counted in CONTRIB_COUNT, which the reset cleared. It
+       begins a tile and gives no line
+   * - padding during a fabric reset or in the first cycle after it
+     - accepted and dropped as at any other time, since the contribution
+       ports do not see the fabric reset. CONTRIB_COUNT includes it when the
+       register can be read again

@@ -18,7 +18,9 @@ A contribution is a 32-bit key and sixteen 24-bit partial sums (416 bits).
 Each contribution port has a two-entry skid buffer, so ``contrib*_ready``
 comes from a register. The router hashes the key of each skid buffer head and
 sends it to the slice h[1:0] on one of two eastward lanes, one per port. When
-both heads target one slice, port 0 is sent and port 1 waits. Each lane carries
+both heads target one slice, port 0 is sent and port 1 waits. In the revised
+design a turn kept for each slice decides instead, and a contribution with the
+padding key is dropped without being sent (Revisions). Each lane carries
 a one-hot slice vector, the key and the partial sums. Every slice registers both
 lanes at its west edge, takes the contribution whose vector bit 0 is set, and
 passes the lanes east with the vector shifted down one place, so the four
@@ -71,7 +73,7 @@ the core domain through a request/acknowledge crossing.
      - two-entry skid buffer per port
    * - top
      - ``scw_router``
-     - hash, fixed priority, credits
+     - hash, fixed priority (per-slice round-robin from ECO 1), credits
    * - top
      - ``scw_flush``
      - tile-done barrier, drain requests, dense address, cut-through, staging
@@ -562,7 +564,9 @@ On uniform keys each port head targets one of four slices at random. Port 0 is
 always sent. Port 1 is sent unless it targets port 0's slice, which happens in
 one cycle of four, and port 0's head is new in every cycle. The router
 therefore sends 1.75 contributions a cycle, each slice taking about 0.44 (0.47
-for the busiest slice of the uniform workload).
+for the busiest slice of the uniform workload). With ECO 1 the waiting head can
+belong to either port, and it still meets the other port's new head on its
+slice in one cycle of four, so the figure is the same.
 
 A slice needs a read and a write-back on a single-port bank for every update to
 an existing slot, and the read goes first. Fed one such update a cycle on
@@ -653,8 +657,152 @@ full-window stall needs five reads in a row on one bank against three at 4, and
 in the stall table the same-bank repeats at d = 5 to 8 stall 1, 2, 3 and 4
 times at depth 4 against 0, 0, 1 and 2 at depth 6. The depth does not raise the
 rate on random slots, which the write-back sets (Router throughput and
-sustained rate). Second, at 24,905 cells the slice stays within the planned
-27,000.
+sustained rate). Second, at 24,905 synthesized cells the slice stays within
+its estimate of 27,000 (Cell counts).
+
+Cell counts
+~~~~~~~~~~~
+
+The sizes were estimated at about 27,000 cells a slice, 18,000 at the top and
+126,000 placed cells in the strip. Synthesis comes within 2.1% of the strip's
+estimate, but the layout adds port buffers, clock trees and repair to the
+synthesized logic. The planned sizes are therefore taken from the final layouts
+of commits ``2b75ab5`` (slice) and ``413c1ac`` (top), with every placed cell
+assigned to the step that added it (``make cell-breakdown``). A synthesized
+cell that repair resized keeps its name and counts as synthesized. Taps (2,598
+a slice, 4,759 at the top) and fillers are no logic and are left out, as the
+target check leaves them out, and no decap cell is placed. The strip is the top
+and four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+     - strip
+   * - estimate
+     - 27,000
+     - 18,000
+     - 126,000
+   * - synthesized
+     - 24,900
+     - 23,780
+     - 123,380
+   * - synthesized cells removed by repair
+     - -392
+     - 0
+     - -1,568
+   * - port buffers
+     - 2,698
+     - 1,322
+     - 12,114
+   * - clock tree
+     - 331
+     - 297
+     - 1,621
+   * - scan-enable tree
+     - 503
+     - 352
+     - 2,364
+   * - hold repair, functional paths
+     - 2,966
+     - 4,362
+     - 16,226
+   * - hold repair, shift paths
+     - 3,454
+     - 2,544
+     - 16,360
+   * - hold repair, functional and shift
+     - 1
+     - 148
+     - 152
+   * - setup, slew and load repair
+     - 3,457
+     - 1,756
+     - 15,584
+   * - tie cells
+     - 35
+     - 563
+     - 703
+   * - spare gates and their ties
+     - 0
+     - 42
+     - 42
+   * - placed
+     - 37,953
+     - 35,166
+     - 186,978
+   * - plan
+     - 38,000
+     - 35,200
+     - 187,200
+
+The slice synthesizes 7.8% under its estimate. The top synthesizes 32% over
+its estimate, because three units with wide registers hold 92% of its logic.
+The flush unit carries a 64-stage address pipeline and three 512-bit line
+registers, the AXI writer a three-entry buffer of 514-bit beats, and each
+contribution port a skid buffer of two 416-bit entries. Registers are counted
+by name and gates by the registers that they feed. A gate that feeds several
+units is shared evenly between them (914 gates), and one that feeds only ports
+goes to the registers that feed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit of the top
+     - synthesized cells
+     - registers
+   * - ``u_axi_writer``
+     - 8,291
+     - 1,634
+   * - ``u_flush``
+     - 7,938
+     - 4,141
+   * - ``u_skid0``, ``u_skid1``
+     - 5,652
+     - 1,670
+   * - ``u_core_regs``
+     - 1,125
+     - 335
+   * - ``u_crossing``
+     - 336
+     - 78
+   * - ``u_ahb_slave``
+     - 199
+     - 42
+   * - ``u_router``
+     - 171
+     - 19
+   * - ``u_seq_port``
+     - 37
+     - 6
+   * - reset synchronizers and slice reset registers
+     - 26
+     - 12
+   * - gates between ports only
+     - 6
+     - 0
+   * - all
+     - 23,780
+     - 7,937
+
+Every signal port gets a buffer (2,698 at the slice's 2,832 pins). The
+scan-enable tree reaches the 10,185 scan flops of a slice and the 7,925 of the
+top. Hold repair adds the most, 6,421 cells a slice and 7,054 at the top.
+Functional hold buffers sit mostly where data enters a level, because port
+budgets count from the mean clock arrival with a minimum delay of 0. They are
+1,777 in front of the slice's lane registers, 1,635 in front of the top's skid
+buffers and 1,191 in front of the flush unit, which takes the slices' drained
+lines. Shift hold buffers sit on chain links between flops on two clock leaves,
+because the chains are stitched by location (8,762 of the slice's 10,100 links
+and 5,876 of the top's 7,920 join two leaves). At the top each of the 553 tied
+east input pins of ``u_slice3`` has a tie cell of its own.
+
+The plan is the placed count rounded up, and the strip's plan is the top's and
+four slices'. Placed counts are held within 10% of it, and the estimates are
+reported beside them. Causes that an area recovery could remove are recorded
+with the runs (Area recovery).
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -750,8 +898,13 @@ and their clock power is the cost (Power below).
 Revisions
 ---------
 
-Two revisions follow the base design and change only the top's router. The
-slices stay frozen.
+The base design ships unchanged. The revised design is the base with ECO 1 and
+then ECO 2 applied, and the base with ECO 1 alone is signed off on its own as
+the intermediate revision. Both revisions change only the top, in the router
+and, for ECO 2, at the contribution skid buffers. The slices are never changed,
+so one slice netlist, timing view and layout serve all three designs. What the
+revisions change at the ports and registers is given in the interface
+specification (Interfaces, section Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -760,12 +913,109 @@ slices stay frozen.
    * - revision
      - change
    * - ECO 1
-     - per-slice round-robin in place of fixed priority, with one state flop
-       per slice. When both heads target a slice, the port that lost the last
-       such tie at that slice goes first
+     - per-slice round-robin in place of port 0's fixed priority, with one
+       state flop per slice. When both heads target a slice that has a credit,
+       the port that lost the last such tie at that slice is sent
    * - ECO 2
-     - a contribution whose key is 32'hFFFF_FFFF is accepted at its port and
-       dropped at the router, so it spends no credit and allocates no slot
+     - a contribution whose key is ``PADDING_KEY`` (32'hFFFF_FFFF) is accepted
+       at its port and dropped before the router would send it, so it spends
+       no credit and allocates no slot
+
+Round-robin (ECO 1)
+~~~~~~~~~~~~~~~~~~~
+
+The router keeps one turn flop per slice, ``u_router.port1_turn[j]`` for slice
+j. A tie at slice j is a cycle in which both skid buffer heads are valid, both
+hash to slice j, and slice j has a credit as the credit check counts it, a
+credit returning in that cycle included. At a tie port 1 is sent if
+``port1_turn[j]`` is 1 and port 0 otherwise, and the other head waits. The flop
+inverts at the end of every tie at its slice, whichever port is sent, so the
+loser of the last tie at a slice wins the next one there. Outside ties the
+router works as in the base design. A head is sent when its slice has a credit,
+heads on different slices are both sent, and two heads on a slice without a
+credit both wait, which is not a tie and leaves the flop as it is.
+
+A slice takes its contributions in the router's send order. At a tie the
+winner's partial sums are therefore added to a shared voxel first, and when
+the two heads hold different voxels of a set with one free way, the winner
+takes the way and the loser spills. This order is not free. It follows the
+flop, which is the parity of the number of ties at that slice since the last
+core reset.
+
+The head that loses a tie stays at the head of its port, so it takes part in
+every later tie at that slice until it is sent, and the flop now favours it.
+It is therefore sent in the first later cycle in which its slice has a credit,
+and no head loses more than one tie. While both heads target one slice, every
+send to it is a tie, so the ports take turns. A send
+without a tie leaves the flop as it is, so a port that sends alone to a slice
+keeps the turn that the last tie left it. A tie involves both heads and so
+only one slice, and it changes only that slice's flop, so the slices' turns
+are independent. In the base design port 1 can wait for as long as port 0's
+heads target its slice.
+
+The flops have the core domain's synchronous reset and are 0 after a core
+reset, so the first tie at each slice after the reset goes to port 0, as in
+the base design. A tie in the cycle in which the reset is asserted changes
+nothing, because the reset takes precedence at that edge, and the skid buffers
+are empty until the ports open. A fabric reset does not reach the flops. They
+use the room left for four flops beside the router (Floorplan) and join the
+top's existing clock leaves and scan chains. Their next state follows the
+credit check, so a credit returning on ``u_slice0``'s ``west_credit`` now also
+ends at them, within the top's share of that path (Slice port budgets).
+
+Padding key (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+A padding contribution is one whose key is ``PADDING_KEY``, 32'hFFFF_FFFF
+(x = 4095, y = 4095, z = 255). Its port accepts it with the same handshake and
+ready as any contribution, and its transfer counts as a contribution transfer
+for CONTRIB_COUNT, for the start of a tile and for ``seq_idle``. It is then
+dropped. It needs and spends no credit, is never part of a tie, leaves the turn
+flops as they are, raises no lane target, extends no transit count and never
+reaches a slice, so it allocates no slot and writes no line. The
+other port's head is routed as if the padding contribution were absent.
+
+The key can be compared at the port, where a padding transfer completes its
+handshake but is not stored in the skid buffer, or on the skid buffer head,
+where a padding head leaves in the cycle in which it reaches the head, with no
+credit. Both placements meet this specification, and the compare may move
+between them for timing. They differ only in how long a padding contribution
+holds a skid buffer entry, which shows at ``contrib*_ready`` and in the lag of
+``seq_idle``, and the interface specification leaves both free within stated
+bounds. Where the drop is made at the port, the skid buffer's data registers
+still load on the handshake, which keeps the compare off their enables, and
+the AXI writer's address queue, built from the same module, ties the drop
+input low.
+
+A padding contribution leaves at the latest in the cycle in which it reaches
+the head of its skid buffer. An ordinary contribution ahead of it in the same port gets
+its credit back two cycles after its send at the earliest (Credit loop and
+input queue depth), and by then the padding contribution has left. It
+therefore never delays the flush barrier, and a tile whose only contributions
+are padding contributions is flushed as an empty tile, with
+``seq_flush_done`` and no line. It still begins its tile and freezes the
+active tile registers, because a tile begins with its first accepted
+contribution.
+
+The padding key hashes to ``u_slice3``, set 63, tag 24'hFFC00F. In the base
+and intermediate designs it is an ordinary key, which takes a way of that set
+and gets a line. In the revised design it never takes a way, so that set fills
+with ordinary keys like any other. A slice sees a padding contribution as a
+cycle without a contribution, so its stalls and window behaviour follow from
+the ordinary contributions alone. The uniform workload holds no padding key,
+so its sustained rate is the same in all three designs.
+
+Verification of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A revised build applies the revision patches to a copy of the frozen RTL and
+leaves the base build as it is. The reference model takes contributions in the
+router's send order, so for the revisions it must order ties by the turn rule
+and drop padding contributions. A base case whose expected order puts port 0
+first at a tie, such as the repeat case of the ``saturation`` run, takes the
+turn rule in the revised builds. The outcomes that the revised testbench
+checks, with their cycle counts, are in the interface specification
+(Interfaces, section Revisions).
 
 Verification
 ------------
