@@ -5,7 +5,7 @@ CHECKS_DIR := build/checks
 SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_STAGE)
 FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_STAGE)
 
-.PHONY: check-targets-all check-targets-cases scan-shift scan-shift-slice scan-shift-top scan-shift-broken flat-timing
+.PHONY: check-targets-all check-targets-cases cell-breakdown scan-shift scan-shift-slice scan-shift-top scan-shift-broken flat-timing
 
 # targets that sign-off does not measure
 # The floorplan check holds the outline, channels, utilization and each level's SLVT share at placement.
@@ -31,6 +31,19 @@ check-targets-cases:
 	    [ $$status -eq 1 ] || { echo "check_targets.py gave exit $$status on $$reports"; exit 1; }; \
 	    diff <(grep '^FAIL' $(CHECKS_DIR)/targets_$$reports.log | cut -d: -f1) $$expected || exit 1; \
 	done
+
+# cell breakdown
+# Every placed cell of both levels by the step that added it, read from each level's database.
+BREAKDOWN_DIR = $(CHECKS_DIR)/breakdown_$(CHECK_STAGE)
+
+cell-breakdown: build/scw_slice/$(CHECK_STAGE).odb build/scw_top/$(CHECK_STAGE).odb build/scw_slice/synth.v build/scw_top/synth.v
+	mkdir -p $(BREAKDOWN_DIR)
+	for level in scw_slice scw_top; do \
+	    env LEVEL=$$level STAGE=$(CHECK_STAGE) OUT=$(BREAKDOWN_DIR)/$$level.cells $(PNR) tests/cell_breakdown.tcl \
+	        > $(BREAKDOWN_DIR)/$$level.log 2>&1 || { tail -20 $(BREAKDOWN_DIR)/$$level.log; exit 1; }; \
+	done
+	$(PYTHON) tests/cell_breakdown.py --stage $(CHECK_STAGE) --cells $(BREAKDOWN_DIR) > $(BREAKDOWN_DIR)/breakdown.txt; \
+	    status=$$?; cat $(BREAKDOWN_DIR)/breakdown.txt; exit $$status
 
 # kit cell models
 # The kit models only its RVT cells. LVT and SLVT cells have the same functions, so their models

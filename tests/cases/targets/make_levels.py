@@ -9,10 +9,12 @@ import os
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)))
 
 # cells of each made-up level: (master, count)
+# The slice's 36,000 cells lie within the tolerance of its plan of 38,000, far over its estimate of 27,000.
+# The top's 18,000 meet its estimate but miss its plan of 35,200, and so does the strip's 162,000.
 LEVELS = {
-    "scw_slice": [("INVx1_ASAP7_75t_R", 30), ("NAND2xp5_ASAP7_75t_L", 20), ("BUFx2_ASAP7_75t_SL", 50),
+    "scw_slice": [("INVx1_ASAP7_75t_R", 10800), ("NAND2xp5_ASAP7_75t_L", 7200), ("BUFx2_ASAP7_75t_SL", 18000),
                   ("TAPCELL_ASAP7_75t_R", 8)],
-    "scw_top": [("INVx1_ASAP7_75t_R", 60), ("NAND2xp5_ASAP7_75t_L", 30), ("BUFx2_ASAP7_75t_SL", 10)],
+    "scw_top": [("INVx1_ASAP7_75t_R", 10800), ("NAND2xp5_ASAP7_75t_L", 5400), ("BUFx2_ASAP7_75t_SL", 1800)],
 }
 
 # static drop per level: ir_drop_pct and per-net items
@@ -32,7 +34,7 @@ def write_def(path, cells):
         index = 0
         for master, count in cells:
             for _ in range(count):
-                out.write(f"- cell_{index} {master} + PLACED ( 0 0 ) N ;\n")
+                out.write(f"- c{index} {master} ;\n")
                 index += 1
         out.write("END COMPONENTS\nEND DESIGN\n")
 
