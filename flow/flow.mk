@@ -109,6 +109,35 @@ build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final_SS.spe
 	$(call run_stage,$*,final,TIMING_CORNERS="$(REPAIR_CORNERS)",6_final)
 	grep -E '^final:' build/$*/6_final.log || true
 
+# final timing report, one session a mode and corner with that corner's Liberty and parasitics
+# The stem is the database without .odb, so that a revision reports on its own layout, as in
+# make timing-report LEVEL=scw_top REPORT_BUILD=build/eco1/scw_top. No database depends on it.
+REPORT_MODES := func shift
+REPORT_BUILD ?= build/$(LEVEL)
+REPORT_STAGE ?= 6_final
+REPORT_FILES = $(foreach corner,$(CORNERS),$(REPORT_BUILD)/$(REPORT_STAGE)_report_$(corner).txt)
+report_level = $(notdir $(patsubst %/,%,$(dir $(1))))
+report_inputs = $(foreach mode,$(REPORT_MODES),constraints/$(call report_level,$(1)).$(mode).sdc) \
+	$(if $(filter scw_top,$(call report_level,$(1))),build/scw_slice/scw_slice.lef build/scw_slice/scw_slice_$(2).lib)
+
+define report_rule
+%_report_$(1).txt: %.odb %_$(1).spef $$$$(call report_inputs,$$$$*,$(1)) flow/report.tcl flow/report_summary.py $(FLOW_COMMON)
+	rm -f $$@
+	for mode in $(REPORT_MODES); do \
+	    env -u TIMING_CORNERS LEVEL=$$(call report_level,$$*) BUILD_DIR=$$(*D) STAGE=$$(*F) CORNER=$(1) MODE=$$$$mode \
+	        FLOW_HOME=$(FLOW_HOME) $(PNR) flow/report.tcl > $$*_report_$(1)_$$$$mode.log 2>&1 \
+	        || { tail -30 $$*_report_$(1)_$$$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(REPORT_MODES),$$*_report_$(1)_$(mode).log) | { grep '^report:' || true; } > $$@.part
+	$(PYTHON) flow/report_summary.py $$@.part > /dev/null
+	mv $$@.part $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call report_rule,$(corner))))
+
+.PHONY: timing-report
+timing-report: $(REPORT_FILES)
+	$(PYTHON) flow/report_summary.py $^
+
 # GDS, with the kit's cells and at the top the routed slices
 KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
