@@ -13,6 +13,7 @@ include flow/flow.mk
 include model/model.mk
 include model/cases.mk
 include tests/checks.mk
+include eco/eco.mk
 
 SIGNOFF := signoff
 

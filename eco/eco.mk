@@ -1,0 +1,70 @@
+# revisions of the frozen design
+# Each revision's sources are the repository's rtl, tb, model and designs with the patches of
+# every revision up to it applied, in a copy under build/<revision>/src. The frozen files stay
+# as they are, so that make still rebuilds the base databases.
+REVISIONS := eco1 eco2
+REVISION_CHAIN_eco1 := eco1
+REVISION_CHAIN_eco2 := eco1 eco2
+REVISION_INPUTS := $(shell find rtl tb model designs -type f -not -name '*.pyc')
+
+.SECONDEXPANSION:
+build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$*),$$(sort $$(wildcard eco/$$(revision)/*.patch))) eco/revision_paths.py
+	rm -rf build/$*/src
+	mkdir -p build/$*/src
+	cp -r rtl tb model designs build/$*/src/
+	find build/$*/src -name '__pycache__' -prune -exec rm -rf {} +
+	for revision in $(REVISION_CHAIN_$*); do \
+	    for patch in $$(ls eco/$$revision/*.patch | sort); do \
+	        patch -d build/$*/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	    done; \
+	done
+	$(PYTHON) eco/revision_paths.py build/$*/src
+	touch $@
+
+.PHONY: revision-sources
+revision-sources: $(foreach revision,$(REVISIONS),build/$(revision)/src/applied)
+
+# testbench of a revision, as the sign-off command runs it
+.PHONY: revision-bench
+revision-bench: build/$(REVISION)/src/applied
+	$(SIGNOFF) run signoff/scw_top_$(REVISION).toml --only lock,design,bench --out build/signoff/scw_top_$(REVISION).bench
+
+# revision layouts
+# Each revision is a script on the routed top of the one before it. The nets that a patch joins
+# are found by their function in that layout's netlist.
+ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz))) \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
+ECO_LEFS := build/scw_slice/scw_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+ECO_START_eco1 := build/scw_top
+ECO_START_eco2 := build/eco1/scw_top
+ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.py $(FLOW_COMMON)
+
+build/eco%/scw_top/6_final.odb build/eco%/scw_top/6_final.def build/eco%/scw_top/6_final.v \
+build/eco%/scw_top/6_final_SS.spef build/eco%/scw_top/6_final_TT.spef build/eco%/scw_top/6_final_FF.spef &: \
+	$$(ECO_START_eco$$*)/6_final.odb $$(ECO_START_eco$$*)/6_final.v build/eco%/scw_top/synth.v flow/eco$$*.tcl flow/eco$$*_nets.py \
+	$(ECO_SCRIPTS) $(SLICE_VIEWS)
+	mkdir -p build/eco$*/scw_top
+	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v --reference build/eco$*/scw_top/synth.v \
+	    --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
+	    --out build/eco$*/scw_top/eco$*_nets.tcl > build/eco$*/scw_top/eco_nets.log 2>&1 || { cat build/eco$*/scw_top/eco_nets.log; exit 1; }
+	cat build/eco$*/scw_top/eco_nets.log
+	$(call run_stage,scw_top,eco$*,ECO=eco$* START_DB=$(ECO_START_eco$*)/6_final.odb BUILD_DIR=build/eco$*/scw_top,../eco$*/scw_top/6_final)
+	grep -E '^eco$*:' build/eco$*/scw_top/6_final.log || true
+
+# the patched layout against the resynthesized revision, register by register
+.PHONY: revision-compare
+revision-compare: build/$(REVISION)/scw_top/6_final.v build/$(REVISION)/scw_top/synth.v
+	$(PYTHON) flow/eco_nets.py --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) --ignore 'scan_out*' \
+	    --compare build/$(REVISION)/scw_top/6_final.v build/$(REVISION)/scw_top/synth.v
+
+build/eco%/scw_top/6_final.gds: build/eco%/scw_top/6_final.def build/scw_slice/6_final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top scw_top --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS) build/scw_slice/scw_slice.lef,--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) build/scw_slice/6_final.gds,--gds $(gds)) --out $@ > build/eco$*/scw_top/gds.log 2>&1 \
+	    || { tail -20 build/eco$*/scw_top/gds.log; exit 1; }
+	cat build/eco$*/scw_top/gds.log
+
+# sign-off of a revision, after the slice's
+.PHONY: signoff-revision
+signoff-revision: build/$(REVISION)/scw_top/6_final.def build/$(REVISION)/scw_top/6_final.gds build/$(REVISION)/scw_top/synth.v build/$(REVISION)/src/applied
+	$(SIGNOFF) run signoff/scw_top_$(REVISION).toml --out build/signoff/scw_top_$(REVISION)
