@@ -63,16 +63,8 @@ signoff-slice: build/scw_slice/6_final.def build/scw_slice/6_final.gds
 signoff-top: signoff-slice build/scw_top/6_final.def build/scw_top/6_final.gds
 	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top
 
-# hand-off views for chip integration
-CORNER_NAMES := SS TT FF
-VIEW_FILES := build/scw_top/6_final.gds build/scw_top/6_final.v build/scw_top/scw_top.lef \
-	$(foreach corner,$(CORNER_NAMES),build/scw_top/scw_top_$(corner).lib build/scw_top/6_final_$(corner).spef) \
-	constraints/scw_top.func.sdc constraints/scw_top.shift.sdc
-
-.PHONY: views
-views: $(VIEW_FILES)
-	mkdir -p build/views
-	cp $^ build/views/
+# hand-off views for chip integration, as in make views-base
+include flow/views.mk
 
 # crossings of the synthesized top, before its layout
 build/scw_top/linked.def: build/scw_top/synth.v $(SLICE_VIEWS) tests/link_netlist.tcl flow/settings.tcl flow/read.tcl

@@ -200,3 +200,114 @@ The placement flow's own grid analysis of the placed slice, with a guessed
 input activity of 0.2 and the typical SRAM Liberty (38 mW), gave a static drop
 of 0.50% at a 2.16 um M5 pitch against the slice's 1%. It is not the sign-off
 figure, and the top's drop has not been estimated.
+Hand-off views
+--------------
+
+The views are built with ``make views``, in one folder for each design under
+``build/views``. The folder ``base`` holds the base design, ``eco1`` the base
+design with ECO 1, and ``eco2`` the revised design, which carries both ECOs.
+``make views-base``, ``make views-eco1`` and ``make views-eco2`` build one
+folder each. The revisions change only the top, so the three folders share the
+slice's netlist and parasitics and the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - view
+     - file
+     - corners or modes
+     - use
+   * - GDS
+     - ``scw_top.gds``
+     - none
+     - layout of the top with the four routed slices and the kit's cells
+       merged in. The SRAM cells (``fakeram7_64x256``, ``fakeregfile_64x64``)
+       are empty, because the kit has no layout for them
+   * - LEF
+     - ``scw_top.lef``
+     - none
+     - abstract for chip floorplanning and routing, with the outline, the pins
+       and blockages over the layers that the block occupies
+   * - Liberty
+     - ``scw_top_SS.lib``, ``scw_top_TT.lib``, ``scw_top_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional
+       mode
+     - timing model for chip timing, from the routed top on its extracted
+       wires with the clock tree propagated
+   * - netlist
+     - ``scw_top.v``, ``scw_slice.v``
+     - none
+     - gate-level netlists of the top, which instantiates ``scw_slice`` four
+       times, and of the slice, for simulation, equivalence and flat timing
+   * - SPEF
+     - ``scw_top_SS.spef``, ``scw_top_TT.spef``, ``scw_top_FF.spef`` and the
+       same for ``scw_slice``
+     - SS, TT, FF
+     - extracted parasitics of each netlist, for flat timing
+   * - SDC
+     - ``scw_top.func.sdc``, ``scw_top.shift.sdc``, ``scw_slice.func.sdc``,
+       ``scw_slice.shift.sdc``
+     - functional, scan shift
+     - constraints of each level and mode, with which the views were timed
+
+The Liberty models the functional mode only. Timing in shift mode is run on
+the netlists and parasitics with the shift constraints. The platform has one
+set of extraction rules, so the three SPEF files of a level hold the same
+values and the corners differ only in their cell libraries. The SRAM Liberty is
+typical only and serves every corner, so the SS and FF timing of paths through
+the macros is an estimate.
+
+``make views-base`` and the other two targets fail when a view is missing or
+empty, or lacks its content: the top structure and a closing ENDLIB in the
+GDS, the macro in the LEF, the library of its corner and the cell in the
+Liberty, the module in a netlist, the design and at least one ``*D_NET`` in a
+SPEF, or a clock in an SDC. ``make views-broken`` runs the same check on a copy
+of the base views in which seven views are spoilt, one of each kind, and
+passes only when the check fails on those seven and no others.
+
+The base views were built from the routed databases and passed the check, and
+``make views-broken`` passed. The revisions' databases have not been built, so
+``make views-eco1`` and ``make views-eco2`` stop at the missing top database
+and their views do not exist yet.
+
+Revised design
+~~~~~~~~~~~~~~
+
+The revised design is the base design with ECO 1 and ECO 2, given in the
+design specification (Revisions). Both revisions freeze the ports, the pins and
+the outline and change only the top's router, so an integrator sees these
+differences from the base design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - revised design against the base design
+   * - LEF
+     - the same pins, outline and abstract
+   * - SDC
+     - the same files
+   * - Liberty
+     - new models. The timing of paths through the contribution ports may
+       differ slightly, because the revisions add cells behind those ports
+   * - GDS, top netlist, top SPEF
+     - new, from the revised top's database
+   * - slice netlist and SPEF
+     - the same, because the slices are frozen
+
+The function differs in two ways, which a chip testbench written for the base
+design must allow for:
+
+- When both contribution ports target one slice in the same cycle, the base
+  design always sends port 0 first. The revised design keeps a round-robin
+  state for each slice, and the port that lost the last such tie at that slice
+  goes first (ECO 1). The two ports' contributions can therefore be taken in a
+  different order.
+- A contribution whose key is 32'hFFFF_FFFF (the padding key) completes its
+  handshake at its port and is then dropped, so it spends no credit, takes no
+  slot and gives no line (ECO 2). The base design handles that key like any
+  other.
+
+The views in ``eco1`` carry the first change only.
