@@ -288,6 +288,200 @@ flush):
   unanswered requests does not throttle the round trip of 9 cycles to
   ``u_slice3``, so the order alone prevents the collision.
 
+Revisions ECO 1 and ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions change only the router, so they are constants of the same
+model file and every other rule is shared. With the new constants false the
+model is the base design: in the ``make model`` run that gave the figures
+below, ``messages``, ``messages_deadlock`` and ``messages_storm`` reached
+exactly the state and rule counts in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - constant
+     - as modeled
+   * - ``ROUND_ROBIN``
+     - one turn flop per slice (``port1_turn``), cleared at reset. A tie is
+       both port heads on one slice with a credit available there, a returning
+       credit included. At a tie port 1 is sent when the slice's flop is set,
+       port 0 otherwise, and the flop toggles. Only the far slice's flop can
+       change, because every key maps to that slice
+   * - ``PADDING``
+     - a port may also offer the padding key, which its skid buffer accepts
+       like a contribution. A padding head leaves the skid buffer in its first
+       cycle at the router, with or without a credit, raises no lane and takes
+       no part in a tie. It counts in the barrier's skid-buffer term. The model
+       treats the padding key as a key of the far slice
+   * - ``CHECK_ORDER``
+     - every sent contribution carries a ghost count of the earlier sends of
+       its key that have not yet merged into a slot or left ``u_slice0`` as a
+       spill line
+   * - ``CHECK_WAIT``, ``WAIT_BOUND`` = 1
+     - a ghost counter per port counts the cycles in which the port's head is
+       not sent although its slice has a credit. It clears when the head is
+       sent
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - order
+     - the ghost count must be zero when the contribution merges or its spill
+       line leaves ``u_slice0``. Contributions to one voxel are therefore added,
+       and spilled, in send order
+   * - no starvation
+     - with every key on one slice, a head that waits with a credit available
+       has lost a tie. The wait counter may not pass ``WAIT_BOUND``, so a head
+       that loses a tie is sent at the next tie at that slice
+   * - padding keys
+     - a padding head is never sent on a lane, never waits at the router and
+       never holds back a contribution with a credit on the other port.
+       Padding keys add nothing to the ghost counts, so the tile-end checks also
+       show that they allocate no slot and give no line
+   * - ownership, data, barrier, spill hold, drain order, deadlock
+     - as in the base configurations
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 12 14
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - time
+   * - ``messages_rr``
+     - round-robin, sizes of ``messages``, order and wait checks, safety only
+     - 6,351,683
+     - 48,476,765
+     - 198 s
+   * - ``messages_rr_deadlock``
+     - round-robin, sizes of ``messages_deadlock`` with ``IN_DEPTH`` = 1,
+       order and wait checks, liveness
+     - 304,217
+     - 1,582,921
+     - 73 s
+   * - ``messages_padding``
+     - round-robin and padding keys, sizes of ``messages_deadlock``, order and
+       wait checks, safety only
+     - 1,641,775
+     - 11,210,774
+     - 48 s
+   * - ``messages_padding_deadlock``
+     - as ``messages_padding`` with ``IN_DEPTH`` = 1, liveness
+     - 426,955
+     - 2,422,378
+     - 89 s
+
+The machine was shared with other jobs during this run, and the time of
+``messages_rr`` is the closest to the limit. The ghost order count adds no
+states. A development run of ``messages_rr`` without ``CHECK_ORDER`` reached
+the same 6,351,683 states. Two cuts were needed. The liveness check of
+round-robin at ``IN_DEPTH`` = 2 passed with 1,159,945 states in 295 s beside
+two other checks, too close to the limit, so both liveness runs take one credit
+per slice. The padding safety check at the sizes of ``messages`` ran past 300 s
+after about 8.9 million states, and without the wait counter it still took
+269 s, so the padding runs use the smaller sizes of ``messages_deadlock``.
+
+All four configurations found no error. The model shows the following about
+the revisions:
+
+* Round-robin needs no change elsewhere. The barrier, the credits, the spill
+  hold and the drain hold as in the base design, and every voxel is added in
+  send order.
+* A head that loses a tie is sent at the next tie at its slice. Fixed
+  priority, or a turn flop that never toggles, lets port 1 lose two ties in a
+  row once the slice runs short of credits.
+* The credit term of the tie is required. A flop that also toggles in cycles
+  in which both heads wait for a credit hands the next tie to the port that won
+  the last one whenever the wait lasts an odd number of cycles.
+* A padding head must leave without a credit. If it waited for one, it would
+  hold its port and the barrier for as long as the slice is short of credits.
+* The checks do not fix which port wins. A flop that resets to port 1, or one
+  that toggles on every send to its slice instead of on ties only, passed
+  every check (development runs of ``messages_rr`` with 6,351,683 and 6,351,617
+  states). Both differ from the revision only in the send order, so the
+  testbench must compare the send order with the reference model's.
+* While a head waits, every tie anywhere involves that head, so a single flop
+  shared by all slices would meet the same bound. Per-slice flops matter for
+  the send order only.
+
+The variants leave out what the base model leaves out, and also the
+following. Only the far slice receives contributions, so only its turn flop
+moves and ties at two slices are never interleaved, which leaves the
+per-slice rule to the testbench. Both sends of one cycle to different slices
+are not modeled either. The ports keep the one-entry skid buffer of the base
+model, which offers a new head at most every other cycle, while the design's
+two-entry buffer can offer one every cycle. Ties therefore never fall in
+consecutive cycles in the model. The wait counter counts ties rather than
+cycles, so the bound does not depend on that spacing. The padding key's value
+and its hash are not modeled, and the padding runs have a one-entry spill
+buffer, 7 staging lines and a one-line W queue. The spill storm of
+``messages_storm`` was not run with round-robin, since arbitration does not
+change the rate at which the far slice spills.
+
+Each new check fails on a known bad variant in ``make model-bad``. Each
+counterexample, translated to the design's ports, is a directed case for the
+revised testbench. In the table, slice k is the slice of every key in the
+case, and the padding key's slice for the padding cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 20 34
+
+   * - target
+     - constant
+     - error
+     - counterexample
+   * - ``messages_bad_fixed_priority``
+     - ``ROUND_ROBIN`` false, with the wait check
+     - head waits at more ties than the bound
+     - with one credit left at slice k, a tie that port 0 wins. Port 0's next
+       head to slice k reaches the router before a credit returns, and at the
+       second tie port 1 must be sent
+   * - ``messages_bad_turn_stuck``
+     - ``BAD_TURN_NO_TOGGLE``
+     - the same
+     - the same
+   * - ``messages_bad_tie_without_credit``
+     - ``BAD_TIE_IGNORES_CREDIT``
+     - the same
+     - after a tie that port 0 wins, port 1 wins the next tie with slice k's
+       last credit. Port 1's next head arrives, both heads wait one cycle with
+       no credit, and when the credit returns port 0 must be sent
+   * - ``messages_bad_lane_order``
+     - ``BAD_LANE_BEFORE_QUEUE``
+     - voxel accumulates out of send order
+     - A and B fill the set, C spills until the spill buffer is full and holds
+       the lookup stage, then A on port 0 waits in the input queue and A on port 1
+       arrives as the stage frees. Both must be added in send order
+   * - ``messages_bad_padding_sent``
+     - ``BAD_PADDING_SENT``
+     - padding key sent to a slice
+     - a contribution on port 0 and the padding key on port 1 in one cycle with
+       credits: only port 0 raises a lane, and slice k's credits drop by one
+   * - ``messages_bad_padding_tie``
+     - ``BAD_PADDING_IN_TIE``
+     - contribution waits behind a padding key
+     - after reset, the padding key on port 0 and a contribution on port 1 in
+       one cycle: port 1 is sent in that cycle, and a later tie at slice k
+       still goes to port 0
+   * - ``messages_bad_padding_credit``
+     - ``BAD_PADDING_NEEDS_CREDIT``
+     - padding key waits at the router
+     - the padding key at the router while slice k has no credit: it leaves
+       its skid buffer in that cycle
+
+The weaknesses above give three more directed cases, with no model behind
+them: the first tie at a slice after reset goes to port 0. After a tie won by
+port 0 and a later send of port 1 alone, the next tie at that slice goes to
+port 1. Ties at slices j, k and j in turn go to port 0, port 0 and port 1.
+
 Bad variants
 ------------
 
@@ -318,8 +512,8 @@ testbench case for each variant.
      - A, B, X, C, A, A, B, where X is in the other bank and C spills
    * - ``pipeline_bad_tag_bypass``
      - ``BAD_NO_TAG_BYPASS``
-     - allocation of a slot that another key owns
-     - A, B in consecutive cycles to one empty set
+     - allocation for a key that already owns a slot
+     - A, A in consecutive cycles to one empty set
    * - ``pipeline_bad_new_slot``
      - ``BAD_NEW_SLOT_FORWARDS``
      - add forwards a stale sum

@@ -9,7 +9,7 @@ MURPHI_CC ?= cc
 
 # configurations: model file and constant overrides
 MURPHI_RUNS := pipeline_fwd2 pipeline_fwd4 pipeline_fwd4_tiles messages messages_deadlock \
-  messages_storm
+  messages_storm messages_rr messages_rr_deadlock messages_padding messages_padding_deadlock
 
 pipeline_fwd2_MODEL := slice_pipeline
 pipeline_fwd2_SET :=
@@ -24,10 +24,26 @@ messages_deadlock_SET := CHECK_LIVENESS=true SPILL_BUFFER=1 STAGING_LINES=7 W_QU
 messages_storm_MODEL := messages
 messages_storm_SET := IN_DEPTH=4 TILE_DONE=false STAGING_LINES=7
 
+# revisions: round-robin (ECO 1), and round-robin with padding keys (ECO 2).
+# the padding runs take the sizes of messages_deadlock, and the liveness runs
+# one credit per slice, to stay within the time limit
+MESSAGES_RR := ROUND_ROBIN=true CHECK_ORDER=true CHECK_WAIT=true
+MESSAGES_SMALL := SPILL_BUFFER=1 STAGING_LINES=7 W_QUEUE=1
+messages_rr_MODEL := messages
+messages_rr_SET := $(MESSAGES_RR)
+messages_rr_deadlock_MODEL := messages
+messages_rr_deadlock_SET := $(MESSAGES_RR) $(MESSAGES_SMALL) CHECK_LIVENESS=true IN_DEPTH=1
+messages_padding_MODEL := messages
+messages_padding_SET := $(MESSAGES_RR) $(MESSAGES_SMALL) PADDING=true
+messages_padding_deadlock_MODEL := messages
+messages_padding_deadlock_SET := $(messages_padding_SET) CHECK_LIVENESS=true IN_DEPTH=1
+
 # known bad variants, each must fail with its own error
 MURPHI_BAD := pipeline_bad_window pipeline_bad_window_fwd4 pipeline_bad_add_stall \
   pipeline_bad_tag_bypass pipeline_bad_new_slot messages_bad_barrier \
-  messages_bad_drain_order messages_bad_spill_hold
+  messages_bad_drain_order messages_bad_spill_hold messages_bad_fixed_priority \
+  messages_bad_turn_stuck messages_bad_tie_without_credit messages_bad_lane_order \
+  messages_bad_padding_sent messages_bad_padding_tie messages_bad_padding_credit
 
 pipeline_bad_window_MODEL := slice_pipeline
 pipeline_bad_window_SET := BAD_WINDOW_OFF_BY_ONE=true
@@ -40,7 +56,7 @@ pipeline_bad_add_stall_SET := BAD_ADD_STALL=true
 pipeline_bad_add_stall_EXPECT := add uses an SRAM output that is no longer valid
 pipeline_bad_tag_bypass_MODEL := slice_pipeline
 pipeline_bad_tag_bypass_SET := BAD_NO_TAG_BYPASS=true
-pipeline_bad_tag_bypass_EXPECT := allocation of a slot that another key owns
+pipeline_bad_tag_bypass_EXPECT := allocation for a key that already owns a slot
 pipeline_bad_new_slot_MODEL := slice_pipeline
 pipeline_bad_new_slot_SET := BAD_NEW_SLOT_FORWARDS=true
 pipeline_bad_new_slot_EXPECT := add forwards a stale sum
@@ -53,6 +69,27 @@ messages_bad_drain_order_EXPECT := drain response collides on the chain
 messages_bad_spill_hold_MODEL := messages
 messages_bad_spill_hold_SET := IN_DEPTH=4 TILE_DONE=false STAGING_LINES=7 BAD_SPILL_HOLD_LOW=true
 messages_bad_spill_hold_EXPECT := staging overflow
+messages_bad_fixed_priority_MODEL := messages
+messages_bad_fixed_priority_SET := CHECK_ORDER=true CHECK_WAIT=true
+messages_bad_fixed_priority_EXPECT := head waits at more ties than the bound
+messages_bad_turn_stuck_MODEL := messages
+messages_bad_turn_stuck_SET := $(MESSAGES_RR) BAD_TURN_NO_TOGGLE=true
+messages_bad_turn_stuck_EXPECT := head waits at more ties than the bound
+messages_bad_tie_without_credit_MODEL := messages
+messages_bad_tie_without_credit_SET := $(MESSAGES_RR) BAD_TIE_IGNORES_CREDIT=true
+messages_bad_tie_without_credit_EXPECT := head waits at more ties than the bound
+messages_bad_lane_order_MODEL := messages
+messages_bad_lane_order_SET := $(MESSAGES_RR) BAD_LANE_BEFORE_QUEUE=true
+messages_bad_lane_order_EXPECT := voxel accumulates out of send order
+messages_bad_padding_sent_MODEL := messages
+messages_bad_padding_sent_SET := $(messages_padding_SET) BAD_PADDING_SENT=true
+messages_bad_padding_sent_EXPECT := padding key sent to a slice
+messages_bad_padding_tie_MODEL := messages
+messages_bad_padding_tie_SET := $(messages_padding_SET) BAD_PADDING_IN_TIE=true
+messages_bad_padding_tie_EXPECT := contribution waits behind a padding key
+messages_bad_padding_credit_MODEL := messages
+messages_bad_padding_credit_SET := $(messages_padding_SET) BAD_PADDING_NEEDS_CREDIT=true
+messages_bad_padding_credit_EXPECT := padding key waits at the router
 
 .PHONY: model model-bad
 

@@ -22,6 +22,17 @@ const
   SPILL_BUFFER : 2;
   MAX_UNANSWERED : 4;
 
+  -- arbitration at a shared slice: fixed priority for port 0, or the
+  -- round-robin of revision ECO 1 with one turn flop per slice
+  ROUND_ROBIN : false;
+  -- padding keys of revision ECO 2, accepted and dropped at the router. the
+  -- padding key stands for a key that hashes to the far slice
+  PADDING : false;
+  -- ghost checks of the send order per key and of the wait at ties
+  CHECK_ORDER : false;
+  CHECK_WAIT : false;
+  WAIT_BOUND : 1;
+
   -- spill_hold rises in the cycle after staged and pipeline lines exceed
   -- STAGING_LINES - SPILL_HOLD_FREE. the far slice's last line enters the
   -- top 2 * NUM_SLICES + 1 cycles after the line that crossed, and that line
@@ -37,6 +48,18 @@ const
   BAD_SPILL_HOLD_LOW : false;
   -- drain requests go to the far slice first
   BAD_DRAIN_FAR_FIRST : false;
+  -- turn flop keeps its reset value
+  BAD_TURN_NO_TOGGLE : false;
+  -- a tie is counted while the slice has no credit
+  BAD_TIE_IGNORES_CREDIT : false;
+  -- the lane register enters the lookup stage ahead of the input queue
+  BAD_LANE_BEFORE_QUEUE : false;
+  -- a padding head with a credit at its slice is also sent on the lane
+  BAD_PADDING_SENT : false;
+  -- a padding head takes part in a tie
+  BAD_PADDING_IN_TIE : false;
+  -- a padding head is dropped only while its slice has a credit
+  BAD_PADDING_NEEDS_CREDIT : false;
 
   FAR_SLICE : NUM_SLICES - 1;
   NUM_REQUESTS : NUM_SLICES * NUM_WAYS;
@@ -54,15 +77,20 @@ type
   pending_t : 0..MAX_PENDING;
   phase_t : enum { TILE_OPEN, BARRIER, DRAIN };
 
+  -- older is a ghost field: the contributions of the same key that were
+  -- sent earlier and have not yet been merged or left as a spill line
   entry_t : record
     valid : boolean;
+    padding : boolean;
     key : key_t;
+    older : pending_t;
   end;
 
   lane_t : record
     valid : boolean;
     target : slice_t;
     key : key_t;
+    older : pending_t;
   end;
 
   request_register_t : record
@@ -84,13 +112,18 @@ type
     origin : slice_t;
     way : way_t;
     key : key_t;
+    older : pending_t;
   end;
+
+  -- a merge and a spill line can finish in one cycle
+  done_t : array [key_t] of 0..2;
 
 var
   -- ports and router
   skid : array [port_t] of entry_t;
   credits : array [slice_t] of credit_t;
   transit : 0..TRANSIT_MAX;
+  port1_turn : array [slice_t] of boolean;
 
   -- eastward lane, one register per slice
   lanes : array [slice_t] of lane_t;
@@ -103,6 +136,8 @@ var
   tags : array [way_t] of key_t;
   spill_buffer : array [0..SPILL_BUFFER-1] of key_t;
   spill_count : 0..SPILL_BUFFER;
+  queue_older : array [queue_index_t] of pending_t;
+  spill_older : array [0..SPILL_BUFFER-1] of pending_t;
 
   -- westward and eastward chain registers of every slice
   credit_chain : array [slice_t] of array [slice_t] of boolean;
@@ -128,6 +163,7 @@ var
   unmerged : array [key_t] of pending_t;
   in_slot : array [key_t] of boolean;
   line_seen : array [key_t] of boolean;
+  tie_waits : array [port_t] of 0..WAIT_BOUND;
 
 function hold_free() : 0..STAGING_LINES;
 begin
@@ -199,6 +235,102 @@ begin
   return all_credits_back();
 end;
 
+-- contributions of a key sent and not yet merged or out as a spill line
+function in_flight(key : key_t) : pending_t;
+var
+  count : pending_t;
+begin
+  count := 0;
+  for s : slice_t do
+    if lanes[s].valid then
+      if lanes[s].key = key then
+        count := count + 1;
+      endif;
+    endif;
+    if drain_chain[s].valid & drain_chain[s].spill then
+      if drain_chain[s].key = key then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  for i : queue_index_t do
+    if i < queue_count then
+      if queue[i] = key then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  if lookup.valid then
+    if lookup.key = key then
+      count := count + 1;
+    endif;
+  endif;
+  for i : 0..SPILL_BUFFER-1 do
+    if i < spill_count then
+      if spill_buffer[i] = key then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- every contribution of a key that is still in flight moves up by the
+-- number of that key's contributions that finished in this cycle
+procedure move_up(done : done_t);
+begin
+  for k : key_t do
+    if done[k] > 0 then
+      for s : slice_t do
+        if lanes[s].valid then
+          if lanes[s].key = k then
+            if lanes[s].older < done[k] then
+              error "voxel accumulates out of send order";
+            endif;
+            lanes[s].older := lanes[s].older - done[k];
+          endif;
+        endif;
+        if drain_chain[s].valid & drain_chain[s].spill then
+          if drain_chain[s].key = k then
+            if drain_chain[s].older < done[k] then
+              error "voxel accumulates out of send order";
+            endif;
+            drain_chain[s].older := drain_chain[s].older - done[k];
+          endif;
+        endif;
+      endfor;
+      for i : queue_index_t do
+        if i < queue_count then
+          if queue[i] = k then
+            if queue_older[i] < done[k] then
+              error "voxel accumulates out of send order";
+            endif;
+            queue_older[i] := queue_older[i] - done[k];
+          endif;
+        endif;
+      endfor;
+      if lookup.valid then
+        if lookup.key = k then
+          if lookup.older < done[k] then
+            error "voxel accumulates out of send order";
+          endif;
+          lookup.older := lookup.older - done[k];
+        endif;
+      endif;
+      for i : 0..SPILL_BUFFER-1 do
+        if i < spill_count then
+          if spill_buffer[i] = k then
+            if spill_older[i] < done[k] then
+              error "voxel accumulates out of send order";
+            endif;
+            spill_older[i] := spill_older[i] - done[k];
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+end;
+
 procedure cycle(var offer : array [port_t] of entry_t; done_valid : boolean; w_ready : boolean);
 var
   accept : array [port_t] of boolean;
@@ -208,6 +340,13 @@ var
   send_slice : array [port_t] of slice_t;
   slice_sent : array [slice_t] of boolean;
   available : 0..IN_DEPTH+1;
+  eligible : array [port_t] of boolean;
+  padding_head : array [port_t] of boolean;
+  dropped : array [port_t] of boolean;
+  tie : boolean;
+  port1_wins : boolean;
+  sent_older : pending_t;
+  done : done_t;
   quiet : boolean;
   arrival : entry_t;
   local_credit : boolean;
@@ -241,24 +380,90 @@ begin
   done_taken := done_valid & phase = TILE_OPEN;
   cover "tile-done while a port 1 entry waits" (done_taken & skid[1].valid) | !TILE_DONE;
 
-  -- router: port 0 first on a shared slice, a returning credit is usable at once
+  -- router: a returning credit is usable at once
   for s : slice_t do
     arriving[s] := credit_chain[0][s];
     slice_sent[s] := false;
   endfor;
+  available := credits[FAR_SLICE] + (arriving[FAR_SLICE] ? 1 : 0);
+
+  -- padding heads
   for p : port_t do
-    sent[p] := false;
-    if skid[p].valid then
-      send_slice[p] := FAR_SLICE;
-      available := credits[FAR_SLICE] + (arriving[FAR_SLICE] ? 1 : 0);
-      if !slice_sent[FAR_SLICE] & available > 0 then
-        sent[p] := true;
-        slice_sent[FAR_SLICE] := true;
+    eligible[p] := skid[p].valid;
+    padding_head[p] := false;
+    dropped[p] := false;
+    if PADDING & skid[p].valid then
+      if skid[p].padding then
+        padding_head[p] := true;
+        eligible[p] := false;
+        dropped[p] := available > 0 | !BAD_PADDING_NEEDS_CREDIT;
       endif;
-      cover "router waits for a credit" available = 0;
-      cover "port 1 waits behind port 0" p = 1 & slice_sent[FAR_SLICE] & !sent[1];
     endif;
   endfor;
+  cover "padding head dropped without a credit" (padding_head[0] & available = 0) | !PADDING;
+
+  -- tie at the far slice: port 0 first, or the turn flop under round-robin
+  tie := eligible[0] & eligible[1] & (available > 0 | BAD_TIE_IGNORES_CREDIT);
+  if BAD_PADDING_IN_TIE then
+    tie := skid[0].valid & skid[1].valid & available > 0;
+  endif;
+  port1_wins := ROUND_ROBIN & tie & port1_turn[FAR_SLICE];
+  for p : port_t do
+    send_slice[p] := FAR_SLICE;
+    sent[p] := (eligible[p] | BAD_PADDING_SENT & padding_head[p]) & available > 0;
+  endfor;
+  sent[0] := sent[0] & !port1_wins;
+  sent[1] := sent[1] & !(tie & !port1_wins);
+  slice_sent[FAR_SLICE] := sent[0] | sent[1];
+  for p : port_t do
+    if skid[p].valid then
+      cover "router waits for a credit" available = 0;
+      cover "port 1 waits behind port 0" p = 1 & sent[0] & !sent[1];
+    endif;
+    if sent[p] & padding_head[p] then
+      error "padding key sent to a slice";
+    endif;
+    if padding_head[p] & !dropped[p] then
+      error "padding key waits at the router";
+    endif;
+  endfor;
+  cover "port 1 wins a tie" port1_wins | !ROUND_ROBIN;
+  cover "head that lost a tie wins the next"
+    (port1_wins & tie_waits[1] = WAIT_BOUND) | (sent[0] & tie & tie_waits[0] = WAIT_BOUND) | !CHECK_WAIT;
+
+  -- a padding head never holds back the other port
+  for p : port_t do
+    if eligible[p] & available > 0 & !sent[p] & padding_head[1-p] then
+      error "contribution waits behind a padding key";
+    endif;
+  endfor;
+
+  -- bounded wait: a head that waits while its slice has a credit has lost a
+  -- tie, and it may lose WAIT_BOUND of them
+  if CHECK_WAIT then
+    for p : port_t do
+      if sent[p] then
+        tie_waits[p] := 0;
+      elsif eligible[p] & available > 0 then
+        if tie_waits[p] = WAIT_BOUND then
+          error "head waits at more ties than the bound";
+        endif;
+        tie_waits[p] := tie_waits[p] + 1;
+      endif;
+    endfor;
+  endif;
+
+  -- ghost place of the sent contribution behind its key's earlier ones
+  if CHECK_ORDER then
+    for p : port_t do
+      if sent[p] then
+        sent_older := in_flight(skid[p].key);
+      endif;
+    endfor;
+    for k : key_t do
+      done[k] := 0;
+    endfor;
+  endif;
 
   -- tile-done barrier
   quiet := transit = 0 & !lines_in_top() & !busy_chain[0] & !accept[0] & !accept[1];
@@ -279,6 +484,9 @@ begin
     endif;
     arrival.valid := true;
     arrival.key := lanes[FAR_SLICE].key;
+    if CHECK_ORDER then
+      arrival.older := lanes[FAR_SLICE].older;
+    endif;
   endif;
 
   -- far slice: lookup stage hits, allocates or spills
@@ -313,10 +521,16 @@ begin
   next_lookup.valid := false;
   if lookup.valid & !lookup_go then
     next_lookup := lookup;
+  elsif arrival.valid & BAD_LANE_BEFORE_QUEUE then
+    take_lane := true;
+    next_lookup := arrival;
   elsif queue_count > 0 then
     take_queue := true;
     next_lookup.valid := true;
     next_lookup.key := queue[0];
+    if CHECK_ORDER then
+      next_lookup.older := queue_older[0];
+    endif;
   elsif arrival.valid then
     take_lane := true;
     next_lookup := arrival;
@@ -368,6 +582,9 @@ begin
           next_lanes[0].valid := true;
           next_lanes[0].target := send_slice[p];
           next_lanes[0].key := skid[p].key;
+          if CHECK_ORDER then
+            next_lanes[0].older := sent_older;
+          endif;
         endif;
       endfor;
     elsif lanes[s-1].valid & lanes[s-1].target != s-1 then
@@ -432,6 +649,9 @@ begin
       next_drain_chain[s].hit := true;
       next_drain_chain[s].origin := s;
       next_drain_chain[s].key := spill_buffer[0];
+      if CHECK_ORDER then
+        next_drain_chain[s].older := spill_older[0];
+      endif;
     endif;
   endfor;
 
@@ -444,6 +664,12 @@ begin
       error "spill line during the drain";
     endif;
     unmerged[head.key] := unmerged[head.key] - 1;
+    if CHECK_ORDER then
+      if head.older != 0 then
+        error "voxel accumulates out of send order";
+      endif;
+      done[head.key] := done[head.key] + 1;
+    endif;
   elsif head.valid then
     if unanswered_count = 0 then
       error "drain response without a request";
@@ -514,16 +740,29 @@ begin
     for i : 0..SPILL_BUFFER-1 do
       if i + 1 < spill_count then
         spill_buffer[i] := spill_buffer[i+1];
+        if CHECK_ORDER then
+          spill_older[i] := spill_older[i+1];
+        endif;
       endif;
     endfor;
     undefine spill_buffer[spill_count-1];
+    undefine spill_older[spill_count-1];
     spill_count := spill_count - 1;
   endif;
   if lookup.valid & lookup_go then
     if lookup_spill then
       spill_buffer[spill_count] := lookup.key;
+      if CHECK_ORDER then
+        spill_older[spill_count] := lookup.older;
+      endif;
       spill_count := spill_count + 1;
     else
+      if CHECK_ORDER then
+        if lookup.older != 0 then
+          error "voxel accumulates out of send order";
+        endif;
+        done[lookup.key] := done[lookup.key] + 1;
+      endif;
       if !valid_bits[lookup_way] then
         valid_bits[lookup_way] := true;
         tags[lookup_way] := lookup.key;
@@ -543,14 +782,19 @@ begin
   lookup := next_lookup;
   if !lookup.valid then
     undefine lookup.key;
+    undefine lookup.older;
   endif;
   if take_queue then
     for i : queue_index_t do
       if i + 1 < queue_count then
         queue[i] := queue[i+1];
+        if CHECK_ORDER then
+          queue_older[i] := queue_older[i+1];
+        endif;
       endif;
     endfor;
     undefine queue[queue_count-1];
+    undefine queue_older[queue_count-1];
     queue_count := queue_count - 1;
   endif;
   if arrival.valid & !take_lane then
@@ -558,6 +802,9 @@ begin
       error "contribution reaches a full input queue";
     endif;
     queue[queue_count] := arrival.key;
+    if CHECK_ORDER then
+      queue_older[queue_count] := arrival.older;
+    endif;
     queue_count := queue_count + 1;
   endif;
 
@@ -585,11 +832,18 @@ begin
   request_chain := next_request_chain;
   drain_response := next_response;
   drain_chain := next_drain_chain;
+  if CHECK_ORDER then
+    move_up(done);
+  endif;
 
-  -- ports
+  -- turn flop and ports
+  if ROUND_ROBIN & tie & !BAD_TURN_NO_TOGGLE then
+    port1_turn[FAR_SLICE] := !port1_turn[FAR_SLICE];
+  endif;
   for p : port_t do
-    if sent[p] then
+    if sent[p] | dropped[p] then
       skid[p].valid := false;
+      undefine skid[p].padding;
       undefine skid[p].key;
     endif;
   endfor;
@@ -635,7 +889,11 @@ begin
   for p : port_t do
     if accept[p] then
       skid[p] := offer[p];
-      unmerged[offer[p].key] := unmerged[offer[p].key] + 1;
+      if !PADDING then
+        unmerged[offer[p].key] := unmerged[offer[p].key] + 1;
+      elsif !offer[p].padding then
+        unmerged[offer[p].key] := unmerged[offer[p].key] + 1;
+      endif;
     endif;
   endfor;
 end;
@@ -670,7 +928,11 @@ begin
     undefine drain_chain[s].key;
   endfor;
   transit := 0;
+  for s : slice_t do
+    port1_turn[s] := false;
+  endfor;
   undefine queue;
+  undefine queue_older;
   queue_count := 0;
   lookup.valid := false;
   undefine lookup.key;
@@ -679,6 +941,7 @@ begin
   endfor;
   undefine tags;
   undefine spill_buffer;
+  undefine spill_older;
   spill_count := 0;
   phase := TILE_OPEN;
   quiet_cycles := 0;
@@ -701,6 +964,41 @@ begin
     in_slot[k] := false;
     line_seen[k] := false;
   endfor;
+  for p : port_t do
+    tie_waits[p] := 0;
+  endfor;
+end;
+
+function contribution(key : key_t) : entry_t;
+var
+  offer : entry_t;
+begin
+  undefine offer;
+  offer.valid := true;
+  offer.key := key;
+  if PADDING then
+    offer.padding := false;
+  endif;
+  return offer;
+end;
+
+function padding_key() : entry_t;
+var
+  offer : entry_t;
+begin
+  undefine offer;
+  offer.valid := true;
+  offer.padding := true;
+  return offer;
+end;
+
+function no_offer() : entry_t;
+var
+  offer : entry_t;
+begin
+  undefine offer;
+  offer.valid := false;
+  return offer;
 end;
 
 -- offers on both ports, tile-done and W backpressure from outside
@@ -712,10 +1010,8 @@ ruleset done_valid : boolean do
     var
       offer : array [port_t] of entry_t;
     begin
-      for p : port_t do
-        offer[p].valid := false;
-        undefine offer[p].key;
-      endfor;
+      offer[0] := no_offer();
+      offer[1] := no_offer();
       cycle(offer, done_valid, w_ready);
     end;
 
@@ -727,10 +1023,8 @@ ruleset done_valid : boolean do
       var
         offer : array [port_t] of entry_t;
       begin
-        offer[0].valid := true;
-        offer[0].key := key0;
-        offer[1].valid := false;
-        undefine offer[1].key;
+        offer[0] := contribution(key0);
+        offer[1] := no_offer();
         cycle(offer, done_valid, w_ready);
       end;
 
@@ -741,10 +1035,8 @@ ruleset done_valid : boolean do
       var
         offer : array [port_t] of entry_t;
       begin
-        offer[1].valid := true;
-        offer[1].key := key0;
-        offer[0].valid := false;
-        undefine offer[0].key;
+        offer[0] := no_offer();
+        offer[1] := contribution(key0);
         cycle(offer, done_valid, w_ready);
       end;
 
@@ -756,14 +1048,64 @@ ruleset done_valid : boolean do
         var
           offer : array [port_t] of entry_t;
         begin
-          offer[0].valid := true;
-          offer[0].key := key0;
-          offer[1].valid := true;
-          offer[1].key := key1;
+          offer[0] := contribution(key0);
+          offer[1] := contribution(key1);
           cycle(offer, done_valid, w_ready);
         end;
       endruleset;
+
+      rule "port 0 offers, port 1 offers padding"
+        PADDING & (!done_valid | TILE_DONE & phase = TILE_OPEN) & (w_ready | w_queue > 0) &
+        phase = TILE_OPEN & !skid[0].valid & !skid[1].valid
+      ==>
+      var
+        offer : array [port_t] of entry_t;
+      begin
+        offer[0] := contribution(key0);
+        offer[1] := padding_key();
+        cycle(offer, done_valid, w_ready);
+      end;
+
+      rule "port 0 offers padding, port 1 offers"
+        PADDING & (!done_valid | TILE_DONE & phase = TILE_OPEN) & (w_ready | w_queue > 0) &
+        phase = TILE_OPEN & !skid[0].valid & !skid[1].valid
+      ==>
+      var
+        offer : array [port_t] of entry_t;
+      begin
+        offer[0] := padding_key();
+        offer[1] := contribution(key0);
+        cycle(offer, done_valid, w_ready);
+      end;
     endruleset;
+
+    -- padding keys
+    ruleset port : port_t do
+      rule "one port offers padding"
+        PADDING & (!done_valid | TILE_DONE & phase = TILE_OPEN) & (w_ready | w_queue > 0) &
+        phase = TILE_OPEN & !skid[port].valid
+      ==>
+      var
+        offer : array [port_t] of entry_t;
+      begin
+        offer[0] := no_offer();
+        offer[1] := no_offer();
+        offer[port] := padding_key();
+        cycle(offer, done_valid, w_ready);
+      end;
+    endruleset;
+
+    rule "both ports offer padding"
+      PADDING & (!done_valid | TILE_DONE & phase = TILE_OPEN) & (w_ready | w_queue > 0) &
+      phase = TILE_OPEN & !skid[0].valid & !skid[1].valid
+    ==>
+    var
+      offer : array [port_t] of entry_t;
+    begin
+      offer[0] := padding_key();
+      offer[1] := padding_key();
+      cycle(offer, done_valid, w_ready);
+    end;
   endruleset;
 endruleset;
 
