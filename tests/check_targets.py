@@ -83,12 +83,12 @@ def within(value, estimate):
     return abs(value - estimate) <= CELL_TOLERANCE * estimate
 
 
-def check_cells(report, build, stage):
-    placed = {level: logic_cells(def_masters(os.path.join(build, level, f"{stage}.def")))
+def check_cells(report, folders, stage):
+    placed = {level: logic_cells(def_masters(os.path.join(folders[level], f"{stage}.def")))
               for level in ("scw_slice", "scw_top")}
     synthesized = {}
     for level in ("scw_slice", "scw_top"):
-        path = os.path.join(build, level, "synth.v")
+        path = os.path.join(folders[level], "synth.v")
         synthesized[level] = sum(logic_cells(netlist_masters(path)).values()) if os.path.exists(path) else None
 
     def whole(counts):
@@ -157,11 +157,11 @@ def level_drops(path, def_path):
     return {"*": float(figure_value(figure))}, "worst net of the level, taken for each rail"
 
 
-def check_ir(report, build, signoff):
+def check_ir(report, folders, reports):
     drops = {}
     for level in ("scw_slice", "scw_top"):
-        path = os.path.join(signoff, level, "report.json")
-        drops[level], basis = level_drops(path, os.path.join(build, level, "6_final.def"))
+        path = os.path.join(reports[level], "report.json")
+        drops[level], basis = level_drops(path, os.path.join(folders[level], "6_final.def"))
         if drops[level] is None:
             report.check("IR drop per rail", False, f"{level}: {basis}")
             return
@@ -219,12 +219,22 @@ def main():
     parser.add_argument("--stage", default="6_final", choices=["2_place", "6_final"])
     parser.add_argument("--signoff", default="build/signoff", help="folder of each level's sign-off run")
     parser.add_argument("--flat", help="flat timing results of the stage")
+    parser.add_argument("--top-build", help="the top's build folder, for a revision of the top alone")
+    parser.add_argument("--top-signoff", help="the top's sign-off run, for a revision of the top alone")
     args = parser.parse_args()
 
+    folders = {level: os.path.join(args.build, level) for level in ("scw_slice", "scw_top")}
+    reports = {level: os.path.join(args.signoff, level) for level in ("scw_slice", "scw_top")}
+    if args.top_build or args.top_signoff:
+        folders["scw_top"] = args.top_build or folders["scw_top"]
+        reports["scw_top"] = args.top_signoff or reports["scw_top"]
+        print(f"note: top from {folders['scw_top']} and {reports['scw_top']}, "
+              f"slice from {folders['scw_slice']} and {reports['scw_slice']}")
+
     report = Report()
-    placed = check_cells(report, args.build, args.stage)
+    placed = check_cells(report, folders, args.stage)
     check_slvt(report, placed, args.stage)
-    check_ir(report, args.build, args.signoff)
+    check_ir(report, folders, reports)
     check_clocks(report, args.flat or os.path.join(args.build, "checks", f"flat_{args.stage}"), args.stage)
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)

@@ -1,20 +1,42 @@
 # own checks of the targets, the scan chains and flat timing
 # CHECK_STAGE=2_place runs them on the placed levels, the default on the final ones.
+# REVISION=eco1 runs them on that revision's top with the base's slice, which every revision shares.
 CHECK_STAGE ?= 6_final
+REVISION ?=
 CHECKS_DIR := build/checks
-SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_STAGE)
-FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_STAGE)
+CHECK_RUN = $(if $(REVISION),$(REVISION)_)$(CHECK_STAGE)
+SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_RUN)
+FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_RUN)
+
+# revision inputs
+# A revision's layout and sources are not prerequisites here, so that a check never starts an ECO run
+# or repatches the sources. They are tested for in the recipe instead, and a missing one fails.
+TOP_BUILD = build/$(if $(REVISION),$(REVISION)/)scw_top
+TOP_SIGNOFF = build/signoff/scw_top$(if $(REVISION),_$(REVISION))
+REVISION_SOURCES = $(if $(REVISION),build/$(REVISION)/src/)
+top_input = $(if $(REVISION),,build/scw_top/$(CHECK_STAGE).$(1))
+
+define revision_inputs
+	$(if $(filter-out $(REVISIONS),$(REVISION)),$(error REVISION=$(REVISION) is none of $(REVISIONS)))
+	$(if $(and $(REVISION),$(filter-out 6_final,$(CHECK_STAGE))),$(error revision $(REVISION) has a final layout only, not $(CHECK_STAGE)))
+	$(if $(REVISION),for file in $(1); do [ -f $$file ] || { echo "$$file does not exist"; exit 1; }; done)
+endef
 
 .PHONY: check-targets-all check-targets-cases cell-breakdown scan-shift scan-shift-slice scan-shift-top scan-shift-broken flat-timing
 
 # targets that sign-off does not measure
 # The floorplan check holds the outline, channels, utilization and each level's SLVT share at placement.
-check-targets-all: build/scw_slice/$(CHECK_STAGE).def build/scw_top/$(CHECK_STAGE).def
+# A revision has no placement stage of its own and keeps the base's floorplan and placement, so
+# the floorplan check reads the base's top there. The revision's final top gets the target check.
+check-targets-all: build/scw_slice/$(CHECK_STAGE).def $(call top_input,def)
+	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).def)
+	$(if $(REVISION),@echo "note: the floorplan check reads build/scw_top and its placement that $(REVISION) keeps")
 	status=0; \
 	for level in scw_slice scw_top; do \
 	    $(PYTHON) tests/check_floorplan.py --level $$level --build build/$$level || status=1; \
 	done; \
-	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) || status=1; \
+	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) \
+	    $(if $(REVISION),--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) || status=1; \
 	exit $$status
 
 # the target check on made-up levels in tests/cases/targets, which must fail exactly the listed items
@@ -92,11 +114,12 @@ scan-shift-slice: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
 TOP_SCAN_DIR = $(SCAN_DIR)/scw_top
 TOP_SCAN_FLOPS = $$(( $(call scan_flops,$(TOP_SCAN_DIR)/scw_top.v) + 4 * $(call scan_flops,$(TOP_SCAN_DIR)/scw_slice.v) ))
 
-scan-shift-top: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v
+scan-shift-top: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v $(call top_input,v)
+	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v)
 	rm -rf $(TOP_SCAN_DIR)
 	mkdir -p $(TOP_SCAN_DIR)
 	cp build/scw_slice/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_slice.v
-	cp build/scw_top/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_top.v
+	cp $(TOP_BUILD)/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_top.v
 	$(call shift_chains,$(TOP_SCAN_DIR),scan_shift_top_tb,$(TOP_SCAN_DIR)/scw_slice.v $(TOP_SCAN_DIR)/scw_top.v,$(TOP_SCAN_FLOPS))
 
 # Chains broken on purpose must fail: one flop bypassed, which only the flop count shows, and one
@@ -121,7 +144,8 @@ scan-shift-broken: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
 # mode and corner, beside the top timed against the slice's view. Placed levels bring placement estimates.
 FLAT_RUNS := $(foreach view,flat abstract,$(foreach mode,func shift,$(foreach corner,SS FF,$(view)_$(mode)_$(corner))))
 
-flat-timing: build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v $(SLICE_VIEWS)
+flat-timing: build/scw_slice/$(CHECK_STAGE).v $(call top_input,v) $(SLICE_VIEWS)
+	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v $(foreach corner,SS FF,$(TOP_BUILD)/$(CHECK_STAGE)_$(corner).spef))
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	$(if $(filter 2_place,$(CHECK_STAGE)),for level in scw_slice scw_top; do \
@@ -131,7 +155,7 @@ flat-timing: build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v $(S
 	status=0; \
 	for run in $(FLAT_RUNS); do \
 	    set -- $$(echo $$run | tr _ ' '); \
-	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
+	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 TOP_BUILD=$(TOP_BUILD) OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
 	        > $(FLAT_DIR)/$$run.log 2>&1 || { tail -20 $(FLAT_DIR)/$$run.log; status=1; }; \
 	    grep '^flat_timing:' $(FLAT_DIR)/$$run.log; \
 	done; \
@@ -141,22 +165,28 @@ flat-timing: build/scw_slice/$(CHECK_STAGE).v build/scw_top/$(CHECK_STAGE).v $(S
 # four-state reset check
 # The top's unit testbench runs in four states, and its smoke run fails when a control output is
 # still unknown ten cycles after both resets end. The broken run drops the reset of the contribution
-# skid buffers' control flops in a copy of the RTL, and must fail.
-XCHECK_DIR := $(CHECKS_DIR)/xcheck
+# skid buffers' control flops in a copy of the RTL, and must fail. A revision runs the same testbench
+# on its patched copy of rtl and tb.
+XCHECK_DIR = $(CHECKS_DIR)/xcheck$(if $(REVISION),_$(REVISION))
+XCHECK_FILES = $(if $(REVISION),$(XCHECK_DIR)/files.f,tests/unit/scw_top_unit.f)
+unit_files = sed -E 's\#^(rtl|tb)/\#$(REVISION_SOURCES)\1/\#' tests/unit/scw_top_unit.f
 
 .PHONY: x-check x-check-broken
 
 x-check:
+	$(call revision_inputs,$(REVISION_SOURCES)applied)
 	mkdir -p $(XCHECK_DIR)
-	$(call simulate,scw_top_unit_tb,tests/unit/scw_top_unit.f,+test=smoke,$(XCHECK_DIR)/rtl.log)
+	$(if $(REVISION),$(unit_files) > $(XCHECK_FILES))
+	$(call simulate,scw_top_unit_tb,$(XCHECK_FILES),+test=smoke,$(XCHECK_DIR)/rtl.log)
 	tail -1 $(XCHECK_DIR)/rtl.log
 	grep -qx 'BENCH PASS' $(XCHECK_DIR)/rtl.log
 
 x-check-broken:
+	$(call revision_inputs,$(REVISION_SOURCES)applied)
 	mkdir -p $(XCHECK_DIR)/broken
-	sed '/if (core_rst) begin/,/end else begin/{/<= 1.b0;/d}' rtl/scw_skid.sv > $(XCHECK_DIR)/broken/scw_skid.sv
-	! cmp -s rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
-	sed 's#^rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' tests/unit/scw_top_unit.f > $(XCHECK_DIR)/broken/files.f
+	sed '/if (core_rst) begin/,/end else begin/{/<= 1.b0;/d}' $(REVISION_SOURCES)rtl/scw_skid.sv > $(XCHECK_DIR)/broken/scw_skid.sv
+	! cmp -s $(REVISION_SOURCES)rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
+	$(unit_files) | sed 's#^$(REVISION_SOURCES)rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' > $(XCHECK_DIR)/broken/files.f
 	grep -q broken/scw_skid.sv $(XCHECK_DIR)/broken/files.f
 	if ( $(call simulate,scw_top_unit_tb,$(XCHECK_DIR)/broken/files.f,+test=smoke,$(XCHECK_DIR)/broken/run.log) ) > /dev/null; then \
 	    echo "the skid buffers without reset were not found"; exit 1; \

@@ -6,6 +6,12 @@ set view $::env(VIEW)
 set out $::env(OUT)
 file mkdir $out
 
+# a revision's top replaces the base's, the slice is shared
+set top_build build/scw_top
+if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} {
+  set top_build $::env(TOP_BUILD)
+}
+
 # libraries of one corner
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -27,7 +33,7 @@ if {$view eq "flat"} {
   read_lef build/scw_slice/scw_slice.lef
   read_liberty build/scw_slice/scw_slice_${corner}.lib
 }
-read_verilog build/scw_top/$stage.v
+read_verilog $top_build/$stage.v
 link_design -hier scw_top
 
 # parasitics
@@ -36,7 +42,8 @@ proc parasitics_of {level} {
   if {$::stage eq "2_place"} {
     return $::out/${level}_estimate.spef
   }
-  return build/$level/${::stage}_$::corner.spef
+  set folder [expr {$level eq "scw_top" ? $::top_build : "build/$level"}]
+  return $folder/${::stage}_$::corner.spef
 }
 read_spef [parasitics_of scw_top]
 if {$view eq "flat"} {
