@@ -38,14 +38,14 @@ ECO_LEFS := build/scw_slice/scw_slice.lef $(FLOW_HOME)/platforms/asap7/lef/faker
 ECO_START_eco1 := build/scw_top
 ECO_START_eco2 := build/eco1/scw_top
 ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.py $(FLOW_COMMON)
+.PRECIOUS: build/eco%/scw_top/6_final.odb build/eco%/scw_top/6_final.def build/eco%/scw_top/6_final.v \
+	build/eco%/scw_top/6_final_SS.spef build/eco%/scw_top/6_final_TT.spef build/eco%/scw_top/6_final_FF.spef
 
 build/eco%/scw_top/6_final.odb build/eco%/scw_top/6_final.def build/eco%/scw_top/6_final.v \
 build/eco%/scw_top/6_final_SS.spef build/eco%/scw_top/6_final_TT.spef build/eco%/scw_top/6_final_FF.spef &: \
-	$$(ECO_START_eco$$*)/6_final.odb $$(ECO_START_eco$$*)/6_final.v build/eco%/scw_top/synth.v flow/eco$$*.tcl flow/eco$$*_nets.py \
-	$(ECO_SCRIPTS) $(SLICE_VIEWS)
+	$$(ECO_START_eco$$*)/6_final.odb $$(ECO_START_eco$$*)/6_final.v flow/eco$$*.tcl flow/eco$$*_nets.py $(ECO_SCRIPTS) $(SLICE_VIEWS)
 	mkdir -p build/eco$*/scw_top
-	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v --reference build/eco$*/scw_top/synth.v \
-	    --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
+	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
 	    --out build/eco$*/scw_top/eco$*_nets.tcl > build/eco$*/scw_top/eco_nets.log 2>&1 || { cat build/eco$*/scw_top/eco_nets.log; exit 1; }
 	cat build/eco$*/scw_top/eco_nets.log
 	$(call run_stage,scw_top,eco$*,ECO=eco$* START_DB=$(ECO_START_eco$*)/6_final.odb BUILD_DIR=build/eco$*/scw_top,../eco$*/scw_top/6_final)
@@ -68,3 +68,11 @@ build/eco%/scw_top/6_final.gds: build/eco%/scw_top/6_final.def build/scw_slice/6
 .PHONY: signoff-revision
 signoff-revision: build/$(REVISION)/scw_top/6_final.def build/$(REVISION)/scw_top/6_final.gds build/$(REVISION)/scw_top/synth.v build/$(REVISION)/src/applied
 	$(SIGNOFF) run signoff/scw_top_$(REVISION).toml --out build/signoff/scw_top_$(REVISION)
+
+# pictures of the revisions' new cells for their run records
+runs/images/%_cells.png: build/%/scw_top/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=build/$*/scw_top IMAGE=build/$*/scw_top/6_final.png ZOOM_PREFIX=$*_ ZOOM_IMAGE=$@ \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > build/$*/scw_top/picture.log 2>&1 < /dev/null || { tail -20 build/$*/scw_top/picture.log; exit 1; }
+	grep '^picture:' build/$*/scw_top/picture.log

@@ -55,7 +55,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--reference", help="the resynthesized revision, not needed here")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 

@@ -43,7 +43,6 @@ def data_gate(netlist, register):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--reference", help="the resynthesized revision, not needed here")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--out", required=True)

@@ -1,0 +1,78 @@
+ECO 1: per-slice round-robin on the routed top
+==============================================
+
+``flow/eco1.tcl`` (``make build/eco1/scw_top/6_final.odb``) starts from the routed top of the
+base, ``build/scw_top/6_final.odb`` as make rebuilds it, and writes ``build/eco1/scw_top``. The
+slices, macros, pins, outline and clock tree are untouched.
+
+Patch
+-----
+
+In the frozen netlist every consumer of a send (skid buffer pop, lane targets, credits, transit
+count) hangs below two nets, the inverse of port 0's send and the inverse of port 1's send.
+``flow/eco1_nets.py`` finds them, port 1's valid and both heads' hashed slice bits by their
+function of the registers::
+
+    eco1_nets: send0: 2 nets, roots [('_14219_', 0)]
+    eco1_nets: send1: 2 nets, roots [('_14653_', 0)]
+    eco1_nets: valid1: 2 nets, roots [('_07894_', 0)]
+    eco1_nets: low1: 2 nets, roots [('_14646_', 0)]
+
+The script takes both nets from their drivers and drives them again through the round-robin
+logic. The first attempt formed the tie from the old send, so five gates followed the router's
+latest net, and setup at SS read -197.0 ps in the flow. The turn at port 1's slice and the slice
+compare depend only on registers and on the slice bits, so they were moved ahead, and each send
+now passes one gate more (``AO31``, ``OA31``). Fast cells on those few gates took the flow's
+figure from -0.04 to +12.7 ps.
+
+The four turn registers (``u_router.port1_turn[0..3]``, scan flops) stand in the room held beside
+the router. They take the clock leaf ``clknet_leaf_35_core_clk`` and the scan enable of the
+nearest core-domain flop, and join the top's part of chain 0 after
+``u_skid0.main_data[378]``. Five spare gates (four ``XNOR2`` for the toggles, one ``NOR2``)
+are used where they stand.
+
+.. image:: images/eco1_cells.png
+   :alt: the router's neighbourhood after ECO 1, signal wires hidden
+
+The picture (``make runs/images/eco1_cells.png``) shows the area of the new cells: the four
+turn registers in the held room at about (85, 44) um and the send logic at about (118 to 126,
+25 to 30) um, beside the spare row.
+
+Results
+-------
+
+Sign-off figures come from ``signoff run signoff/scw_top_eco1.toml --only logic,timing,layout,decks``
+on the layout of this commit's scripts (the function checks need the revision's bench, run
+separately). The base column is the base's recorded sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO 1
+   * - setup, func SS (ps)
+     - +15.4
+     - +15.7
+   * - hold, func FF (ps)
+     - +11.5
+     - +11.5
+   * - cells added / removed / resized / moved
+     - 
+     - 26 / 0 / 0 / 0
+   * - nets rerouted
+     - 
+     - 57
+   * - DRC
+     - pass
+     - pass (router: 19, 2, 1, 0 violations over its iterations)
+   * - placed cells
+     - 35,166
+     - 35,192
+
+The moved-cell goal is 703 (2% of the start's 35,172 placed cells); none moved, because every
+old cell is locked while the new ones are legalised. ``make revision-compare REVISION=eco1``
+simulates the patched layout and the resynthesized revision on 16,384 random and biased
+patterns, and all 14,747 register inputs and outputs agree; sign-off's ``equiv`` and ``rtl``
+prove it. Scan shift through chain 0 (12,148 flops, 4 more than the base) and flat timing (setup
++7.3 ps at SS, hold +10.4 ps at FF) pass with ``REVISION=eco1``.

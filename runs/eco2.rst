@@ -1,0 +1,74 @@
+ECO 2: padding keys dropped at the contribution ports
+=====================================================
+
+``flow/eco2.tcl`` (``make build/eco2/scw_top/6_final.odb``) starts from the routed top of ECO 1
+and writes ``build/eco2/scw_top``.
+
+Where the compare goes
+----------------------
+
+The top's least slack at sign-off is not on the router's send path but from a port's valid to
+the 832 data enables of its skid buffer (+15.4 ps at SS). The send path has about 104 ps. A drop
+at the router would have needed a new pop for each skid buffer beside the send, and in the frozen
+netlist one net serves both, so its loads would have had to be split between the skid buffer and
+the router. The compare was therefore placed at the port registers, as the revision's RTL states
+(``eco/eco2/rtl.patch``): a padding transfer completes its handshake and is never stored, so
+only the valid, skid and ready registers of each skid buffer change, and the data registers
+still load on every handshake.
+
+Patch
+-----
+
+Each skid buffer forms "skid valid or accepted" once, for its three control registers and for
+its data enables. ``flow/eco2_nets.py`` finds that net at the gate in front of each control
+register, past the hold buffers::
+
+    eco2_nets: port 0: {'held_n': '_07899_', 'valid': 'net496', 'ready': '_14183_'}, moves ['{_45527_ A1 1}', '{_45544_ B 1}', '{_45543_ A2 0}']
+    eco2_nets: port 1: {'held_n': '_07901_', 'valid': 'net498', 'ready': '_14181_'}, moves ['{_45535_ A1 1}', '{_45546_ B 1}', '{_45545_ A2 0}']
+
+Those three pins move to a new net, "skid valid or kept". A first try copied the cones of the six
+registers from the resynthesized revision; its 32-bit compare of slow cells read -266.1 ps, since
+the keys arrive 375 ps into the cycle. The compare is now a three-level tree of fast cells, and
+it joins in the last new gate. A second try took the accept from the frozen accept net, which
+heads the port-to-enable path, and its two new loads cost 5 ps there (+7.2 ps in the flow); the
+accept is now formed again from its terms, and the flow reads +12.2 ps.
+
+.. image:: images/eco2_cells.png
+   :alt: the contribution ports' skid control after ECO 2, signal wires hidden
+
+Results
+-------
+
+Sign-off figures come from ``signoff run signoff/scw_top_eco2.toml --only logic,timing,layout,decks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - ECO 2
+   * - setup, func SS (ps)
+     - +15.7
+     - +15.2
+   * - hold, func FF (ps)
+     - +11.5
+     - +11.5
+   * - cells added / removed / resized / moved
+     - 26 / 0 / 0 / 0
+     - 28 / 0 / 0 / 0
+   * - nets rerouted
+     - 57
+     - 126
+   * - DRC
+     - pass
+     - pass
+   * - placed cells
+     - 35,192
+     - 35,220
+
+No flop was added, and no spare gate fitted the compare tree. The patched layout agrees with the
+resynthesized revision at all 14,747 register inputs and outputs in ``make revision-compare
+REVISION=eco2``; sign-off's ``equiv`` and ``rtl`` prove it. Scan shift and flat timing (setup
++6.4 ps at SS, hold +10.4 ps at FF) pass with ``REVISION=eco2``. The random patterns hit a
+padding key only in their biased half, so that comparison is a screen and the proof is
+sign-off's.
