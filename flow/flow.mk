@@ -67,6 +67,18 @@ doc/images/scw_top.png: build/scw_top/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_readme.log 2>&1 < /dev/null \
 	    || { tail -20 build/scw_top/picture_readme.log; exit 1; }
 
+# picture of the whole strip from the merged GDS, with the cells inside the slices
+# STRIP_GDS and STRIP_IMAGE draw a revision's GDS the same way.
+STRIP_GDS ?= build/scw_top/6_final.gds
+STRIP_IMAGE ?= doc/images/scw_strip.png
+$(STRIP_IMAGE): $(STRIP_GDS) flow/strip_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/strip_picture.py --gds $< --top scw_top $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    --blank 'FILLER*' --blank 'TAPCELL*' --register 'SDF*' --register 'DFF*' --register 'ICG*' \
+	    --width 1200 --out $@ > $(<D)/strip_picture.log 2>&1 \
+	    || { tail -20 $(<D)/strip_picture.log; exit 1; }
+	cat $(<D)/strip_picture.log
+
 # picture of the routed slice for the run records
 runs/images/scw_slice_final.png: build/scw_slice/6_final.def flow/picture.tcl
 	mkdir -p $(@D)
