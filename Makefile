@@ -52,7 +52,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
 	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice || status=1; \
 	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top || status=1; \
-	for check in flat-timing scan-shift scan-shift-broken x-check x-check-broken check-targets-cases check-targets-all; do \
+	for check in flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken check-targets-cases check-targets-all; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

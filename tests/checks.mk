@@ -192,3 +192,31 @@ x-check-broken:
 	    echo "the skid buffers without reset were not found"; exit 1; \
 	fi
 	grep 'control output unknown after reset' $(XCHECK_DIR)/broken/run.log
+
+# reset pin against the top's and the slices' resets
+# A sub-cycle pulse must reset the top and every slice at the next edge, with the slices released
+# one edge after the top, and in scan mode every reset follows the pin. The broken runs take the
+# scan bypass out of the slice reset registers, and the asynchronous clear out of the synchronizer.
+RESET_DIR := $(CHECKS_DIR)/reset
+
+.PHONY: reset-check reset-check-broken
+
+reset-check:
+	mkdir -p $(RESET_DIR)
+	$(call simulate,scw_reset_tb,tests/reset/scw_reset.f,,$(RESET_DIR)/rtl.log)
+	tail -1 $(RESET_DIR)/rtl.log
+	grep -qx 'RESET PASS' $(RESET_DIR)/rtl.log
+
+reset-check-broken:
+	mkdir -p $(RESET_DIR)/bypass $(RESET_DIR)/clear
+	sed 's/\.A1(scan_mode),/.A1(1'"'"'b0),/' rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
+	sed -e 's/\.RESETN(rst_n_async),/.RESETN(1'"'"'b1),/' -e 's/\.SETN  (rst_n_async),/.SETN  (1'"'"'b1),/' \
+	    rtl/scw_reset_sync.sv > $(RESET_DIR)/clear/scw_reset_sync.sv
+	for broken in bypass/scw_slice_reset clear/scw_reset_sync; do \
+	    ! cmp -s rtl/$$(basename $$broken).sv $(RESET_DIR)/$$broken.sv || { echo "$$broken: the edit did not apply"; exit 1; }; \
+	    sed "s#^rtl/$$(basename $$broken).sv\$$#$(RESET_DIR)/$$broken.sv#" tests/reset/scw_reset.f > $(RESET_DIR)/$$(dirname $$broken)/files.f; \
+	    if ( $(call simulate,scw_reset_tb,$(RESET_DIR)/$$(dirname $$broken)/files.f,,$(RESET_DIR)/$$(dirname $$broken)/run.log) ) > /dev/null; then \
+	        grep -qx 'RESET FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log || { echo "$$broken was not found"; exit 1; }; \
+	    fi; \
+	    echo "$$broken found:"; grep -m3 '^FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log; \
+	done
