@@ -4,10 +4,13 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 step by step: area and pin counts against the floorplan, timing budgets, clock and
 power plans, and the design's own hazards. Nothing was simulated or placed for
-the review. A second review of the revised plan added cases 11 to 13. Every
-case below held against the plan as it then stood. Each fix is part of the
-design specification and the interface specification, and each case has a
-testbench run or a model that covers it.
+the review. A second review of the revised plan added cases 11 to 13. Cases 14
+to 17 come from the review of the revisions and of the slice reset registers
+with their asynchronous clear. Every case but case 14 held against the plan as
+it then stood, and case 14 is kept with the reason why it does not hold for the
+design as built. Each fix is part of the design specification and the
+interface specification, and each case names the testbench run, model or
+check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +159,62 @@ testbench run or a model that covers it.
        is. The interface specification states when a write takes effect
      - ``tile_sequence`` (next tile's registers written during the current
        tile, and a spill right after ``seq_flush_done``) and ``ahb``
+   * - 14
+     - a low pulse on ``core_rst_n`` between core edges E and E+1. The slice
+       reset registers are cleared through their reset pins, but if the core
+       synchronizer's output dipped only during the pulse, the top would not
+       be reset, the router's credits would be lost and the tile would never
+       flush
+     - medium, does not hold
+     - none to the design. The pin itself clears the synchronizer's first
+       stage and sets its second, so the output stays asserted until E+2 and
+       the top is reset at E+1 and E+2, the slices from E+1 to E+3. The plan
+       now says so, and the interface specification gives the minimum low time
+       (20 ns) and the cells' minimum pulse width (321 ps at most), below
+       which no reset scheme holds
+     - ``make reset-check`` (pulses of 0.4 and 2.3 ns starting 0.2 ns after
+       an edge reset the top and all four slices, and the slices leave reset
+       one edge after the top). ``make reset-check-broken`` fails its copy of
+       the synchronizer without the asynchronous clear and set in exactly
+       this case
+   * - 15
+     - the path from ``core_rst_n`` through each slice reset register's
+       asynchronous clear had no timing treatment in the plan, so nothing
+       stated that the clear's release is timed against the slice clock
+     - low to medium
+     - the plan now states the exception and its reason: ``set_max_delay`` of
+       one core period from both reset pins, without clock latency or port
+       budget (the shift period in shift mode), recovery timed at the twelve
+       flops that the pins clear or set, and removal cut because their D
+       already holds the cleared or set value when a pin rises, a
+       synchronizer's first stage excepted
+     - the top's sign-off (Sign-off of both levels after the clock and reset
+       fixes), recovery in the functional mode: worst at ``u_slice3``'s
+       register, +332.9 ps at SS and +617.6 ps at FF
+   * - 16
+     - the four slice reset registers have an asynchronous clear, which
+       ASAP7's scan flops lack, so they cannot be on a chain, and the plan's
+       list of flops off the chains left them out
+     - low
+     - added with the reason to that list in the plan and in the interface
+       specification. The integration notes (Scan) still name only the
+       synchronizer flops
+     - ``make scan-shift`` (Own checks on the final levels, section Scan
+       shift), which finds every scan flop of the routed netlists on a chain.
+       The routed top holds 12 other flops, the eight synchronizer stages and
+       these four registers
+   * - 17
+     - the scan-mode case of ``core_reset`` cannot see a slice reset register
+       whose bypass is missing, because the pin clears that register in scan
+       mode as well, and only the release waits for the next edge
+     - low
+     - a reset check toggles the pin in scan mode and requires the top's core
+       reset and every slice's ``core_rst`` to follow it within 50 ps of each
+       pin edge
+     - ``make reset-check``, and ``make reset-check-broken``, whose copy of
+       ``scw_slice_reset`` in which the register alone drives the slice reset,
+       the reviewed case, fails it at the scan-mode release. The
+       ``core_reset`` run's own checks miss that copy
 
 The review also recomputed, and found sound, the macro area of 6,458 um2 per
 slice, the 840 x 168 um strip with 8 um channels, about 1,410 pins per slice

@@ -150,10 +150,13 @@ directly.
      - ``fabric_clk``
      - fabric domain of the west region
 
-The reset synchronizer flops are on no chain. ASAP7's scan flop has only an
-inverting output, so the data inverts at every flop of a chain, and the test
-patterns must allow for it. The chains are stitched by location in the layout,
-and their lengths are not known yet.
+The reset synchronizer flops and the four slice reset registers are on no
+chain, because ASAP7's scan flop has no asynchronous clear. ASAP7's scan flop
+has only an inverting output, so the data inverts at every flop of a chain,
+and the test patterns must allow for it. The chains are stitched by location in
+the layout. In the base design chains 0 to 3 hold 12,144, 12,144, 12,144 and
+12,149 flops and chain 4 holds 84 (``make scan-shift``). ECO 1 adds its four
+turn registers to chain 0, which then holds 12,148, and ECO 2 adds none.
 
 Pins and layers
 ---------------

@@ -42,7 +42,11 @@ Top-level ports
      - 1
      - none
      - core reset, active low, asserted asynchronously, released through a
-       synchronizer
+       synchronizer. It must be held low for at least 8 ``fabric_clk`` cycles
+       (20 ns) with both clocks running. A pulse narrower than the minimum
+       pulse width of the flops that the pin clears and sets, at most 321 ps in
+       ASAP7's views at their 320 ps slew limit, may reset some of them and not
+       others
    * - ``fabric_clk``
      - in
      - 1
@@ -53,7 +57,8 @@ Top-level ports
      - 1
      - none
      - fabric reset, active low, asserted asynchronously, released through a
-       synchronizer
+       synchronizer. The minimum low time and pulse width are those of
+       ``core_rst_n``
    * - ``scan_en``
      - in
      - 1
@@ -63,7 +68,8 @@ Top-level ports
      - in
      - 1
      - none
-     - test mode, 0 in functional mode. It bypasses both reset synchronizers
+     - test mode, 0 in functional mode. It bypasses the reset synchronizers
+       and the slice reset registers, so every reset follows its pin
    * - ``scan_in``
      - in
      - 5
@@ -282,9 +288,10 @@ tile.
 
 The flush writes one full line for every slot that holds a voxel and none for
 an empty slot. ``seq_flush_done`` pulses for one cycle after the B responses
-of all of the tile's lines, spill lines included, have been accepted. A
-tile-done with no contribution in the tile gives a flush that writes nothing
-and still ends with the pulse.
+of all of the tile's lines, spill lines included, have been accepted. A tile
+that writes no line, because it has no contribution or, in the revised design,
+only padding contributions, is still drained slot by slot, and
+``seq_flush_done`` pulses once the drain ends, with no B response to wait for.
 
 ``seq_idle`` is a register output. It is low from the cycle after any
 contribution transfer until every accepted contribution has been written, and
@@ -552,8 +559,10 @@ In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 10 ns. Chains 0 to 3 run from ``scan_in[i]`` through the top's west region,
 east through the four slices, round the loop in the east margin, back west
 through the slices and to ``scan_out[i]``. Chain 4 holds the fabric domain.
-The reset synchronizer flops are on no chain. The integration notes give the
-chain lengths once the chains are stitched.
+The reset synchronizer flops and the four slice reset registers are on no
+chain, because they have an asynchronous clear or set, which ASAP7's scan flop
+lacks. The integration notes give the chain lengths once the chains are
+stitched.
 
 Slice ports
 -----------
@@ -809,8 +818,10 @@ line. The block may drop it at the transfer, or hold it in its skid buffer
 behind the port's earlier contributions and drop it in the cycle in which it
 reaches the head. Which of the two is free, the outcomes below hold for both,
 and the order in which a padding contribution is dropped relative to other
-contributions is free. The 10-cycle bound and the sustained rate concern
-ordinary contributions as in the base design.
+contributions is free. The key is reserved for padding, so the voxel at
+x = 4095, y = 4095, z = 255 cannot be accumulated in the revised design, and
+the array must not give a real voxel that key. The 10-cycle bound and the
+sustained rate concern ordinary contributions as in the base design.
 
 .. list-table::
    :header-rows: 1

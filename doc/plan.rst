@@ -293,7 +293,11 @@ first, so a response never meets another on the chain. The flush unit discards
 entries with hit = 0, rebuilds the hash from the tag, the set and the origin's
 slice index, inverts it and computes the dense address from the active tile
 registers. Full lines are written at one a cycle. ``seq_flush_done`` pulses
-after the last B response, and the tile ends. In the top's unit testbench
+after the last B response, and the tile ends. A tile that writes no line (no
+contribution, or with ECO 2 only padding contributions) is flushed the same
+way. The barrier and all 512 drain requests run, every answer has hit = 0, and
+``seq_flush_done`` pulses once the last answer is back, with no B response to
+wait for. In the top's unit testbench
 (``tests/unit/scw_top_unit_tb.sv``), with a behavioural stand-in for the
 slices, a flush of a full table took 536 cycles without stalls and 1,638 with
 AW and W stalled in 40% of the cycles.
@@ -336,8 +340,16 @@ Resets
 Each reset has a synchronizer (``scw_reset_sync``) in its own domain and one
 in the other domain for the far end of the crossing. A synchronizer's output is
 asserted asynchronously and released on the second rising edge of its clock.
-Every other flop but the four slice reset registers has a synchronous reset,
-because ASAP7's scan flops have no asynchronous reset. The handshake and sequencer outputs are ANDed with the
+Both of its stages are ASAP7 flops with an asynchronous clear and set, and the
+reset pin itself clears the first stage and sets the second. The output
+therefore falls with the pin and stays asserted until the second rising edge
+after the pin rises, however short the low pulse. A pulse between core edges E
+and E+1 holds the top's core logic in reset at E+1 and E+2 and the slices from
+E+1 to E+3, as a longer one does. A pulse narrower than the flops' minimum
+pulse width is outside the specification (Interfaces, section Top-level ports).
+Every flop but the synchronizer stages and the four slice reset registers has a
+synchronous reset, because ASAP7's scan flops have no asynchronous reset. The
+handshake and sequencer outputs are ANDed with the
 synchronizer output, so they fall with ``core_rst_n`` without a clock edge and
 are low from power-up. Both clocks must run while a reset is asserted, for the
 time given in the integration notes, so that every synchronous reset, those of
@@ -374,6 +386,25 @@ reset does, and release follows the pin with no synchronizing edges. This holds
 in capture as in shift. The ``core_reset`` run resets the core in this mode
 with slots held in every slice, and holds ``scan_mode`` high for some edges
 after the release, so that a slice that missed the reset would keep its slots.
+A slice whose reset register lost its bypass would still be reset there,
+because the pin clears that register in this mode too, and only its release
+would wait for the next edge. The reset check (``make reset-check``) therefore
+also toggles the pin in scan mode and requires the top's core reset and every
+slice's ``core_rst`` to follow it within 50 ps of each pin edge.
+
+Both reset pins are asynchronous to both clocks and have no port budget. The
+functional constraints bound every path from them by ``set_max_delay`` of one
+core period (937 ps) without clock latency, and the shift constraints by the
+10 ns shift period. The bound covers the assertion through each flop's clear or
+set into the logic behind it, and the recovery check of every flop that a pin
+clears or sets: the eight synchronizer stages and the four slice reset
+registers. Removal checks from the pins are cut (``set_false_path -hold``),
+because at a release the D input of each of these flops already holds its
+cleared or set value. The first stage of a synchronizer is the exception, and
+its metastability is what the second stage absorbs. In the top's sign-off the
+worst functional recovery slack is at ``u_slice3``'s reset register, +332.9 ps
+at SS, +516.0 ps at TT and +617.6 ps at FF, and ``u_slice0``'s has +500.2 ps at
+SS (Sign-off of both levels after the clock and reset fixes).
 
 Floorplan
 ---------
@@ -481,8 +512,10 @@ In shift mode both clocks run at 10 ns with ``scan_en`` = 1 and ``scan_mode``
 resets can be controlled from the pins during test. Registers are gated by
 ``scw_clock_gate``, an ICG whose test enable is ``scan_en``, so every gated flop
 is clocked while shifting. The core domain has four chains, each running east
-through the slices and back. The fabric domain has one chain. The reset
-synchronizer flops are on no chain.
+through the slices and back. The fabric domain has one chain. The eight reset
+synchronizer flops and the four slice reset registers are on no chain. They are
+the only flops with an asynchronous clear or set, which ASAP7's scan flop lacks,
+and in test ``scan_mode`` passes the reset pins around them.
 
 Power
 -----
@@ -493,7 +526,10 @@ Register groups that load on an enable are behind ``scw_clock_gate``, except the
 lane registers. Their key and partial-sum flops, 832 in each slice and 3,328 in
 all, are clocked in every cycle because their gate could not meet its enable
 timing (Slice port budgets). Their clock power is part of the power figure that
-the workload run gives.
+the workload run gives. No gate enable includes ``core_rst``, and none needs
+to, because no gated flop has a reset. The gated registers hold keys, partial
+sums, slots, addresses and lines, each read only under a valid flop on the
+ungated clock, which the reset clears.
 
 Sizes and margins
 -----------------
@@ -1000,7 +1036,9 @@ contribution.
 The padding key hashes to ``u_slice3``, set 63, tag 24'hFFC00F. In the base
 and intermediate designs it is an ordinary key, which takes a way of that set
 and gets a line. In the revised design it never takes a way, so that set fills
-with ordinary keys like any other. A slice sees a padding contribution as a
+with ordinary keys like any other. The key is reserved for padding there, so the
+voxel at x = 4095, y = 4095, z = 255 cannot be accumulated (Interfaces, section
+Revisions). A slice sees a padding contribution as a
 cycle without a contribution, so its stalls and window behaviour follow from
 the ordinary contributions alone. The uniform workload holds no padding key,
 so its sustained rate is the same in all three designs.

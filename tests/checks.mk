@@ -195,8 +195,9 @@ x-check-broken:
 
 # reset pin against the top's and the slices' resets
 # A sub-cycle pulse must reset the top and every slice at the next edge, with the slices released
-# one edge after the top, and in scan mode every reset follows the pin. The broken runs take the
-# scan bypass out of the slice reset registers, and the asynchronous clear out of the synchronizer.
+# one edge after the top, and in scan mode every reset follows the pin. The broken runs leave the
+# slice reset registers alone to drive the slices in scan mode, and take the asynchronous clear out
+# of the synchronizer.
 RESET_DIR := $(CHECKS_DIR)/reset
 
 .PHONY: reset-check reset-check-broken
@@ -209,7 +210,8 @@ reset-check:
 
 reset-check-broken:
 	mkdir -p $(RESET_DIR)/bypass $(RESET_DIR)/clear
-	sed 's/\.A1(scan_mode),/.A1(1'"'"'b0),/' rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
+	sed -e 's/\.A1(scan_mode),/.A1(1'"'"'b0),/' -e 's/\.B1(scan_mode_n),/.B1(1'"'"'b1),/' \
+	    rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
 	sed -e 's/\.RESETN(rst_n_async),/.RESETN(1'"'"'b1),/' -e 's/\.SETN  (rst_n_async),/.SETN  (1'"'"'b1),/' \
 	    rtl/scw_reset_sync.sv > $(RESET_DIR)/clear/scw_reset_sync.sv
 	for broken in bypass/scw_slice_reset clear/scw_reset_sync; do \
