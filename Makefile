@@ -44,16 +44,29 @@ early-top: build/scw_top/synth.v $(SLICE_VIEWS)
 ci:
 	CI_INSTALL=0 bash .ci/run
 
-# sign-off of both levels, slice first, then the project's own checks, outside CI
+# sign-off of both levels and both revisions, slice first, then the project's own checks, outside CI
 # Every step runs even when one before it fails, and the run fails if any did.
-SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build/scw_top/6_final.def build/scw_top/6_final.gds
+SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build/scw_top/6_final.def build/scw_top/6_final.gds \
+	$(foreach revision,$(REVISIONS),build/$(revision)/scw_top/6_final.def build/$(revision)/scw_top/6_final.gds \
+	build/$(revision)/scw_top/synth.v build/$(revision)/src/applied)
+OWN_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken \
+	check-targets-cases check-targets-all
+REVISION_CHECKS := scan-shift-top flat-timing x-check check-targets-all
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
 	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice || status=1; \
 	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top || status=1; \
-	for check in flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken check-targets-cases check-targets-all; do \
+	for revision in $(REVISIONS); do \
+	    $(SIGNOFF) run signoff/scw_top_$$revision.toml --out build/signoff/scw_top_$$revision || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	for revision in $(REVISIONS); do \
+	    for check in $(REVISION_CHECKS); do \
+	        $(MAKE) $$check REVISION=$$revision || { echo "signoff: $$check of $$revision failed"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 
