@@ -222,5 +222,3 @@ reset-check-broken:
 	    fi; \
 	    echo "$$broken found:"; grep -m3 '^FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log; \
 	done
-
-include tests/formal/formal.mk
