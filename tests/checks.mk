@@ -199,16 +199,22 @@ x-check-broken:
 # slice reset registers alone to drive the slices in scan mode, and take the asynchronous clear out
 # of the synchronizer.
 RESET_DIR := $(CHECKS_DIR)/reset
+RESET_FILES := $(RESET_DIR)/files.f
 
 .PHONY: reset-check reset-check-broken
 
-reset-check:
-	mkdir -p $(RESET_DIR)
-	$(call simulate,scw_reset_tb,tests/reset/scw_reset.f,,$(RESET_DIR)/rtl.log)
+# the unit testbench's file list, with the reset testbench in place of the unit's
+$(RESET_FILES): tests/unit/scw_top_unit.f
+	mkdir -p $(@D)
+	sed 's#^tests/unit/scw_top_unit_tb.sv$$#tests/reset/scw_reset_tb.sv#' $< > $@
+	grep -qx tests/reset/scw_reset_tb.sv $@
+
+reset-check: $(RESET_FILES)
+	$(call simulate,scw_reset_tb,$(RESET_FILES),,$(RESET_DIR)/rtl.log)
 	tail -1 $(RESET_DIR)/rtl.log
 	grep -qx 'RESET PASS' $(RESET_DIR)/rtl.log
 
-reset-check-broken:
+reset-check-broken: $(RESET_FILES)
 	mkdir -p $(RESET_DIR)/bypass $(RESET_DIR)/clear
 	sed -e 's/\.A1(scan_mode),/.A1(1'"'"'b0),/' -e 's/\.B1(scan_mode_n),/.B1(1'"'"'b1),/' \
 	    rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
@@ -216,7 +222,7 @@ reset-check-broken:
 	    rtl/scw_reset_sync.sv > $(RESET_DIR)/clear/scw_reset_sync.sv
 	for broken in bypass/scw_slice_reset clear/scw_reset_sync; do \
 	    ! cmp -s rtl/$$(basename $$broken).sv $(RESET_DIR)/$$broken.sv || { echo "$$broken: the edit did not apply"; exit 1; }; \
-	    sed "s#^rtl/$$(basename $$broken).sv\$$#$(RESET_DIR)/$$broken.sv#" tests/reset/scw_reset.f > $(RESET_DIR)/$$(dirname $$broken)/files.f; \
+	    sed "s#^rtl/$$(basename $$broken).sv\$$#$(RESET_DIR)/$$broken.sv#" $(RESET_FILES) > $(RESET_DIR)/$$(dirname $$broken)/files.f; \
 	    if ( $(call simulate,scw_reset_tb,$(RESET_DIR)/$$(dirname $$broken)/files.f,,$(RESET_DIR)/$$(dirname $$broken)/run.log) ) > /dev/null; then \
 	        grep -qx 'RESET FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log || { echo "$$broken was not found"; exit 1; }; \
 	    fi; \
