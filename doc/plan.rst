@@ -1113,7 +1113,9 @@ on port 0 in consecutive cycles.
      - A and B fill one set of ``u_slice3``, then C at one a cycle with
        ``axi_wready`` held low for more than 64 spill lines, then released.
        Every C contribution appears as exactly one spill line, and none is
-       lost
+       lost. The run then fills one set in every slice and offers 131,072
+       contributions to other voxels of those sets, so that ``SPILL_COUNT``
+       passes 2\ :sup:`17` (about 133,000 cycles)
    * - ``saturation``
      - both ports on one key near the INT32 limits, in send order
    * - ``tile_done``

@@ -88,6 +88,8 @@ update since the reset and a new slot starts without a read, and the tag read da
 after a load, a hold or a drain request, each of which enables the read. No proof of that was
 run.
 
+All four were settled later, three by proof and one by a longer run (``runs/mutants.rst``).
+
 How the misses of the first run were closed
 -------------------------------------------
 

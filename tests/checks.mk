@@ -228,3 +228,5 @@ reset-check-broken: $(RESET_FILES)
 	    fi; \
 	    echo "$$broken found:"; grep -m3 '^FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log; \
 	done
+
+include tests/formal/formal.mk

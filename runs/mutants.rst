@@ -1,0 +1,128 @@
+Surviving mutants of the final sign-off
+=======================================
+
+The final sign-off of both levels left four mutants uncaught. Three were called unobservable by
+reasoning, with no proof, and one needed more spill lines than any run wrote. Each now has a proof
+or a directed test. The runs below used the sources of the commit that adds this record, on the
+layouts of commits ``2b75ab5`` (slice) and ``413c1ac`` (top).
+
+================================================  ============  ==========================================
+mutant                                            draw          outcome
+================================================  ============  ==========================================
+``scw_window.sv:63``, entry 2 reads the valid     slice, all    proved equivalent under the constraints
+bit of entry 0
+``scw_window.sv:94``, the reset sets the valid    top, control  proved equivalent under the constraints
+bit of the oldest entry
+``scw_tag_table.sv:82``, tag read enabled in      slice,        proved equivalent under the constraints
+every cycle                                       control
+``scw_core_regs.sv:106``, ``spill_count[17]``     top, all      caught by the ``spill_storm`` run
+stuck at 0
+================================================  ============  ==========================================
+
+Proofs
+------
+
+``make mutant-proofs`` applies each mutant as a sed script (``tests/formal/mutants/``) to a copy of
+its module and compares the copy with the original module in a harness of two instances. Both
+start from zeros and are compared from their first reset on, with the clock gates modelled as the
+kit's latch and gate. After signal correspondence the proof is a search of the first 8 steps plus
+induction over 2 steps, or property-directed reachability where induction does not close. A
+counterexample or an undecided proof fails the target.
+
+The harnesses state the constraints of the reasoning and nothing more:
+
+* window: the held match (``held_select``, ``held_any``) is compared only for a query slot that was
+  updated since the last reset, or is updated in that cycle. The read stage asks for the held
+  match only for a contribution to a slot that is not new, and such a slot was allocated, and so
+  updated, since the reset. One slot, free until the first reset, stands for every slot. Every
+  other output is compared in every cycle.
+* tag table: ``tag_read_data`` is compared in the cycle after a drain request, where the drain
+  response register takes it, and ``out_way`` and ``out_new_slot`` only with ``out_valid``, as the
+  read stage takes them. The tag word is also compared whenever the stage holds a contribution.
+  Every other output is compared in every cycle.
+
+Both harnesses carry invariants that close the induction, such as the equal tag memories of the
+two copies or the place of the mutant's extra valid entry behind every pushed entry. They are part
+of the property and are proved with it, so they add no assumption. A read past the six window
+entries is taken as 0 in both copies, since no state reached from a reset makes one.
+
+The team's equivalence checker was tried first on the window mutant at 63. It gave no answer
+(exit 2) after 300 s with the unset registers fixed, and again after 600 s with them chosen after
+the reset, each time on ``lost_update``, so the open tools stand in for this step.
+
+``make mutant-proofs`` (4 min 30 s; it runs in CI and in ``make signoff``)::
+
+    window_valid_index: proved by reachability
+    window_reset_valid: proved by induction over 2 steps
+    tag_read_enable: proved by induction over 2 steps
+
+``make mutant-proofs-broken`` runs the same proofs on two mutants that the slice shows, entry 0
+reading the valid bit of entry 2 and a held contribution that does not read its set again. Both
+must fail with a counterexample, and do (2 min 24 s)::
+
+    window_valid_index_observable: differs, asserted in frame 3
+    tag_read_enable_observable: differs, asserted in frame 3
+
+The sign-off command still lists the three as survivors, because its own replacement proof does
+not decide them within its budget. The bars pass with them.
+
+Spill counter
+-------------
+
+``spill_count[17]`` needs 131,072 spill lines, which the earlier record put at about 262,000
+cycles and out of reach. All twelve runs of the bench were in use, so the ``spill_storm`` run was
+extended rather than a run added. After its storm it fills one set in every slice and then offers
+131,072 contributions to other voxels of those sets, port 0 to slices 0 and 1 and port 1 to
+slices 2 and 3. The spill lines leave at one a cycle on W, and the run ends by reading SPILL_COUNT, which must hold
+the storm's 240 plus 131,072::
+
+    131072 spill lines in 131614 cycles
+
+The mutant now fails that read in the top's draw::
+
+    MISMATCH at 124923000: wide spill count SPILL_COUNT: offset 24 reads 000000f0, expected 000200f0
+
+Results
+-------
+
+``signoff run signoff/scw_slice.toml --only bench,coverage,mutants --out build/signoff/mut-slice``
+and ``signoff run signoff/scw_top.toml --only bench,coverage,mutants --out build/signoff/mut-top``:
+
+========================  ===================  ===================  ===================  ===================
+figure                    slice, before        slice, after         top, before          top, after
+========================  ===================  ===================  ===================  ===================
+mutants, all              29 of 30             29 of 30             29 of 30             30 of 30
+mutants, control          19 of 20             19 of 20             19 of 20             19 of 20
+survivors                 1, 106               1, 106 (proved)      28, 95               95 (proved)
+coverage                  every line, branch   every line, branch   one exclusion        one exclusion
+RTL simulation, 12 runs   0.34 s               1.92 s               0.42 s               1.96 s
+========================  ===================  ===================  ===================  ===================
+
+::
+
+    PASS  bench        15 of 15 items passed, 123 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    PASS  mutants      2 of 2 items passed, 192 s
+    SIGNOFF PARTIAL scw_slice (not signed off): 3 passed
+
+    PASS  bench        16 of 16 items passed, 141 s
+    PASS  coverage     4 of 4 items passed, 153 s
+    PASS  mutants      2 of 2 items passed, 435 s
+    SIGNOFF PARTIAL scw_top (not signed off): 3 passed
+
+Gate-level simulation
+---------------------
+
+``signoff run signoff/scw_slice.toml --only gatesim --out build/signoff/gs-slice`` ran the longer
+``spill_storm`` on the slice netlists from their four starts: 24 of 24 items passed in 389 s. One
+start of ``spill_storm`` took 34 s of the simulator's time::
+
+    tile 2 flushed at cycle 133284: 131080 contributions, 8 full lines, 131072 spill lines
+    131072 spill lines in 131614 cycles
+    run spill_storm ended at cycle 133362 with 0 mismatches
+
+Not checked
+-----------
+
+The top's gate-level simulation with the longer run was left to the whole sign-off run of the top.
+The proofs hold the constraints above and do not prove that the slice keeps them.
