@@ -16,6 +16,8 @@ include tests/checks.mk
 include eco/eco.mk
 
 SIGNOFF := signoff
+# make signoff SIGNOFF_FLAGS="--release --record" is the release run, with its figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: synth-slice synth-top place-slice place-top equiv ci signoff signoff-slice signoff-top early-slice early-top
 
@@ -50,15 +52,15 @@ SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build
 	$(foreach revision,$(REVISIONS),build/$(revision)/scw_top/6_final.def build/$(revision)/scw_top/6_final.gds \
 	build/$(revision)/scw_top/synth.v build/$(revision)/src/applied)
 OWN_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken \
-	check-targets-cases check-targets-all
+	check-targets-cases check-targets-all mutant-proofs mutant-proofs-broken
 REVISION_CHECKS := scan-shift-top flat-timing x-check check-targets-all
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice || status=1; \
-	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top || status=1; \
+	$(SIGNOFF) run signoff/scw_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/scw_slice || status=1; \
+	$(SIGNOFF) run signoff/scw_top.toml $(SIGNOFF_FLAGS) --out build/signoff/scw_top || status=1; \
 	for revision in $(REVISIONS); do \
-	    $(SIGNOFF) run signoff/scw_top_$$revision.toml --out build/signoff/scw_top_$$revision || status=1; \
+	    $(SIGNOFF) run signoff/scw_top_$$revision.toml $(SIGNOFF_FLAGS) --out build/signoff/scw_top_$$revision || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
