@@ -197,8 +197,7 @@ check that covers it.
        list of flops off the chains left them out
      - low
      - added with the reason to that list in the plan and in the interface
-       specification. The integration notes (Scan) still name only the
-       synchronizer flops
+       specification, and in the integration notes (Scan)
      - ``make scan-shift`` (Own checks on the final levels, section Scan
        shift), which finds every scan flop of the routed netlists on a chain.
        The routed top holds 12 other flops, the eight synchronizer stages and

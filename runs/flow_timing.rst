@@ -199,6 +199,15 @@ extraction and the timer each account for 1 to 3 ps of it. The top's port regist
 high for the same mean. The top's shift-mode setup at FF, 4.5 ps above sign-off's on a reset
 path of 3.5 ns slack, was not traced.
 
+Revisions
+---------
+
+On the revisions' databases (``make timing-report LEVEL=scw_top REPORT_BUILD=build/eco1/scw_top``
+and ``build/eco2/scw_top``, run later on commit ``ac5e444``) the functional setup at SS reads
++12.7 and +12.2 ps, 3.0 ps below sign-off's +15.7 and +15.2 ps, and hold at FF +11.4 ps in both,
+against sign-off's +11.5 ps. Sign-off's figures there are those of ``runs/eco1.rst`` and
+``runs/eco2.rst``.
+
 Not checked
 -----------
 
@@ -206,8 +215,6 @@ Not checked
   counts 3,311 and 75. The resets have a clocked input delay in that mode and are also bounded
   by ``set_max_delay -ignore_clock_latency``, which the report can't see. The farthest register
   is the same in both modes here.
-- The report was not run on a revision's database. ``make -n`` resolves its rule for
-  ``build/eco1/scw_top``.
 - No fresh sign-off was run. The before column has no TT figures and no output or port register
   figures, since the final stage reports none.
 - Recovery, removal, pulse width and minimum period are not in the report.
