@@ -16,7 +16,9 @@ include tests/checks.mk
 include eco/eco.mk
 
 SIGNOFF := signoff
-# make signoff SIGNOFF_FLAGS="--release --record" is the release run, with its figures in runs/signoff.csv
+# make signoff SIGNOFF_FLAGS=--record writes each configuration's figures to runs/signoff.csv;
+# SIGNOFF_FLAGS=--release, on a commit that holds that record, applies the release bars and
+# compares the figures with it. The sign-off command takes the two flags only apart.
 SIGNOFF_FLAGS ?=
 
 .PHONY: synth-slice synth-top place-slice place-top equiv ci signoff signoff-slice signoff-top early-slice early-top
