@@ -76,3 +76,14 @@ simulates the patched layout and the resynthesized revision on 16,384 random and
 patterns, and all 14,747 register inputs and outputs agree; sign-off's ``equiv`` and ``rtl``
 prove it. Scan shift through chain 0 (12,148 flops, 4 more than the base) and flat timing (setup
 +7.3 ps at SS, hold +10.4 ps at FF) pass with ``REVISION=eco1``.
+
+Whole sign-off
+--------------
+
+The whole run of ``signoff/scw_top_eco1.toml`` with ``--record``, in the clean-clone run of
+``make signoff`` on ``e933225`` (``runs/release.rst``), gave SIGNOFF PASS with 29 checks: the
+figures above again, 0 cells moved, mutants 100% of all and 95% of control, coverage passing, and
+the bench's sustained rate 1.778 with a latency of 9 cycles::
+
+    figures: bench_sustained_rate=1.778 bench_write_latency_cycles=9 ... setup_slack_ns=0.015716 hold_slack_ns=0.011474
+    SIGNOFF PASS scw_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record

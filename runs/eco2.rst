@@ -72,3 +72,14 @@ REVISION=eco2``; sign-off's ``equiv`` and ``rtl`` prove it. Scan shift and flat 
 +6.4 ps at SS, hold +10.4 ps at FF) pass with ``REVISION=eco2``. The random patterns hit a
 padding key only in their biased half, so that comparison is a screen and the proof is
 sign-off's.
+
+Whole sign-off
+--------------
+
+The whole run of ``signoff/scw_top_eco2.toml`` with ``--record``, in the clean-clone run of
+``make signoff`` on ``e933225`` (``runs/release.rst``), gave SIGNOFF PASS with 29 checks: the
+figures above again, 0 cells moved, mutants 100% of all and 95% of control, coverage passing, and
+the bench's sustained rate 1.778 with a latency of 9 cycles::
+
+    figures: bench_sustained_rate=1.778 bench_write_latency_cycles=9 ... setup_slack_ns=0.01522 hold_slack_ns=0.011474
+    SIGNOFF PASS scw_top_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
