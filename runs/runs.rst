@@ -7,7 +7,11 @@ the flow's own timing at the stage reached unless the column says sign-off. Over
 edges over their real capacity after global routing, and DRC the router's violations. Area is the
 standard-cell area of the level in um2, without macros or fill. Paths through the SRAMs use their
 typical-only views, so every slack is an estimate. ``runs/signoff.csv`` holds the main figures
-of the last recorded sign-off of each level, written by the sign-off command's ``--record``.
+of the last recorded sign-off of each level, written by the sign-off command's ``--record``. The
+revisions' rows report the flow's timing of their final databases (``make timing-report``); their
+global routing is incremental and keeps no overflow figure. The clean clone's rows rebuilt every
+database from an empty build folder, and each came out the same file as the one before it, so
+its figures repeat those of ``2b75ab5`` and ``413c1ac`` and of the revisions.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +162,50 @@ of the last recorded sign-off of each level, written by the sign-off command's `
      - FAIL: electrical (port buffer of contrib1_valid)
    * - top port nets kept (signoff_final)
      - 413c1ac
+     - top
+     - final
+     - +11.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 5,313
+     - PASS
+   * - revision 1, round-robin turn flops (eco1)
+     - cf8de07
+     - top, ECO 1
+     - final
+     - +12.7
+     - 0
+     - +11.4
+     - not run
+     - 0
+     - 5,317
+     - PASS (whole run on e933225)
+   * - revision 2, padding drop at the port registers (eco2)
+     - cf8de07
+     - top, ECO 2
+     - final
+     - +12.2
+     - 0
+     - +11.4
+     - not run
+     - 0
+     - 5,322
+     - PASS (whole run on e933225)
+   * - clean clone, make signoff (release)
+     - e933225
+     - slice
+     - final
+     - +1.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6,356
+     - PASS
+   * - clean clone, make signoff (release)
+     - e933225
      - top
      - final
      - +11.5

@@ -1,0 +1,194 @@
+Release 1.0
+===========
+
+Two runs of ``make signoff``, each from a fresh clone with an empty build folder, rebuilt both
+levels and both revisions from the RTL to GDS, ran the whole sign-off of every configuration one
+after another, and then the project's own checks on the base and on each revision. The first
+wrote the record (``runs/signoff.csv``), since the sign-off command takes ``--record`` and
+``--release`` only in separate runs and a release compares its figures with the record. The
+second applied the release bars on the commit that holds that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - duration
+     - exit
+   * - record
+     - ``e933225``
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - 1 h 54 min
+     - 0
+   * - release
+     - ``d7abe40``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 1 h 46 min
+     - 0
+
+``d7abe40`` differs from ``e933225`` only in a comment of the Makefile and in the record.
+
+Record run
+----------
+
+The record run started at 03:48:45 and ended at 05:42:50 (6,845 s). The flow took 13 minutes
+from the first synthesis to the fourth GDS; the four sign-off runs took 17, 22, 24 and 22
+minutes; the own checks took the remaining 15.
+
+Every database and view that sign-off reads came out byte for byte the same as the one that the
+working tree had built before: ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of both levels,
+both revisions' DEF, GDS and netlists, the slice's Liberty views, LEF and SPEF, and the top's SPEF
+(MD5 compared file by file). The flow runs each tool on four pinned threads, and the base rows of
+the record did not change.
+
+The run's lock check had nothing to compare in the clone's place, and was N/A; the release run
+below compared the lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scw_slice``
+     - ``scw_top``
+     - ``scw_top_eco1``
+     - ``scw_top_eco2``
+   * - verdict
+     - PASS, 27 checks
+     - PASS, 28 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - setup, worst of corners and modes (ps)
+     - +1.6
+     - +15.4
+     - +15.7
+     - +15.2
+   * - hold, worst (ps)
+     - +9.7
+     - +11.5
+     - +11.5
+     - +11.5
+   * - placed cells
+     - 37,953
+     - 35,166
+     - 35,192
+     - 35,220
+   * - cells moved from the start (goal <= 703)
+     - 
+     - 
+     - 0
+     - 0
+   * - standard-cell area (um2)
+     - 6,356
+     - 5,313
+     - 5,317
+     - 5,322
+   * - power (mW)
+     - 57.2
+     - 259.6
+     - 259.9
+     - 259.9
+   * - static drop (% of VDD)
+     - 0.71
+     - 1.71
+     - 1.71
+     - 1.71
+   * - clock skew / port skew (ps)
+     - 30.4 / 17.7
+     - 31.8 / 8.9
+     - 31.7 / 9.0
+     - 31.7 / 9.0
+   * - mutants caught, all / control (%)
+     - 96.7 / 95.0
+     - 100 / 95.0
+     - 100 / 95.0
+     - 100 / 95.0
+   * - sustained rate / latency (cycles)
+     - 1.581 / 9
+     - 1.581 / 9
+     - 1.778 / 9
+     - 1.778 / 9
+
+The mutant survivors are the three that ``make mutant-proofs`` proves equivalent
+(``runs/mutants.rst``): ``scw_window.sv:63`` and ``scw_tag_table.sv:82`` in the slice's draw,
+``scw_window.sv:94`` in each top's. Verdict lines::
+
+    SIGNOFF PASS scw_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS scw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The top's gate-level simulation, with the longer ``spill_storm``, passed 24 of 24 items in
+398 s.
+
+Own checks
+~~~~~~~~~~
+
+All passed, and each broken case failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ECO 1
+     - ECO 2
+   * - flat timing, func SS setup / FF hold (ps)
+     - +7.2 / +10.4
+     - +7.3 / +10.4
+     - +6.4 / +10.4
+   * - scan shift, top chains 0 to 4
+     - 12,144, 12,144, 12,144, 12,149, 84 flops, intact
+     - chain 0 12,148, intact
+     - chain 0 12,148, intact
+   * - four-state check
+     - pass
+     - pass
+     - pass
+   * - placed cells of the strip, on the plan of 187,200
+     - 186,978 (-0.1%)
+     - 187,004 (-0.1%)
+     - 187,032 (-0.1%)
+   * - SLVT share of the strip
+     - 9.6%
+     - 9.6%
+     - 9.6%
+   * - clock across levels, SS / FF (ps, limit 46.85)
+     - +5.4 to +9.5 / -7.6 to +6.5
+     - +5.4 to +9.5 / -7.6 to +6.5
+     - +5.4 to +9.5 / -7.7 to +6.5
+   * - static drop, slice + top, VDD / VSS
+     - 2.42% / 2.28%
+     - 2.42% / 2.28%
+     - 2.42% / 2.28%
+
+The base also ran the reset check, the target cases, the broken copies of the scan, four-state
+and reset checks, and the mutant proofs (three proved, two observable mutants shown to differ).
+
+Release run
+-----------
+
+The release run started at 05:59:48 on a fresh clone of ``d7abe40`` and ended at 07:46:07
+(6,379 s). The flow took 10 minutes; the sign-off runs of the four configurations took 27, 21,
+21 and 22 minutes; the own checks took 13. Each configuration gave SIGNOFF PASS under the release
+bars, with nothing open. The lock check compared the locked limits, and the record check found
+every recorded figure again::
+
+    SIGNOFF PASS scw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  lock         2 of 2 items passed, 0 s        (scw_slice; 1 of 1 for each revision)
+    PASS  record       18 of 18 items passed, 0 s      (scw_slice; 19 of 19 for each top)
+    PASS  frozen       4 of 4 items passed, 200 s      (scw_top_eco1; 183 s for scw_top_eco2)
+
+The own checks printed the same lines as in the record run: flat timing, every scan chain intact,
+the target checks and the mutant proofs, and every broken case failing. ``make signoff`` exited
+0. Release 1.0 is therefore commit ``d7abe40``.
+
+Not run
+-------
+
+The release bars were applied by the sign-off command as it stands; no configuration lists a
+fault, so no release-only fault ran.
