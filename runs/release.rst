@@ -169,17 +169,18 @@ Release run
 -----------
 
 The release run started at 05:59:48 on a fresh clone of ``d7abe40`` and ended at 07:46:07
-(6,379 s). The flow took 10 minutes; the sign-off runs of the four configurations took 27, 21,
+(6,379 s). The flow took 10 minutes; the sign-off runs of the four configurations took 19, 21,
 21 and 22 minutes; the own checks took 13. Each configuration gave SIGNOFF PASS under the release
 bars, with nothing open. The lock check compared the locked limits, and the record check found
-every recorded figure again::
+every recorded figure again. Its rebuilt databases were not compared file by file with the
+record run's; the clone was removed after the run::
 
     SIGNOFF PASS scw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS scw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS scw_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS scw_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
 
-    PASS  lock         2 of 2 items passed, 0 s        (scw_slice; 1 of 1 for each revision)
+    PASS  lock         2 of 2 items passed, 0 s        (scw_slice and scw_top; 1 of 1 for each revision)
     PASS  record       18 of 18 items passed, 0 s      (scw_slice; 19 of 19 for each top)
     PASS  frozen       4 of 4 items passed, 200 s      (scw_top_eco1; 183 s for scw_top_eco2)
 

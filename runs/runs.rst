@@ -10,8 +10,9 @@ typical-only views, so every slack is an estimate. ``runs/signoff.csv`` holds th
 of the last recorded sign-off of each level, written by the sign-off command's ``--record``. The
 revisions' rows report the flow's timing of their final databases (``make timing-report``); their
 global routing is incremental and keeps no overflow figure. The clean clone's rows rebuilt every
-database from an empty build folder, and each came out the same file as the one before it, so
-its figures repeat those of ``2b75ab5`` and ``413c1ac`` and of the revisions.
+database from an empty build folder, and each came out the same file as the one that the working
+tree held before; its figures equal those of the ``2b75ab5`` and ``413c1ac`` rows and of the
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ its figures repeat those of ``2b75ab5`` and ``413c1ac`` and of the revisions.
      - +12.7
      - 0
      - +11.4
-     - not run
+     - not kept
      - 0
      - 5,317
      - PASS (whole run on e933225)
@@ -189,7 +190,7 @@ its figures repeat those of ``2b75ab5`` and ``413c1ac`` and of the revisions.
      - +12.2
      - 0
      - +11.4
-     - not run
+     - not kept
      - 0
      - 5,322
      - PASS (whole run on e933225)
