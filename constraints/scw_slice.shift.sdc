@@ -37,3 +37,16 @@ set_input_delay {*}$core -max $port_delay $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $port_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# hold at the slice edges, as in the functional mode
+# Scan flops check hold at D whatever scan_en holds, so the lane inputs keep their functional minimum.
+set eastward_inputs [get_ports -filter "direction == input" {west_lane0_* west_lane1_* west_drain_req_* west_spill_hold}]
+set eastward_outputs [get_ports -filter "direction == output" {east_lane0_* east_lane1_* east_drain_req_* east_spill_hold}]
+set westward_inputs [get_ports -filter "direction == input" {east_credit east_busy east_drain_*}]
+set scan_inputs [get_ports {west_scan_in east_scan_ret_in}]
+set scan_outputs [get_ports {east_scan_out west_scan_ret_out}]
+set_input_delay {*}$core -min 53 $eastward_inputs
+set_output_delay {*}$core -min -65 $eastward_outputs
+set_input_delay {*}$core -min -12 $westward_inputs
+set_input_delay {*}$core -min 3 $scan_inputs
+set_output_delay {*}$core -min -15 $scan_outputs

@@ -47,13 +47,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
+# The array gives no minimum delay at its ports, so every input counts from 0. Every output holds its data for a
+# stated time past the hold check, which the array's own inputs can count on.
+
 # contribution ports, south
 set contrib_inputs [get_ports -filter "direction == input" {contrib0_* contrib1_*}]
 set contrib_outputs [get_ports -filter "direction == output" {contrib0_* contrib1_*}]
 set_input_delay {*}$core -max 375 $contrib_inputs
 set_input_delay {*}$core -min 0 $contrib_inputs
 set_output_delay {*}$core -max 375 $contrib_outputs
-set_output_delay {*}$core -min 0 $contrib_outputs
+set_output_delay {*}$core -min -40 $contrib_outputs
 
 # AXI4 write, north
 set axi_inputs [get_ports -filter "direction == input" axi_*]
@@ -69,7 +72,7 @@ set seq_outputs [get_ports -filter "direction == output" seq_*]
 set_input_delay {*}$core -max 515 $seq_inputs
 set_input_delay {*}$core -min 0 $seq_inputs
 set_output_delay {*}$core -max 515 $seq_outputs
-set_output_delay {*}$core -min 0 $seq_outputs
+set_output_delay {*}$core -min -30 $seq_outputs
 
 # AHB-Lite on the fabric clock, west
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
@@ -85,11 +88,11 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set_input_delay {*}$core -max [expr {0.30 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [expr {0.30 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$core -min -10 $core_scan_outputs
 set_input_delay {*}$fabric -max [expr {0.30 * $fabric_period}] [get_ports {scan_in[4]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric -max [expr {0.30 * $fabric_period}] [get_ports {scan_out[4]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$fabric -min -10 [get_ports {scan_out[4]}]
 
 # asynchronous resets
 # each reset pin is asserted at once and released through a synchronizer in both domains, so its path is bounded

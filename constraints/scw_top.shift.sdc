@@ -50,6 +50,7 @@ set_input_delay {*}$fabric -max $port_delay $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max $port_delay $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+set_output_delay {*}$fabric -min -10 [get_ports {scan_out[4]}]
 
 # core domain ports
 set core_inputs [get_ports -filter "direction == input" {contrib0_* contrib1_* axi_* seq_* core_rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -58,6 +59,8 @@ set_input_delay {*}$core -max $port_delay $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $port_delay $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+# the scan outputs keep their functional promise to the tester
+set_output_delay {*}$core -min -10 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # asynchronous resets
 # the tester holds both reset pins released while it shifts, and the eight synchronizer flops that they clear are

@@ -6,8 +6,9 @@ step by step: area and pin counts against the floorplan, timing budgets, clock a
 power plans, and the design's own hazards. Nothing was simulated or placed for
 the review. A second review of the revised plan added cases 11 to 13. Cases 14
 to 17 come from the review of the revisions and of the slice reset registers
-with their asynchronous clear. Every case but case 14 held against the plan as
-it then stood, and case 14 is kept with the reason why it does not hold for the
+with their asynchronous clear. Cases 18 to 22 come from the review of the
+revised clocking and slice port budgets for release 1.1. Every case but case 14
+held against the plan as it then stood, and case 14 is kept with the reason why it does not hold for the
 design as built. Each fix is part of the design specification and the
 interface specification, and each case names the testbench run, model or
 check that covers it.
@@ -214,6 +215,68 @@ check that covers it.
        ``scw_slice_reset`` in which the register alone drives the slice reset,
        the reviewed case, fails it at the scan-mode release. The
        ``core_reset`` run's own checks miss that copy
+
+   * - 18
+     - the hold budget of the slice edge took 15 ps off each promise for
+       the clock offset, but the plan bounded each slice only against the
+       top, so two slices could stand 30 ps apart. With ``u_slice1`` 15 ps
+       early and ``u_slice2`` 15 ps late, a 60 ps promise reaches
+       ``u_slice2``'s lane pins 38 ps after its mean against the 53 ps it
+       assumes, on a hop that no level can buffer
+     - high
+     - the bound is set between any two of the five levels, 20 ps at SS and
+       FF, and each minimum input delay is the promise plus the 8 ps of hold
+       uncertainty less 20 ps. The eastward promise is 65 ps for the lanes'
+       53 ps
+     - ``make check-targets-all``, whose check of the clock across the
+       levels now fails on a spread of the five levels' mean arrivals over
+       20 ps, and ``make check-targets-cases``, whose made-up levels with one
+       slice 60 ps late fail it. Flat hold at FF across the levels
+       (``make flat-timing``)
+   * - 19
+     - the maximum delays of a hop, 280 ps at the driver and 650 ps at the
+       receiver with 20 ps of channel, leave 1 ps of the 909 ps, so a
+       receiver clocked 15 ps early misses setup by 14 ps, on a hop that no
+       level can repair
+     - medium
+     - the budgets stay, and the plan says that flat timing at SS carries
+       the hop's setup
+     - flat setup at SS in both modes (``make flat-timing``)
+   * - 20
+     - ``u_slice0``'s eastward inputs are not driven by a slice. The drain
+       requests and spill hold come from the flush unit and ``west_scan_in``
+       from the ``scan_in`` pins with a minimum of 0, so the slice's assumed
+       minimum is false there, and the plan named only the router paths
+     - medium
+     - the plan names every driver of ``u_slice0``'s west inputs. The top
+       times them against the slice view's hold arcs and buffers any that
+       fall short in the west region
+     - the top's hold at FF in sign-off, timed through the slice's fast
+       view, and flat hold at FF
+   * - 21
+     - the planned cell counts came from release 1.0, which holds the lane
+       hold buffers and the shift hold buffers that the new budgets and the
+       stitch by leaf remove, so the new layout falls more than 10% under
+       plan. The slice's count of chain links was also given as 10,100,
+       where 10,185 flops on eight segments make 10,177
+     - medium
+     - the plan's sizes are taken again from the new layout's breakdown,
+       with the estimates beside them. The breakdown counts a link only where
+       the scan input reaches a flop through buffers that the layout added,
+       which held 10,132 of the 10,177 links in the new slice, and the plan
+       now says so
+     - ``make cell-breakdown`` and the cell targets of
+       ``make check-targets-all``
+   * - 22
+     - an integrator cannot use the top's output promises, because they count
+       from the top's mean register arrival, which the plan did not relate
+       to ``core_clk``. The scan outputs had no promise in shift mode, and
+       ``scan_out[4]`` on ``fabric_clk`` stood with the core chains
+     - low
+     - the plan gives the top's mean arrival after the ``core_clk`` pin at SS
+       and FF, the scan outputs keep their promise in shift mode, and
+       ``scan_out[4]`` has its own row
+     - sign-off's port budget and slack checks in both modes
 
 The review also recomputed, and found sound, the macro area of 6,458 um2 per
 slice, the 840 x 168 um strip with 8 um channels, about 1,410 pins per slice

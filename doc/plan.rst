@@ -501,11 +501,17 @@ Clocking
 
 ``core_clk`` enters at the middle of the north edge. The top's tree runs along
 the spine with a non-default rule (double width and spacing) to each slice's
-``core_clk`` pin and to the west region, and is balanced against the slice's
-own insertion delay from its timing view. SRAM clock pins are on the register
-tree. ``fabric_clk`` drives only the AHB slave and the fabric end of the
-crossing in the west region, on a tree of its own. The two clocks are
-asynchronous, and every path between them goes through the crossing.
+``core_clk`` pin and to the west region. Each slice's pin gets buffers until
+the mean arrival at the slice's registers, taken from the slice's own layout,
+is no more than 15 ps ahead of the mean arrival at the top's registers at SS. The
+five levels' mean arrivals, the top's and the four slices', must lie within
+20 ps of one another at SS and at FF. The slice port budgets count on that
+bound (Slice port budgets), and the project's check of the clock across the
+levels holds the flat layout to it.
+SRAM clock pins are on the register tree. ``fabric_clk`` drives only the AHB
+slave and the fabric end of the crossing in the west region, on a tree of its
+own. The two clocks are asynchronous, and every path between them goes through
+the crossing.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` = 1 and ``scan_mode``
 = 1. ``scan_mode`` makes each reset synchronizer pass its raw pin, so that the
@@ -516,6 +522,24 @@ through the slices and back. The fabric domain has one chain. The eight reset
 synchronizer flops and the four slice reset registers are on no chain. They are
 the only flops with an asynchronous clear or set, which ASAP7's scan flop lacks,
 and in test ``scan_mode`` passes the reset pins around them.
+
+Each level stitches its chain segments twice. After global placement the flops
+of a clock are cut into horizontal bands of equal flop count, one band for each
+segment, and each band is crossed once in its segment's direction, so that
+placement sees short chain wires. Once the clock tree is built, each band is
+stitched again in the same direction. Its flops are grouped by the clock leaf
+that drives them, the leaves are taken in the order of their flops' mean
+position along the direction, and the flops of one leaf in the order of their
+own position. A segment therefore keeps its ports, its band and its length,
+and crosses from one leaf to the next about once for each leaf in its band. Two
+flops on one leaf share their clock edge, so a link between them needs no hold
+buffer, while a link between leaves can see the skew of the two branches. A
+chain never ends on a synchronizer's first stage. In the slice the segments are
+``west_scan_in[i]`` to ``east_scan_out[i]`` going east and
+``east_scan_ret_in[i]`` to ``west_scan_ret_out[i]`` going west. At the top the
+four core segments run west from ``u_slice0``'s ``west_scan_ret_out[i]`` to
+``scan_out[i]``, after the slices, and the fabric chain from ``scan_in[4]`` to
+``scan_out[4]``.
 
 Power
 -----
@@ -873,6 +897,40 @@ The top's port budgets leave 534 ps inside for the contribution ports, 439 ps
 for AXI, 394 ps for the sequencer and 1,325 ps for AHB, so every top port has a
 register next to its pins.
 
+The array gives no minimum delay at its ports, so the top's inputs count from 0.
+Each top output promises that its data changes no earlier than a stated time
+after the hold check, so that the array's inputs can count on it. Like every
+port budget, the promise counts from the mean clock arrival at the top's
+registers, which was 394 ps after the ``core_clk`` pin at SS and 240 ps at FF in
+release 1.0. The figures lie below the earliest paths of release 1.0 at FF,
+measured by ``make port-min-delays``. The scan outputs keep their promise in
+shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top outputs
+     - promised (ps)
+     - earliest in release 1.0 (ps)
+   * - ``contrib0_*``, ``contrib1_*``
+     - 40
+     - 94
+   * - ``axi_*``
+     - 15
+     - 47
+   * - ``seq_*``
+     - 30
+     - 68
+   * - ``ahb_*``, on ``fabric_clk``
+     - 10
+     - 29
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 10
+     - 28
+   * - ``scan_out[4]``, on ``fabric_clk``
+     - 10
+     - 28
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -883,8 +941,55 @@ its budget is the next slice's 259 ps plus 20 ps for the channel. Westward
 chain outputs come from a register at the west edge, because the router uses a
 returning credit in the cycle it arrives. Their budget leaves 209 ps inside, and
 the top 441 ps from ``u_slice0``'s credit pins to its lane target pins.
-Westward inputs get the next slice's 209 ps plus the channel. Every -min delay
-is 0.
+Westward inputs get the next slice's 209 ps plus the channel.
+
+Hold across a slice edge is budgeted as between any two hardened levels. The
+driving level promises that its output changes no earlier than a stated time
+after the hold check at its mean clock arrival, written as a negative minimum
+output delay of -X. With the 8 ps of hold uncertainty, the data then changes at
+least X + 8 ps after the driver's mean arrival. The receiving level's registers
+may be clocked up to 20 ps later than the driver's (Clocking), so the receiver
+assumes a minimum input delay of X - 12 ps from its own mean arrival. The
+channel wire between two slices only adds to that. A hop between slices is a
+plain wire in a channel without rows, so no level can repair a hold miss on
+it, and the budget must hold by itself.
+
+The promises are set below the earliest clock-to-port delays that the routed
+slice of release 1.0 gave at FF, measured from the slice's mean arrival by
+``make port-min-delays``. The eastward outputs are the west-edge registers
+driven across the slice, and their earliest delay was 83 ps
+(``east_lane1_psum[202]``). The westward outputs sit beside their registers, at
+24 ps for the drain chain and 35 ps for the credit, and the scan outputs at
+33 ps. The eastward promise of 65 ps gives the lane registers 53 ps at their
+inputs, which covers their hold without buffers even where the lane registers
+are clocked 35 ps after the slice's mean, as they were at FF in the first
+layout with these budgets. The westward outputs promise
+nothing beyond the hold check, because a promise there would only move buffers
+from their receivers, which have the slice's width of wire in hand, to every
+slice's drain outputs.
+
+``u_slice0``'s eastward inputs come from the top, not from a slice: the lanes
+from the router, the drain requests and the spill hold from the flush unit, and
+``west_scan_in`` straight from the ``scan_in`` pins, whose minimum is 0. The
+router's earliest path reached ``u_slice0``'s lane pins 41 ps after the top's
+mean arrival in release 1.0 at FF. At the top the slice is timed by its view,
+whose hold arcs carry the slice's own need at each pin, so the top's repair
+buffers any of these paths that falls short, in the west region, where there
+are rows. Those buffers sit on the router's path to the lanes, whose setup the
+top's repair keeps at the same time. Flat timing across the levels, hold at FF
+and setup at SS in both modes, checks the sum.
+
+The maximum delays leave the hop between two slices 1 ps beyond the channel's
+20 ps (280 ps at the driver and 650 ps at the receiver, 909 ps in all), with no
+room for the offset between the two slices' clocks. Flat timing at SS carries
+the hop's setup instead. In release 1.0 it gave +7.2 ps. The top's primary inputs keep a
+minimum delay of 0, because the array gives no minimum, and the top's outputs
+promise their own minimum (Timing budget).
+
+``core_rst`` keeps a minimum of 0, because the spine register that drives it is
+more than 60 ps from a hold miss inside the slice at FF. In shift mode the data
+ports keep the functional minimum, because a scan flop checks hold at D
+whatever ``scan_en`` holds.
 
 The lane registers have no clock gate. A gate enabled by the incoming target
 bits would be clocked a subtree's delay, about 160 ps at SS, before the
@@ -896,39 +1001,59 @@ and their clock power is the cost (Power below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 8 12 38
+   :widths: 38 7 10 10 35
 
    * - slice port group
      - dir
-     - delay (ps)
+     - max (ps)
+     - min (ps)
      - reason
    * - ``west_lane*``, ``west_drain_req_*``, ``west_spill_hold``
      - in
      - 650
-     - router and credit check at the top, registered at the west edge
+     - 53
+     - router and credit check at the top, registered at the west edge. The
+       driver promises 65 ps
    * - ``east_lane*``, ``east_drain_req_*``, ``east_spill_hold``
      - out
      - 280
+     - -65
      - channel plus the next slice's west input path
    * - ``west_credit``, ``west_busy``, ``west_drain_*``
      - out
      - 700
+     - 0
      - the top uses the credit in its arrival cycle
    * - ``east_credit``, ``east_busy``, ``east_drain_*``
      - in
      - 230
+     - -12
      - the next slice's clock to output plus the channel
+   * - ``west_scan_in``, ``east_scan_ret_in``
+     - in
+     - 30% of the period
+     - 3
+     - the neighbour's scan output promises 15 ps. At ``u_slice0`` the pin
+       comes from ``scan_in`` through the top
+   * - ``east_scan_out``, ``west_scan_ret_out``
+     - out
+     - 30% of the period
+     - -15
+     - the neighbour's scan input
    * - ``core_rst``
      - in
      - 450
+     - 0
      - driven from a register on the spine, spread to every flop inside
    * - ``scan_en``, ``scan_mode``
      - in
      - constant
+     - constant
      - held by case analysis in functional mode
-   * - every data port, shift mode
+   * - every other port, shift mode
      - in, out
      - 3,000
+     - 0
      - 30% of the 10 ns shift period, as at the top
 
 Revisions

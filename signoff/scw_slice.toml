@@ -22,7 +22,7 @@ sdc = ["constraints/scw_slice.shift.sdc"]
 [[timing.port]]
 name = ["west_lane0_*", "west_lane1_*", "west_drain_req_*", "west_spill_hold"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.053, 0.65]
 
 [[timing.port]]
 name = ["east_lane0_*", "east_lane1_*", "east_drain_req_*", "east_spill_hold"]
@@ -45,10 +45,25 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["west_scan_in*", "east_scan_ret_in*", "east_scan_out*", "west_scan_ret_out*"]
+name = ["west_scan_in*", "east_scan_ret_in*"]
 modes = ["func"]
-input_pct = [0, 30]
+input_ns = [0.003, 0.2811]
+
+[[timing.port]]
+name = ["east_scan_out*", "west_scan_ret_out*"]
+modes = ["func"]
 output_pct = [0, 30]
+
+# the minimum delays at the slice edges hold in shift mode too
+[[timing.port]]
+name = ["west_lane0_*", "west_lane1_*", "west_drain_req_*", "west_spill_hold"]
+modes = ["shift"]
+input_ns = [0.053, 3.0]
+
+[[timing.port]]
+name = ["west_scan_in*", "east_scan_ret_in*"]
+modes = ["shift"]
+input_ns = [0.003, 3.0]
 
 [[timing.port]]
 name = "*"

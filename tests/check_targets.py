@@ -12,7 +12,8 @@ CELL_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 0.35
 IR_DROP_MAX_PCT = 3.0
 CORE_PERIOD_PS = 937.0
-LEVEL_SKEW_MAX_PS = 0.05 * CORE_PERIOD_PS
+# the slice port budgets take 20 ps off each promise for the offset between any two levels' clocks
+LEVEL_SPREAD_MAX_PS = 20.0
 SLICE_COPIES = 4
 CORNERS = ("SS", "FF")
 
@@ -203,14 +204,13 @@ def check_clocks(report, flat, stage):
             continue
         top_mean = arrivals["top"][1]
         offsets = {s: arrivals[s][1] - top_mean for s in slices}
-        worst = max(offsets, key=lambda s: abs(offsets[s]))
+        spread = max(0.0, *offsets.values()) - min(0.0, *offsets.values())
         insertion = max(values[3] for values in arrivals.values())
-        spread = insertion - min(values[2] for values in arrivals.values())
-        report.check(f"clock across levels {corner}", abs(offsets[worst]) <= LEVEL_SKEW_MAX_PS,
+        report.check(f"clock across levels {corner}", spread <= LEVEL_SPREAD_MAX_PS,
                      f"slice registers' mean arrival against the top's {top_mean:.1f} ps: "
                      + ", ".join(f"{s} {offsets[s]:+.1f}" for s in slices)
-                     + f" ps, at most {LEVEL_SKEW_MAX_PS:.2f}; insertion {insertion:.1f} ps, spread {spread:.1f} ps"
-                     + f" over {sum(v[0] for v in arrivals.values()):,} registers")
+                     + f" ps, {spread:.1f} ps between the earliest and latest level, at most {LEVEL_SPREAD_MAX_PS:.1f};"
+                     + f" insertion {insertion:.1f} ps over {sum(v[0] for v in arrivals.values()):,} registers")
 
 
 def main():

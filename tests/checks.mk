@@ -230,3 +230,12 @@ reset-check-broken: $(RESET_FILES)
 	done
 
 include tests/formal/formal.mk
+
+# earliest clock-to-port delays at FF, the largest minimum that each output group can promise
+.PHONY: port-min-delays
+port-min-delays: build/scw_slice/6_final.odb build/scw_top/6_final.odb
+	for level in scw_slice scw_top; do \
+	    env LEVEL=$$level CORNER=FF FLOW_HOME=$(FLOW_HOME) $(PNR) tests/port_min_delays.tcl > build/$$level/port_min_delays.log 2>&1 \
+	        || { tail -20 build/$$level/port_min_delays.log; exit 1; }; \
+	    grep '^port_min_delays:' build/$$level/port_min_delays.log; \
+	done
