@@ -67,6 +67,8 @@ if {$swapped} {
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 }
 
+source flow/scan_order.tcl
+
 # tree walks
 proc is_register_clock {term} {
   set master [[[$term getInst] getMaster] getName]

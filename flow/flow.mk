@@ -105,7 +105,7 @@ signoff/scw_top.sources.toml: build/scw_top/1_floorplan.def flow/bumps.py flow/s
 	$(PYTHON) flow/bumps.py --supply build/scw_top/supply_shapes.txt --def $< --out $@
 
 # clock tree, repaired at the slow and fast corners
-build/%/3_cts.odb build/%/3_cts.def &: build/%/2_place.odb constraints/%.func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl
+build/%/3_cts.odb build/%/3_cts.def &: build/%/2_place.odb constraints/%.func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl
 	$(call run_stage,$*,cts,TIMING_CORNERS="$(REPAIR_CORNERS)",3_cts)
 	grep -E '^(cts:|wns|tns|worst slack)' build/$*/3_cts.log || true
 
