@@ -30,12 +30,111 @@ if {$level eq "scw_top"} {
   source flow/spares.tcl
 }
 
+# ties of the east end
+# Repair gives every tied pin a tie cell of its own, which made 553 at the last slice's east edge. Neighbouring
+# pins there share one tie instead, held by dont_touch as the spares' ties are, so that repair leaves them.
+if {$level eq "scw_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set east_slice [$block findInst $east_slice_instance]
+  set east_x [expr {[[$east_slice getBBox] xMax] + round($top_east_margin * $dbu / 2)}]
+  set tied {}
+  foreach term [$east_slice getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$other isOutputSignal] && [string match TIE* [$master getName]]} {
+        dict lappend tied [$master getName] [list $term [[$term getBBox] yMin]]
+        $term disconnect
+        break
+      }
+    }
+  }
+  set ties 0
+  dict for {master terms} $tied {
+    set terms [lsort -integer -index 1 $terms]
+    for {set first 0} {$first < [llength $terms]} {incr first $east_inputs_per_tie} {
+      set group [lrange $terms $first [expr {$first + $east_inputs_per_tie - 1}]]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] east_tie$ties]
+      $tie setLocation $east_x $y
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block east_tie_net$ties]
+      [$tie findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] connect $net
+      foreach entry $group {
+        [lindex $entry 0] connect $net
+      }
+      $tie setDoNotTouch 1
+      incr ties
+    }
+  }
+  puts "placement: [tcl::mathop::+ {*}[lmap {master terms} $tied { llength $terms }]] tied pins of $east_slice_instance on $ties ties"
+}
+
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, so those get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
 }
+
+# outputs beside their registers
+# A register within reach of its output pin, or the inverter behind it, drives the port load itself, and the port
+# buffer is taken out again. The hold at the port and the slew limit are left to the repair after the tree.
+proc driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  if {![string match output* [$buffer getName]]} {
+    continue
+  }
+  set inner [[$buffer findITerm A] getNet]
+  set driver [driver_inst $inner]
+  if {$driver eq "" || [llength [$inner getITerms]] != 2 || [llength [$inner getBTerms]]} {
+    continue
+  }
+  set register $driver
+  if {[string match INV* [[$driver getMaster] getName]]} {
+    set register [driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$register eq "" || ![is_register $register]} {
+    continue
+  }
+  lassign [$register getLocation] register_x register_y
+  set pin [$bterm getBBox]
+  set reach [expr {abs([$pin xMin] - $register_x) + abs([$pin yMin] - $register_y)}]
+  if {$reach > $port_register_reach * $dbu} {
+    continue
+  }
+  $bterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $port_net
+  $inner rename [$bterm getName]
+  $bterm connect $inner
+  incr unbuffered
+}
+puts "placement: $unbuffered output ports driven by their register without a port buffer"
 
 # Setup repair at the top took the buffer off contrib1_valid, whose path into the skid buffers is
 # among the top's longest, so the top's port nets are kept as they are.

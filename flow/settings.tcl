@@ -46,6 +46,8 @@ set top_west_width 140.0
 set slice_channel 8.64
 set top_east_margin 8.64
 set slice_instances_regexp {^u_slice[0-3]$}
+set east_slice_instance u_slice3
+set east_inputs_per_tie 16
 set staging_master fakeram7_64x256
 set staging_north_margin 10.8
 set staging_gap 21.6
@@ -100,6 +102,7 @@ set clock_layers_top M4-M7
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
+set port_register_reach 10.0
 set route_adjustment 0.25
 set place_density 0.62
 set place_seed 1
