@@ -255,7 +255,7 @@ report_clock_skew -hold
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 with_scan_enable_free {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $estimate_hold_margin
 }
 detailed_placement
 check_placement -verbose
@@ -264,7 +264,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 with_scan_enable_free {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $estimate_hold_margin
 }
 detailed_placement
 check_placement -verbose

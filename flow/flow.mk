@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 CORNERS := SS TT FF
 REPAIR_CORNERS := SS FF
 
-FLOW_COMMON := flow/settings.tcl flow/read.tcl
+FLOW_COMMON := flow/settings.tcl flow/read.tcl tools/layout.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.py
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 # stage outputs are kept even where make sees them as intermediate

@@ -1,3 +1,5 @@
+source tools/layout.tcl
+
 # libraries of one level
 set level $::env(LEVEL)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]

@@ -42,7 +42,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   with_scan_enable_free {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $estimate_hold_margin
   }
 }
 detailed_placement
@@ -83,19 +83,18 @@ report_stage "late branches sized up,"
 
 # repair on extracted wires
 # Hold at the ports moves most from the estimates, once the clock nets are routed.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -all_gains \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -output_drc $build_dir/4_route_drc.rpt]
+set routed_setup_margin [expr {$level eq "scw_top" ? $top_routed_setup_margin : $slice_routed_setup_margin}]
+repair_extracted $routed_setup_margin $hold_margin [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+  [list -ext_model_file $platform_dir/rcx_patterns.rules] [list -output_drc $build_dir/4_route_drc.rpt]
 report_stage "routed"
 
 # shift hold on extracted wires
 # The repair above times the functional mode alone, so scan paths get their own hold pass.
 with_scan_enable_free {
   report_stage "routed, scan_en free,"
-  if {[worst_slack -min] < 0} {
+  if {[worst_slack -min] < $hold_margin} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1

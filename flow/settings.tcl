@@ -150,7 +150,10 @@ set port_skew_free_ports {core_clk fabric_clk core_rst core_rst_n fabric_rst_n s
 # repair after the tree
 # Slew and load margins cover the sign-off extraction, which reads some nets about 10% heavier.
 set setup_margin 5
-set hold_margin 10
+# Hold is repaired on the estimates only where it fails, and to the margin on extracted wires, because
+# the estimates read some lane input paths 20 ps or more below what the routed slice gives.
+set estimate_hold_margin 0
+set hold_margin 5
 set slew_margin 15
 set cap_margin 10
 set late_gate_master ICGx2_ASAP7_75t_SL
@@ -158,7 +161,9 @@ set late_gate_master ICGx2_ASAP7_75t_SL
 # routing
 set route_start_slack -60.0
 # The sign-off extraction read a lane input path 4 ps slower than the flow's own, so routed repair keeps 10 ps in hand.
-set routed_setup_margin 10
+# The top keeps 50 ps, because each revision puts a gate on the router's latest paths.
+set slice_routed_setup_margin 10
+set top_routed_setup_margin 50
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
