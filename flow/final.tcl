@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/read.tcl
-read_db $build_dir/4_route.odb
+read_db $build_dir/5_power.odb
 set block [ord::get_db_block]
 
 # fill and supplies

@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl flow/read.tcl tools/layout.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.py
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 # stage outputs are kept even where make sees them as intermediate
-.PRECIOUS: build/%/2_place.odb build/%/3_cts.odb build/%/3_cts.def build/%/4_route.odb build/%/4_route.def build/%/6_final.odb
+.PRECIOUS: build/%/2_place.odb build/%/3_cts.odb build/%/3_cts.def build/%/4_route.odb build/%/4_route.def build/%/5_power.odb build/%/6_final.odb
 
 SLICE_VIEWS := build/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),build/scw_slice/scw_slice_$(corner).lib)
 
@@ -115,9 +115,14 @@ build/%/4_route.odb build/%/4_route.def &: build/%/3_cts.odb constraints/%.func.
 	grep -E '^route:|GRT-90(10|11)' build/$*/4_route.log || true
 	grep -E 'DRT-0199' build/$*/4_route.log | tail -1
 
+# threshold voltages raised where slack allows, on the routed wires
+build/%/5_power.odb: build/%/4_route.odb constraints/%.func.sdc $(FLOW_COMMON) flow/power.tcl flow/clock_tree.tcl
+	$(call run_stage,$*,power,TIMING_CORNERS="$(REPAIR_CORNERS)",5_power)
+	grep -E '^power: (swapped|before|after|register)' build/$*/5_power.log || true
+
 # fill, final database, netlist and parasitics
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final_SS.spef build/%/6_final_TT.spef build/%/6_final_FF.spef &: \
-    build/%/4_route.odb constraints/%.func.sdc $(FLOW_COMMON) flow/final.tcl
+    build/%/5_power.odb constraints/%.func.sdc $(FLOW_COMMON) flow/final.tcl
 	$(call run_stage,$*,final,TIMING_CORNERS="$(REPAIR_CORNERS)",6_final)
 	grep -E '^final:' build/$*/6_final.log || true
 

@@ -165,5 +165,10 @@ set route_start_slack -60.0
 set slice_routed_setup_margin 10
 set top_routed_setup_margin 50
 
+# threshold voltages after routing
+# A revision's gate costs the router's send paths 45 to 50 ps, so the top's paths keep 60 ps.
+set slice_power_setup_floor 10.0
+set top_power_setup_floor 60.0
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
