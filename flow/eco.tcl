@@ -177,8 +177,8 @@ proc cut_driver {net name} {
 }
 
 # scan
-# The new flops join a top chain after the core-domain flop nearest the room, on that flop's
-# clock leaf and scan enable. The chains invert at every flop, and an even number of new flops
+# The new flops join a top chain after the core-domain flop nearest the room whose successor is on
+# the same clock leaf, and take that leaf and scan enable, so that the chain keeps its order by leaf. The chains invert at every flop, and an even number of new flops
 # keeps each chain's polarity.
 proc scan_anchor {block room} {
   lassign $room x y
@@ -199,7 +199,7 @@ proc scan_anchor {block room} {
         set successor $iterm
       }
     }
-    if {$successor eq ""} {
+    if {$successor eq "" || [[[$successor getInst] findITerm CLK] getNet] ne $clock} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y

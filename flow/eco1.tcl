@@ -14,7 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 # gives each net with its polarity (0 where the net holds the inverse).
 source $build_dir/eco1_nets.tcl
 set send0 [single_root send0 0]
-set send1 [single_root send1 0]
+# Synthesis of the new base left port 1's send at its true polarity, where the first base held its inverse.
+set send1_polarity [lindex [roots_of send1] 0 1]
+set send1 [single_root send1 $send1_polarity]
 set valid1 [single_root valid1 0]
 foreach port {0 1} {
   foreach bit {low high} {
@@ -33,7 +35,7 @@ set spare_nor2 [take_spares $block NOR2x1_ASAP7_75t_R 1]
 
 # the old sends, now one step before the patch
 set send0_old [cut_driver $send0 eco1_send0_n_old]
-set send1_old [cut_driver $send1 eco1_send1_n_old]
+set send1_old [cut_driver $send1 [expr {$send1_polarity ? "eco1_send1_old" : "eco1_send1_n_old"}]]
 
 # port 1's turn at its head's slice
 # The turn registers take the names that synthesis gives the revision's RTL, with the brackets
@@ -62,7 +64,15 @@ set other_slice [eco_gate NAND2x1_ASAP7_75t_SL eco1_other_slice [list A $same_lo
 # !send0 = !send0_old | port 1 first, and !send1 = !send1_old & (!send0_old | !port 1 first).
 # The gates on these nets are fast cells, because the sends are the router's latest nets.
 eco_gate_to AO31x2_ASAP7_75t_SL eco1_send0_n [list A1 $same_low A2 $same_high A3 $port1_turn B $send0_old] $send0
-eco_gate_to OA31x2_ASAP7_75t_SL eco1_send1_n [list A1 $send0_old A2 $other_slice A3 $port1_turn_n B1 $send1_old] $send1
+if {$send1_polarity == 0} {
+  eco_gate_to OA31x2_ASAP7_75t_SL eco1_send1_n [list A1 $send0_old A2 $other_slice A3 $port1_turn_n B1 $send1_old] $send1
+} else {
+  # send1 = send1_old | (send0_old & port 1 first). Port 1 first is formed off the late nets, and only
+  # an inverter stands between the old send0 and the last gate.
+  set port1_first [eco_gate AND3x1_ASAP7_75t_SL eco1_port1_first [list A $same_low B $same_high C $port1_turn]]
+  set send0_old_true [eco_gate INVx2_ASAP7_75t_SL eco1_send0_old [list A $send0_old]]
+  eco_gate_to AO21x2_ASAP7_75t_SL eco1_send1 [list A1 $send0_old_true A2 $port1_first B $send1_old] $send1
+}
 
 # turns
 # A tie is port 0 able to send with port 1's head on the same slice; it toggles that slice's turn.

@@ -1,17 +1,17 @@
 # revision 2: padding keys dropped at the contribution ports
-# A padding transfer completes its handshake and is never stored. In the frozen top each skid
-# buffer forms "skid valid or accepted" once, for its valid, skid and ready registers and for
-# its data enables. The registers move to a new net, "skid valid or kept", and the data enables
-# stay where they are, because the data registers load on every handshake.
+# A padding transfer completes its handshake and is never stored. The port's valid, with padding
+# keys taken out, goes to the skid buffer's valid, skid and ready registers, and the data enables
+# stay on the plain valid, because the data registers load on every handshake.
 source flow/settings.tcl
 source flow/read.tcl
 source flow/eco.tcl
 read_db $start_db
 set block [ord::get_db_block]
 
-# nets and pins found by function
-# eco2_nets.py gives each port's key bits and valid after their port buffers, the ready and the
-# inverse skid register, and the register gates' pins with the polarity that each takes.
+# nets and gates found by function
+# eco2_nets.py gives each port's key bits and valid after their port buffers, and the gates between
+# that valid and the three registers: those that feed only the registers take the kept valid in
+# place, and those that also feed the data enables are copied for the registers' side.
 source $build_dir/eco2_nets.tcl
 
 eco_start
@@ -19,7 +19,7 @@ eco_start
 foreach port {0 1} {
   # padding compare
   # The key bits arrive late in the cycle, so the 32-bit compare is a three-level tree of fast
-  # cells and joins the register logic in the last gate before the existing ones.
+  # cells ahead of the valid's first gate.
   set keys [lmap name $eco_key($port) { find_net $name }]
   set quarters {}
   for {set group 0} {$group < 8} {incr group} {
@@ -28,19 +28,41 @@ foreach port {0 1} {
   }
   set low [eco_gate NOR4xp75_ASAP7_75t_SL eco2_key_low$port [list A [lindex $quarters 0] B [lindex $quarters 1] C [lindex $quarters 2] D [lindex $quarters 3]]]
   set high [eco_gate NOR4xp75_ASAP7_75t_SL eco2_key_high$port [list A [lindex $quarters 4] B [lindex $quarters 5] C [lindex $quarters 6] D [lindex $quarters 7]]]
-  set padding [eco_gate AND2x2_ASAP7_75t_SL eco2_padding$port [list A $low B $high]]
+  set not_padding [eco_gate NAND2x1_ASAP7_75t_SL eco2_not_padding$port [list A $low B $high]]
+  set kept_valid [eco_gate AND2x2_ASAP7_75t_SL eco2_kept_valid$port [list A [find_net $eco_valid($port)] B $not_padding]]
 
-  # skid valid or kept, and its inverse
-  # !(held | accept & !padding) = (!accept | padding) & !held
-  set accept_n [eco_gate NAND2xp5_ASAP7_75t_R eco2_accept_n$port [list A [find_net $eco_valid($port)] B [find_net $eco_ready($port)]]]
-  set held_n [find_net $eco_held_n($port)]
-  set kept_n [eco_gate OA21x2_ASAP7_75t_SL eco2_kept_n$port [list A1 $accept_n A2 $padding B $held_n]]
-  set kept [eco_gate OAI21xp5_ASAP7_75t_SL eco2_kept$port [list A1 $accept_n A2 $padding B $held_n]]
-
-  foreach move $eco_moves($port) {
-    lassign $move gate pin polarity
+  # the registers' side of the cone
+  set index 0
+  foreach entry $eco_cone($port) {
+    lassign $entry gate mode changes
     set inst [$block findInst $gate]
-    connect_inputs $inst [list $pin [expr {$polarity ? $kept : $kept_n}]]
+    set pins {}
+    foreach {pin source} $changes {
+      lappend pins $pin [expr {$source eq "valid" ? $kept_valid : $copy([string range $source 5 end])}]
+    }
+    if {$mode eq "rewire"} {
+      connect_inputs $inst $pins
+      continue
+    }
+    # A copy drives only the registers' gates nearby, so the repeaters of the shared wire are left out.
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set copy($gate) [lindex $pins 1]
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [lsearch -exact $pins [[$term getMTerm] getName]] < 0} {
+        lappend pins [[$term getMTerm] getName] [$term getNet]
+      }
+      if {[$term isOutputSignal]} {
+        set output [[$term getMTerm] getName]
+      }
+    }
+    set copy($gate) [eco_gate [[$inst getMaster] getName] eco2_copy${port}_$index $pins $output]
+    incr index
+  }
+  foreach entry $eco_registers($port) {
+    lassign $entry register pin
+    connect_inputs [$block findInst $register] [list $pin $copy([[driver_of [[[$block findInst $register] findITerm $pin] getNet]] getInst] getName])]
   }
 }
 

@@ -5,17 +5,15 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import eco_nets
-from eco_nets import MASK, source_pattern
+from eco_nets import source_pattern
 
-# the nets and pins of the frozen top that the padding drop joins, found by their function
-# Each skid buffer's valid, skid and ready registers take "skid valid or accepted" (or its
-# inverse) in the gate in front of their data input; the data registers take the same net for
-# their enables. The drop gives the three registers "skid valid or kept" in its place.
+# the cone of the frozen top that the padding drop changes, found by its function
+# Each skid buffer's valid, skid and ready registers take the port's valid through the accept logic.
+# The drop gives these three registers the valid with padding keys taken out, and leaves the data
+# enables on the plain valid. Gates of the cone that feed only the three registers take the new
+# valid in place, and gates that also feed the rest are copied for the registers' side.
 KEY_BITS = 32
-
-
-def state(register):
-    return source_pattern(f"{register}/state")
+REGISTERS = ("main_valid", "skid_valid", "ready_q")
 
 
 def pick(netlist, by_value, value, ports):
@@ -28,16 +26,8 @@ def pick(netlist, by_value, value, ports):
     return None
 
 
-def data_gate(netlist, register):
-    # the first gate in front of the register's data input, past hold buffers
-    instance = next(name for name in netlist.instances if re.sub(r"\$_[A-Z_]+_$", "", name) == register)
-    net = netlist.instances[instance][1]["D"]
-    while True:
-        gate, _ = netlist.driver[net]
-        master, pins = netlist.instances[gate]
-        if not master.startswith("BUF"):
-            return gate, pins
-        net = pins["A"]
+def register_instance(netlist, register):
+    return next(name for name in netlist.instances if re.sub(r"\$_[A-Z_]+_$", "", name) == register)
 
 
 def main():
@@ -54,38 +44,101 @@ def main():
         by_value.setdefault(value, []).append(net)
     ports = set(netlist.inputs)
 
+    # gates, their inputs and outputs, and the loads of every net
+    inputs = {}
+    outputs = {}
+    loads = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = netlist.cells.get(master)
+        for pin, net in pins.items():
+            direction = cell["pins"].get(pin, ("",))[0] if cell else ("output" if netlist.driver.get(net) == (name, pin) else "input")
+            if direction == "output":
+                outputs.setdefault(name, []).append((pin, net))
+            else:
+                loads.setdefault(net, []).append((name, pin))
+                inputs.setdefault(name, []).append((pin, net))
+
+    def is_gate(name):
+        master = netlist.instances[name][0]
+        cell = netlist.cells.get(master)
+        return master != "assign" and cell is not None and not cell["sequential"]
+
     lines = []
     failed = []
     for port in (0, 1):
         skid = f"u_skid{port}"
-        held = state(f"{skid}.skid_valid")
-        # The accept is formed again from its terms, because the frozen accept net heads the
-        # top's latest path (a port's valid to its data enables) and takes no extra load.
-        found = {
-            "held_n": pick(netlist, by_value, MASK ^ held, ports) or "",
-            "valid": pick(netlist, by_value, source_pattern(f"contrib{port}_valid"), ports) or "",
-            "ready": pick(netlist, by_value, state(f"{skid}.ready_q"), ports) or "",
-        }
+        valid = pick(netlist, by_value, source_pattern(f"contrib{port}_valid"), ports)
         keys = [pick(netlist, by_value, source_pattern(f"contrib{port}_key[{bit}]"), ports) for bit in range(KEY_BITS)]
-        for name, net in list(found.items()) + [(f"key[{bit}]", net) for bit, net in enumerate(keys)]:
-            if not net:
-                failed.append(f"port {port} {name}")
-        either = held | (source_pattern(f"contrib{port}_valid") & state(f"{skid}.ready_q"))
-        moves = []
-        for register in ("main_valid", "skid_valid", "ready_q"):
-            gate, pins = data_gate(netlist, f"{skid}.{register}")
-            for pin, net in pins.items():
-                if values.get(net) == either:
-                    moves.append(f"{{{gate} {pin} 1}}")
-                elif values.get(net) == MASK ^ either:
-                    moves.append(f"{{{gate} {pin} 0}}")
-        if len(moves) != 3:
-            failed.append(f"port {port}: {len(moves)} register gates take skid valid or accepted, 3 expected")
-        print(f"eco2_nets: port {port}: {found}, moves {moves}")
-        for name, net in found.items():
-            lines.append(f"set eco_{name}({port}) {net}")
+        if not valid:
+            failed.append(f"port {port} valid")
+        failed.extend(f"port {port} key[{bit}]" for bit, net in enumerate(keys) if not net)
+        if not valid:
+            continue
+
+        # gates between the valid and the three registers
+        targets = {(register_instance(netlist, f"{skid}.{register}"), "D") for register in REGISTERS}
+        forward = set()
+        pending = [valid]
+        while pending:
+            for name, _ in loads.get(pending.pop(), []):
+                if name not in forward and is_gate(name):
+                    forward.add(name)
+                    pending.extend(net for _, net in outputs.get(name, []))
+        backward = set()
+        pending = [netlist.instances[name][1][pin] for name, pin in targets]
+        while pending:
+            name, _ = netlist.driver.get(pending.pop(), (None, None))
+            if name is not None and name not in backward and name in netlist.instances and is_gate(name):
+                backward.add(name)
+                pending.extend(net for _, net in inputs.get(name, []))
+        cone = forward & backward
+        if not cone:
+            failed.append(f"port {port}: no gate between the valid and the registers")
+            continue
+
+        # a gate is copied where it, or a gate after it in the cone, also feeds the rest
+        def outside(name):
+            return any(load not in cone and (load, pin) not in targets
+                       for _, net in outputs.get(name, []) for load, pin in loads.get(net, []))
+        shared = {name for name in cone if outside(name)}
+        changed = True
+        while changed:
+            changed = False
+            for name in cone - shared:
+                if any(load in shared for _, net in outputs.get(name, []) for load, _ in loads.get(net, [])):
+                    shared.add(name)
+                    changed = True
+
+        # cone gates in order from the valid, each with the inputs that change
+        order = []
+        placed = set()
+        while len(order) < len(cone):
+            for name in sorted(cone - placed):
+                sources = [netlist.driver.get(net, (None,))[0] for _, net in inputs.get(name, [])]
+                if all(source not in cone or source in placed for source in sources):
+                    order.append(name)
+                    placed.add(name)
+        entries = []
+        for name in order:
+            changes = []
+            for pin, net in inputs.get(name, []):
+                source = netlist.driver.get(net, (None,))[0]
+                if net == valid:
+                    changes.append(f"{pin} valid")
+                elif source in shared:
+                    changes.append(f"{pin} copy:{source}")
+            if not changes:
+                continue
+            mode = "copy" if name in shared else "rewire"
+            entries.append(f"{{{name} {mode} {{{' '.join(changes)}}}}}")
+        copies = [f"{{{name} {pin}}}" for name, pin in sorted(targets)
+                  if netlist.driver.get(netlist.instances[name][1][pin], (None,))[0] in shared]
+        print(f"eco2_nets: port {port}: valid {valid}, {len(cone)} cone gates, {len(shared)} copied, "
+              f"registers on copies {len(copies)}")
+        lines.append(f"set eco_valid({port}) {valid}")
         lines.append(f"set eco_key({port}) {{{' '.join(net or '' for net in keys)}}}")
-        lines.append(f"set eco_moves({port}) {{{' '.join(moves)}}}")
+        lines.append(f"set eco_cone({port}) {{{' '.join(entries)}}}")
+        lines.append(f"set eco_registers({port}) {{{' '.join(copies)}}}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     if failed:
         print(f"eco2_nets: not found: {'; '.join(failed)}")

@@ -86,9 +86,10 @@ reason = "the state register only ever holds the five encoded states, so the def
 
 [frozen]
 start = "build/scw_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the revision starts from the routed database of the base. Ports, pins and the outline stay exactly; macros, placement and the clock tree stay too, but the statement of work lets the revision add cells and move up to 2% of the top's instances, and its new flops join existing clock leaves, so placement and clock_tree are held by the goals below and by the revision's run record rather than kept exactly"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_router.port1_turn[0]$_DFFE_PP_", "u_router.port1_turn[1]$_DFFE_PP_", "u_router.port1_turn[2]$_DFFE_PP_", "u_router.port1_turn[3]$_DFFE_PP_"]
+reason = "the revision is a patch on the routed database of the base, which keeps every port, pin, placed cell and the clock tree. The four turn flops of the round-robin are new sinks of the clock leaf beside the router, in the room the base held for them, and join the scan chain after a flop of that leaf"
 
 [[goal]]
-figure = "cells_moved"         # at most 2% of the start's 35,172 placed cells, fill and taps aside
-max = 703
+figure = "cells_moved"         # at most 2% of the start's 29,189 placed cells, fill and taps aside
+max = 583

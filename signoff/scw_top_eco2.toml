@@ -86,9 +86,9 @@ reason = "the state register only ever holds the five encoded states, so the def
 
 [frozen]
 start = "build/eco1/scw_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the revision starts from the routed database of ECO 1. Ports, pins and the outline stay exactly; macros, placement and the clock tree stay too, but the statement of work lets the revision add cells and move up to 2% of the top's instances, and its new flops join existing clock leaves, so placement and clock_tree are held by the goals below and by the revision's run record rather than kept exactly"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the revision is a patch on the routed database of ECO 1, which keeps every port, pin, placed cell and the clock tree"
 
 [[goal]]
-figure = "cells_moved"         # at most 2% of the start's 35,172 placed cells, fill and taps aside
-max = 703
+figure = "cells_moved"         # at most 2% of the start's 29,217 placed cells, fill and taps aside
+max = 584
