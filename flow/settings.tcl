@@ -137,8 +137,9 @@ set sram_buffer_offset 2.5
 set sram_clock_tolerance 15.0
 
 # slice clock pins at the top
+# The estimates read the slices' registers about 20 ps earlier against the top's than the routed spine gives.
 set slice_clock_buffer BUFx4_ASAP7_75t_L
-set slice_clock_tolerance 15.0
+set slice_clock_tolerance 35.0
 set slice_clock_buffers_max 4
 
 # port registers
@@ -161,14 +162,14 @@ set late_gate_master ICGx2_ASAP7_75t_SL
 # routing
 set route_start_slack -60.0
 # The sign-off extraction read a lane input path 4 ps slower than the flow's own, so routed repair keeps 10 ps in hand.
-# The top keeps 50 ps, because each revision puts a gate on the router's latest paths.
+# The top keeps 65 ps, because each revision adds about 55 ps on the router's send paths.
 set slice_routed_setup_margin 10
-set top_routed_setup_margin 50
+set top_routed_setup_margin 65
 
 # threshold voltages after routing
-# A revision's gate costs the router's send paths 45 to 50 ps, so the top's paths keep 60 ps.
+# The top's paths keep 70 ps for the revisions.
 set slice_power_setup_floor 10.0
-set top_power_setup_floor 60.0
+set top_power_setup_floor 70.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
