@@ -24,12 +24,39 @@ foreach port {0 1} {
     set slice_bit($port,$bit,0) [net_of_polarity ${bit}$port 0]
   }
 }
-set reset_n [[[$block findInst u_core_reset_sync.u_select] findITerm Y] getNet]
+set reset_root [[[$block findInst u_core_reset_sync.u_select] findITerm Y] getNet]
 
 eco_start
 
 # room and spares
 set room [flop_room $block]
+
+# reset from the buffer of its tree nearest the room
+# Four more loads on the synchronizer's own output slowed every reset path, one of them to an AXI
+# output by 15 ps, so the turns take the reset where the tree passes the router.
+set reset_n $reset_root
+set reset_distance 1e18
+set pending [list $reset_root 0]
+while {[llength $pending]} {
+  set pending [lassign $pending net inverted]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[$term isOutputSignal] || ![regexp {^(BUF|INV)} $master]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    set out_inverted [expr {$inverted ^ [string match INV* $master]}]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $room 0]) + abs($y - [lindex $room 1])}]
+    if {!$out_inverted && $distance < $reset_distance} {
+      set reset_n $out
+      set reset_distance $distance
+    }
+    lappend pending $out $out_inverted
+  }
+}
+puts "eco1: the turns take the reset from [$reset_n getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the room"
 set spare_xnor2 [take_spares $block XNOR2x1_ASAP7_75t_R 4]
 set spare_nor2 [take_spares $block NOR2x1_ASAP7_75t_R 1]
 

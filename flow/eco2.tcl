@@ -29,15 +29,35 @@ foreach port {0 1} {
   set low [eco_gate NOR4xp75_ASAP7_75t_SL eco2_key_low$port [list A [lindex $quarters 0] B [lindex $quarters 1] C [lindex $quarters 2] D [lindex $quarters 3]]]
   set high [eco_gate NOR4xp75_ASAP7_75t_SL eco2_key_high$port [list A [lindex $quarters 4] B [lindex $quarters 5] C [lindex $quarters 6] D [lindex $quarters 7]]]
   set not_padding [eco_gate NAND2x1_ASAP7_75t_SL eco2_not_padding$port [list A $low B $high]]
-  set kept_valid [eco_gate AND2x2_ASAP7_75t_SL eco2_kept_valid$port [list A [find_net $eco_valid($port)] B $not_padding]]
+  set valid [find_net $eco_valid($port)]
+  set kept_valid ""
 
   # the registers' side of the cone
   set index 0
   foreach entry $eco_cone($port) {
     lassign $entry gate mode changes
     set inst [$block findInst $gate]
+    set master [[$inst getMaster] getName]
+
+    # A copied two-input AND or NAND on the valid takes the padding compare as a third input, which
+    # saves a gate on the compare's path.
+    if {$mode eq "copy" && [regexp {^(N?AND)2(x[0-9]+)_ASAP7_75t_} $master -> kind drive] && [lsearch -exact $changes valid] >= 0} {
+      set pins [list C $not_padding]
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend pins [[$term getMTerm] getName] [$term getNet]
+        }
+      }
+      set copy($gate) [eco_gate ${kind}3${drive}_ASAP7_75t_SL eco2_copy${port}_$index $pins]
+      incr index
+      continue
+    }
+
     set pins {}
     foreach {pin source} $changes {
+      if {$source eq "valid" && $kept_valid eq ""} {
+        set kept_valid [eco_gate AND2x2_ASAP7_75t_SL eco2_kept_valid$port [list A $valid B $not_padding]]
+      }
       lappend pins $pin [expr {$source eq "valid" ? $kept_valid : $copy([string range $source 5 end])}]
     }
     if {$mode eq "rewire"} {
