@@ -56,7 +56,7 @@ set contrib_outputs [get_ports -filter "direction == output" {contrib0_* contrib
 set_input_delay {*}$core -max 375 $contrib_inputs
 set_input_delay {*}$core -min 0 $contrib_inputs
 set_output_delay {*}$core -max 375 $contrib_outputs
-set_output_delay {*}$core -min -40 $contrib_outputs
+set_output_delay {*}$core -min -30 $contrib_outputs
 
 # AXI4 write, north
 set axi_inputs [get_ports -filter "direction == input" axi_*]
@@ -72,7 +72,7 @@ set seq_outputs [get_ports -filter "direction == output" seq_*]
 set_input_delay {*}$core -max 515 $seq_inputs
 set_input_delay {*}$core -min 0 $seq_inputs
 set_output_delay {*}$core -max 515 $seq_outputs
-set_output_delay {*}$core -min -30 $seq_outputs
+set_output_delay {*}$core -min -15 $seq_outputs
 
 # AHB-Lite on the fabric clock, west
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]

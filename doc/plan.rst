@@ -503,9 +503,10 @@ Clocking
 the spine with a non-default rule (double width and spacing) to each slice's
 ``core_clk`` pin and to the west region. Each slice's pin gets buffers until
 the mean arrival at the slice's registers, taken from the slice's own layout,
-is no more than 15 ps ahead of the mean arrival at the top's registers at SS. The
-five levels' mean arrivals, the top's and the four slices', must lie within
-20 ps of one another at SS and at FF. The slice port budgets count on that
+is no more than 35 ps ahead of the mean arrival at the top's registers at SS on
+the placement estimates, which read the slices about 20 ps earlier than the
+routed spine gives. The five levels' mean arrivals, the top's and the four
+slices', must lie within 20 ps of one another at SS and at FF. The slice port budgets count on that
 bound (Slice port budgets), and the project's check of the clock across the
 levels holds the flat layout to it.
 SRAM clock pins are on the register tree. ``fabric_clk`` drives only the AHB
@@ -727,12 +728,11 @@ The sizes were estimated at about 27,000 cells a slice, 18,000 at the top and
 126,000 placed cells in the strip. Synthesis comes within 2.1% of the strip's
 estimate, but the layout adds port buffers, clock trees and repair to the
 synthesized logic. The planned sizes are therefore taken from the final layouts
-of commits ``2b75ab5`` (slice) and ``413c1ac`` (top), with every placed cell
-assigned to the step that added it (``make cell-breakdown``). A synthesized
-cell that repair resized keeps its name and counts as synthesized. Taps (2,598
-a slice, 4,759 at the top) and fillers are no logic and are left out, as the
-target check leaves them out, and no decap cell is placed. The strip is the top
-and four slices.
+of release 1.1, with every placed cell assigned to the step that added it
+(``make cell-breakdown``). A synthesized cell that repair resized keeps its
+name and counts as synthesized. Taps (2,598 a slice, 4,759 at the top) and
+fillers are no logic and are left out, as the target check leaves them out, and
+no decap cell is placed. The strip is the top and four slices.
 
 .. list-table::
    :header-rows: 1
@@ -747,56 +747,56 @@ and four slices.
      - 126,000
    * - synthesized
      - 24,900
-     - 23,780
-     - 123,380
+     - 23,779
+     - 123,379
    * - synthesized cells removed by repair
-     - -392
+     - -374
      - 0
-     - -1,568
+     - -1,496
    * - port buffers
-     - 2,698
-     - 1,322
-     - 12,114
+     - 2,674
+     - 1,328
+     - 12,024
    * - clock tree
-     - 331
-     - 297
-     - 1,621
+     - 315
+     - 317
+     - 1,577
    * - scan-enable tree
-     - 503
-     - 352
-     - 2,364
+     - 518
+     - 346
+     - 2,418
    * - hold repair, functional paths
-     - 2,966
-     - 4,362
-     - 16,226
+     - 322
+     - 1,632
+     - 2,920
    * - hold repair, shift paths
-     - 3,454
-     - 2,544
-     - 16,360
+     - 71
+     - 282
+     - 566
    * - hold repair, functional and shift
-     - 1
-     - 148
-     - 152
+     - 0
+     - 5
+     - 5
    * - setup, slew and load repair
-     - 3,457
-     - 1,756
-     - 15,584
+     - 3,424
+     - 1,656
+     - 15,352
    * - tie cells
      - 35
-     - 563
-     - 703
+     - 44
+     - 184
    * - spare gates and their ties
      - 0
      - 42
      - 42
    * - placed
-     - 37,953
-     - 35,166
-     - 186,978
+     - 31,885
+     - 29,425
+     - 156,965
    * - plan
-     - 38,000
-     - 35,200
-     - 187,200
+     - 32,000
+     - 29,500
+     - 157,500
 
 The slice synthesizes 7.8% under its estimate. The top synthesizes 32% over
 its estimate, because three units with wide registers hold 92% of its logic.
@@ -847,22 +847,25 @@ goes to the registers that feed it.
      - 23,780
      - 7,937
 
-Every signal port gets a buffer (2,698 at the slice's 2,832 pins). The
-scan-enable tree reaches the 10,185 scan flops of a slice and the 7,925 of the
-top. Hold repair adds the most, 6,421 cells a slice and 7,054 at the top.
-Functional hold buffers sit mostly where data enters a level, because port
-budgets count from the mean clock arrival with a minimum delay of 0. They are
-1,777 in front of the slice's lane registers, 1,635 in front of the top's skid
-buffers and 1,191 in front of the flush unit, which takes the slices' drained
-lines. Shift hold buffers sit on chain links between flops on two clock leaves,
-because the chains are stitched by location (8,762 of the slice's 10,100 links
-and 5,876 of the top's 7,920 join two leaves). At the top each of the 553 tied
-east input pins of ``u_slice3`` has a tie cell of its own.
+Every signal port gets a buffer (2,674 at the slice's 2,832 pins), except a
+slice output whose register, or the register's inverter, stands within 10 um of
+the pin and drives nothing else (24 a slice). The scan-enable tree reaches the
+10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 393
+cells a slice and 1,919 at the top. The lane registers need none, because the
+slice's inputs count on the minimum that the driving level promises (Slice port
+budgets), and a link of a scan chain within one clock leaf needs none
+(Clocking). The top's hold buffers sit mostly in front of its skid buffers,
+whose contribution inputs count from 0, and in the ``fabric_clk`` domain, whose
+75 ps of uncertainty holds for hold as well. The cell breakdown counts a chain
+link only where the scan input reaches a flop through buffers that the layout
+added, which holds 10,132 of the slice's 10,177 links. The 554 tied east inputs
+of ``u_slice3`` share 35 ties.
 
 The plan is the placed count rounded up, and the strip's plan is the top's and
 four slices'. Placed counts are held within 10% of it, and the estimates are
-reported beside them. Causes that an area recovery could remove are recorded
-with the runs (Area recovery).
+reported beside them. The sizes of release 1.0, 37,953 a slice, 35,166 at the
+top and 186,978 in the strip, and the causes that release 1.1 removed are
+recorded with the runs (Area and power recovery).
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -902,34 +905,44 @@ Each top output promises that its data changes no earlier than a stated time
 after the hold check, so that the array's inputs can count on it. Like every
 port budget, the promise counts from the mean clock arrival at the top's
 registers, which was 394 ps after the ``core_clk`` pin at SS and 240 ps at FF in
-release 1.0. The figures lie below the earliest paths of release 1.0 at FF,
-measured by ``make port-min-delays``. The scan outputs keep their promise in
-shift mode.
+release 1.0. ``make port-min-delays`` gives, for each group, the largest promise
+that a layout keeps at FF. The promises stay well below it, because the flat
+timing across the levels takes its reference register from all five levels,
+and that reference lies about 28 ps later at FF than the top's own. The AXI and
+AHB outputs promise nothing beyond the hold check. The scan outputs keep their
+promise in shift mode.
 
 .. list-table::
    :header-rows: 1
 
    * - top outputs
      - promised (ps)
-     - earliest in release 1.0 (ps)
+     - largest kept, release 1.0 (ps)
+     - largest kept, release 1.1 (ps)
    * - ``contrib0_*``, ``contrib1_*``
-     - 40
-     - 94
-   * - ``axi_*``
-     - 15
-     - 47
-   * - ``seq_*``
      - 30
-     - 68
+     - 86
+     - 72
+   * - ``axi_*``
+     - 0
+     - 39
+     - 39
+   * - ``seq_*``
+     - 15
+     - 60
+     - 59
    * - ``ahb_*``, on ``fabric_clk``
-     - 10
-     - 29
+     - 0
+     - 21
+     - 14
    * - ``scan_out[0]`` to ``scan_out[3]``
      - 10
-     - 28
+     - 57
+     - 61
    * - ``scan_out[4]``, on ``fabric_clk``
      - 10
-     - 28
+     - 20
+     - 29
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -954,16 +967,15 @@ channel wire between two slices only adds to that. A hop between slices is a
 plain wire in a channel without rows, so no level can repair a hold miss on
 it, and the budget must hold by itself.
 
-The promises are set below the earliest clock-to-port delays that the routed
-slice of release 1.0 gave at FF, measured from the slice's mean arrival by
-``make port-min-delays``. The eastward outputs are the west-edge registers
-driven across the slice, and their earliest delay was 83 ps
-(``east_lane1_psum[202]``). The westward outputs sit beside their registers, at
-24 ps for the drain chain and 35 ps for the credit, and the scan outputs at
-33 ps. The eastward promise of 65 ps gives the lane registers 53 ps at their
-inputs, which covers their hold without buffers even where the lane registers
-are clocked 35 ps after the slice's mean, as they were at FF in the first
-layout with these budgets. The westward outputs promise
+The promises are set below the largest that the routed slice of release 1.0
+kept at FF, as ``make port-min-delays`` measures them from the slice's mean
+arrival. The eastward outputs are the west-edge registers driven across the
+slice, and kept 75 ps (``east_lane1_psum[202]``). The westward outputs sit
+beside their registers and kept 16 ps on the drain chain and 27 ps on the
+credit, and the scan outputs 26 ps. The eastward promise of 65 ps gives the lane
+registers 53 ps at their inputs, which covers their hold without buffers even
+where the lane registers are clocked 35 ps after the slice's mean, as they were
+at FF in the first layout with these budgets. The westward outputs promise
 nothing beyond the hold check, because a promise there would only move buffers
 from their receivers, which have the slice's width of wire in hand, to every
 slice's drain outputs.

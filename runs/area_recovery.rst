@@ -1,90 +1,251 @@
-Area recovery
-=============
+Area and power recovery
+=======================
 
-The final layouts of commits ``2b75ab5`` (slice) and ``413c1ac`` (top) hold 37,953 and 35,166 placed
-cells, 186,978 in the strip, against 24,900, 23,780 and 123,380 synthesized. ``make cell-breakdown``
-assigns every placed cell of those databases to the step that added it, and the plan's sizes
-(specification, Cell counts) are taken from it. This record lists the additions that a later area
-recovery could remove without touching the function. No layout was changed, so every saving below
-is an estimate from the breakdown, not the result of a run.
+Release 1.0 (commit ``d7abe40``) placed 186,978 cells in the strip against the statement of
+work's estimate of about 126,000. Its cell breakdown (``make cell-breakdown``) put most of the
+excess on hold repair that an ordinary block would not need, on shift paths between two clock
+leaves and on the lane inputs of every slice. Release 1.1 removes each cause where it arose, lays
+both levels out again, and applies both revisions again by their scripts. The RTL is unchanged,
+and the strip now places 156,965 cells.
+
+The figures for release 1.1 below come from the layouts that ``make`` rebuilds from commit
+|commit|, which took 7 min 52 s for both levels, both revisions and their GDS on 12 threads.
+The runs that decided each step were made on the slice from one placement, with only the named
+setting changed, and are not kept as commits.
 
 Shift hold between clock leaves
 -------------------------------
 
-Hold repair in shift mode is the largest addition in the strip (16,360 cells). Nearly all of it
-sits on chain links whose two flops are on different clock leaves, because the chains are
-stitched by location alone and ignore the leaves. From the slice's breakdown::
+The chains were stitched by location after the first global placement, so 8,762 of the slice's
+10,100 links joined two clock leaves, and shift hold repair put 3,434 buffers on them. Each chain
+is now stitched again once the tree is built (``flow/scan_order.tcl``). It keeps its ports, band
+and length, and takes its flops leaf by leaf, so that it crosses between leaves about once per leaf
+(Clocking, in the specification). With the rest of the slice's flow unchanged, its shift hold
+buffers between leaves fell from 7,680 to 425.
 
-    hold repair, shift paths                       +3,454  hold 3,454
-      between flops on different clock leaves       3,434
-      at scan ports                                    14
-      from logic                                        6
-    scan chain links between flops: 10,100, of them 8,762 between two clock leaves
+::
 
-and from the top's::
+    scan_order: chain east0 west_scan_in[0] -> east_scan_out[0] with 1273 flops, leaf crossings 1023 before and 62 after, 4 link buffers removed
+    scan_order: chain back0 u_slice0/west_scan_ret_out[0] -> scan_out[0] with 1960 flops, leaf crossings 1592 before and 97 after, 0 link buffers removed
 
-    hold repair, shift paths                       +2,544  hold 2,544
-      between flops on different clock leaves       2,472
-      between flops on one clock leaf                  63
-      at scan ports                                     9
-    scan chain links between flops: 7,920, of them 5,876 between two clock leaves
+The scan shift simulation (``make scan-shift``) runs through all 48,665 scan flops of the routed
+netlists and passed.
 
-The slice's 1,338 links within one leaf need no hold buffer at all, and the top's 2,044 need 63.
-Stitching each band of a chain leaf by leaf, in location order inside a leaf, would leave about
-one crossing for each leaf and band that a chain passes. The slice's flops are on 266 leaves and
-the top's on 230. With two bands a leaf and the present 0.4 buffers a crossing, about 200 buffers
-would stay at each level. The chains would keep their bands and their balance.
+Functional hold at the slice edges
+----------------------------------
 
-Ties of the east end
---------------------
+Every minimum delay at the slice's edges was 0, so the slice's repair gave its 840 lane input bits
+1,777 hold buffers. The slice now takes the hold budget of a hierarchical block (Slice port budgets,
+in the specification). The eastward outputs promise 65 ps past the hold check and the lane inputs
+assume 53 ps. The first run with a 38 ps assumption still gave 968 buffers at the lane inputs, and
+its paths showed why: the lane registers are clocked up to 35 ps after the slice's mean at FF, at the
+end of a long branch to the south-west corner.
 
-The placement's repair gave each of the 553 tied east input pins of ``u_slice3`` a tie cell of its
-own (``u_slice3_N`` in the breakdown). One tie for 16 neighbouring pins, as the spare gates have,
-needs 35.
+::
 
-Output buffers beside their registers
--------------------------------------
+    38.0  177.3 v input external delay
+    20.4  198.5 v input5218/Y (BUFx2_ASAP7_75t_R)
+    24.8  223.4 v hold9152/Y (BUFx2_ASAP7_75t_R)
+    0.6  191.3 ^ u_lane0.psum_q[28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
 
-An output port whose register sits within 10 um of the pin still gets a port buffer (411 at the
-top, 9 a slice). The register, or the inverter behind it, can drive the 4 fF port load directly.
-The same holds for 88 input buffers a slice, but their delay helps hold at the lane registers, so
-they are left out here.
+Hold padding by the repair
+--------------------------
 
-Estimate
---------
+With 53 ps assumed, 840 to 990 buffers stayed at the lane inputs, although the routed slice showed
+those paths 30 to 65 ps above their hold. The repair's log gave the cause: besides the ends that
+miss hold, it pads every end that meets it by a few ps, for coupling that sign-off does not time.
+
+::
+
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 922 hold buffers.
+
+Lowering the margins helped little (table below). Hold repair now fixes only real misses on
+the estimates, and aims for 5 ps on extracted wires without the padding (``tools/layout.tcl``).
+The flow's worst hold at FF is +5.1 ps on both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - cause
-     - slice now
-     - top now
-     - strip now
-     - strip after, estimate
-   * - shift hold between clock leaves
-     - 3,434
-     - 2,472
-     - 16,208
-     - about 1,000
-   * - ties of ``u_slice3``'s east pins
-     - 0
-     - 553
-     - 553
-     - 35
-   * - output buffers within 10 um of their register
-     - 9
-     - 411
-     - 447
-     - 0
-   * - placed cells
-     - 37,953
-     - 35,166
-     - 186,978
-     - about 170,800
+   * - slice run, from one placement
+     - hold buffers
+     - placed
+   * - margins 10 ps at the tree, global routes and extracted wires
+     - 2,863
+     - 34,388
+   * - margin 0 at the tree
+     - 2,505
+     - 34,139
+   * - no hold repair at the tree
+     - 2,568
+     - 34,049
+   * - margins 5 ps everywhere
+     - 1,950
+     - 33,627
+   * - late branches sized at the tree as well, margins 5 ps
+     - 2,214
+     - 33,782
+   * - margin 0 on the estimates, 5 ps on extracted wires
+     - 2,302
+     - 33,936
+   * - the same without padding (release 1.1)
+     - 393
+     - 31,885
 
-Functional hold at the ports (1,777 buffers in front of a slice's lane registers, 1,635 in front of
-the top's skid buffers) follows from port budgets with a minimum delay of 0 at the mean clock
-arrival, and sign-off's hold slack at FF (+9.7 ps slice, +11.5 ps top) rests on the repair's 10 ps
-margin, so neither is counted as removable. The estimate was not run through the flow, and a new
-stitch must pass the scan shift simulation, equivalence and sign-off again. The layouts are frozen
-for the revisions, so the recovery needs a new layout outside them.
+Ties and output buffers
+-----------------------
+
+The 554 tied east inputs of ``u_slice3`` had a tie cell each. They now share 35 ties, one for 16
+neighbouring pins, placed in the east margin. An output port whose register, or the register's
+inverter, is within 10 um of the pin and drives nothing else now has no port buffer, which left out
+24 buffers a slice. The top's 416 outputs beside their registers keep theirs: the inverter behind
+each register also feeds the register's own enable mux, and sign-off's electrical check wants a
+buffer between a port and logic. A slice layout with one such buffer taken out by hand, where the
+inverter drove the port alone, passed that check.
+
+What is left
+------------
+
+Setup, slew and load repair (15,354 in the strip) and port buffers (12,024) were read cell by cell
+in the slice. About 1,380 of a slice's 3,424 repair buffers are repeaters on the lane and drain wires
+that cross the 160 um slice, 513 are the scan-enable tree, and the rest buffer fanout and late paths
+inside the datapath. Sign-off wants a buffer at every digital port, so the port buffers stay. The
+top's 280 shift hold buffers, 260 of them between flops of one leaf, and about 300 functional ones
+sit in the 84-flop ``fabric_clk`` domain, whose 75 ps of uncertainty, set by the statement of work,
+holds for hold as well. Nothing of these was changed.
+
+Threshold voltages
+------------------
+
+A new stage on each level's routed database (``flow/power.tcl``) swaps cells one flavor up, SLVT to
+LVT and LVT to RVT, where slack allows, and takes back any swap that puts a path under its floor,
+hold under its start, or a slew or load past its limit. The swaps keep every cell's outline and
+pins, so the routing stands. The slice keeps 10 ps of setup. The top keeps 70 ps, and its routed repair aims for 65 ps,
+because revision 1 adds about 55 ps on the router's send paths to the skid buffers: with 40 ps kept
+and the top repaired to 10 ps, revision 1 missed setup by 4 ps in the flow, and with 60 ps kept
+and the top repaired to 50 ps it kept 3.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage figures, flow extraction
+     - slice
+     - top
+   * - cells swapped, SLVT to LVT, SLVT to RVT, LVT to RVT
+     - 1,037, 1,064, 2,938
+     - 926, 392, 1,256
+   * - setup at SS before and after (ps)
+     - +11.6, +10.0
+     - +66.2, +66.3
+   * - hold at FF before and after (ps)
+     - +5.1, +5.1
+     - +5.2, +5.2
+   * - leakage at SS before and after (uW), standard cells
+     - 275.9, 160.4
+     - 206.0, 137.0
+   * - leakage at SS before and after (uW), with the SRAMs
+     - 920.4, 804.9
+     - 463.8, 394.8
+
+Sign-off's power figures, at TT on the workload, are in the release record (runs/release.rst).
+
+Cell breakdown
+--------------
+
+Every placed cell of both levels, by the step that added it (``make cell-breakdown``), for release
+1.0 and release 1.1. Taps, fillers and macros are left out as the target check leaves them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - slice, 1.0
+     - slice, 1.1
+     - top, 1.0
+     - top, 1.1
+     - strip, 1.0
+     - strip, 1.1
+   * - synthesized
+     - 24,900
+     - 24,900
+     - 23,780
+     - 23,779
+     - 123,380
+     - 123,379
+   * - synthesis cells removed by repair
+     - -392
+     - -374
+     - 0
+     - 0
+     - -1,568
+     - -1,496
+   * - port buffers
+     - 2,698
+     - 2,674
+     - 1,322
+     - 1,328
+     - 12,114
+     - 12,024
+   * - clock tree
+     - 331
+     - 315
+     - 297
+     - 315
+     - 1,621
+     - 1,575
+   * - scan-enable tree
+     - 503
+     - 518
+     - 352
+     - 342
+     - 2,364
+     - 2,414
+   * - hold repair, functional paths
+     - 2,966
+     - 322
+     - 4,362
+     - 1,632
+     - 16,226
+     - 2,920
+   * - hold repair, shift paths
+     - 3,454
+     - 71
+     - 2,544
+     - 282
+     - 16,360
+     - 566
+   * - hold repair, functional and shift
+     - 1
+     - 0
+     - 148
+     - 5
+     - 152
+     - 5
+   * - setup, slew and load repair
+     - 3,457
+     - 3,424
+     - 1,756
+     - 1,656
+     - 15,584
+     - 15,352
+   * - tie cells
+     - 35
+     - 35
+     - 563
+     - 44
+     - 703
+     - 184
+   * - spare gates and their ties
+     - 0
+     - 0
+     - 42
+     - 42
+     - 42
+     - 42
+   * - placed
+     - 37,953
+     - 31,885
+     - 35,166
+     - 29,425
+     - 186,978
+     - 156,965

@@ -18,7 +18,7 @@ SLICE_COPIES = 4
 CORNERS = ("SS", "FF")
 
 # planned placed cells, corrected from the estimates by the breakdown of the final layouts
-CELL_PLAN = {"scw_slice": 38000, "scw_top": 35200}
+CELL_PLAN = {"scw_slice": 32000, "scw_top": 29500}
 CELL_PLAN["design"] = CELL_PLAN["scw_top"] + SLICE_COPIES * CELL_PLAN["scw_slice"]
 
 KIT_CELL = re.compile(r"^\S+_ASAP7_75t_(R|L|SL)$")

@@ -9,10 +9,10 @@ import os
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)))
 
 # cells of each made-up level: (master, count)
-# The slice's 36,000 cells lie within the tolerance of its plan of 38,000, far over its estimate of 27,000.
-# The top's 18,000 meet its estimate but miss its plan of 35,200, and so does the strip's 162,000.
+# The slice's 30,000 cells lie within the tolerance of its plan of 32,000, over its estimate of 27,000.
+# The top's 18,000 meet its estimate but miss its plan of 29,500, and so does the strip's 138,000.
 LEVELS = {
-    "scw_slice": [("INVx1_ASAP7_75t_R", 10800), ("NAND2xp5_ASAP7_75t_L", 7200), ("BUFx2_ASAP7_75t_SL", 18000),
+    "scw_slice": [("INVx1_ASAP7_75t_R", 9000), ("NAND2xp5_ASAP7_75t_L", 6000), ("BUFx2_ASAP7_75t_SL", 15000),
                   ("TAPCELL_ASAP7_75t_R", 8)],
     "scw_top": [("INVx1_ASAP7_75t_R", 10800), ("NAND2xp5_ASAP7_75t_L", 5400), ("BUFx2_ASAP7_75t_SL", 1800)],
 }
