@@ -22,17 +22,11 @@ if {$level eq "scw_slice"} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* TAPCELL* DECAP* FILLER*}
 
-# global placement
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
-
-source flow/scan_stitch.tcl
-if {$level eq "scw_top"} {
-  source flow/spares.tcl
-}
-
 # ties of the east end
 # Repair gives every tied pin a tie cell of its own, which made 553 at the last slice's east edge. Neighbouring
 # pins there share one tie instead, held by dont_touch as the spares' ties are, so that repair leaves them.
+# This comes ahead of placement, which otherwise puts the synthesized tie and the constant outputs' buffers
+# beside these pins, 650 um from the AXI pins that they drive.
 if {$level eq "scw_top"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,6 +66,14 @@ if {$level eq "scw_top"} {
     }
   }
   puts "placement: [tcl::mathop::+ {*}[lmap {master terms} $tied { llength $terms }]] tied pins of $east_slice_instance on $ties ties"
+}
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+if {$level eq "scw_top"} {
+  source flow/spares.tcl
 }
 
 # port buffers
@@ -136,14 +138,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "placement: $unbuffered output ports driven by their register without a port buffer"
 
-# Setup repair at the top took the buffer off contrib1_valid, whose path into the skid buffers is
-# among the top's longest, so the top's port nets are kept as they are.
-if {$level eq "scw_top"} {
-  foreach term [[ord::get_db_block] getBTerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni {core_clk fabric_clk}} {
-      $net setDoNotTouch 1
-    }
+# Setup repair took the buffer off contrib1_valid at the top and off 44 lane inputs of the slice, whose
+# paths are among the latest, so every port net that reaches a buffer alone is kept as it is.
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni {core_clk fabric_clk}
+      && [llength [$net getITerms]] == 1 && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
   }
 }
 

@@ -162,14 +162,14 @@ set late_gate_master ICGx2_ASAP7_75t_SL
 # routing
 set route_start_slack -60.0
 # The sign-off extraction read a lane input path 4 ps slower than the flow's own, so routed repair keeps 10 ps in hand.
-# The top keeps 65 ps, because each revision adds about 55 ps on the router's send paths.
+# The top keeps 80 ps, because the revisions add up to 75 ps on the router's send paths.
 set slice_routed_setup_margin 10
-set top_routed_setup_margin 65
+set top_routed_setup_margin 80
 
 # threshold voltages after routing
-# The top's paths keep 70 ps for the revisions.
+# The top's paths keep 85 ps for the revisions.
 set slice_power_setup_floor 10.0
-set top_power_setup_floor 70.0
+set top_power_setup_floor 85.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
