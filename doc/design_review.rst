@@ -263,7 +263,7 @@ check that covers it.
      - the plan's sizes are taken again from the new layout's breakdown,
        with the estimates beside them. The breakdown counts a link only where
        the scan input reaches a flop through buffers that the layout added,
-       which held 10,132 of the 10,177 links in the new slice, and the plan
+       which held 10,135 of the 10,177 links in the new slice, and the plan
        now says so
      - ``make cell-breakdown`` and the cell targets of
        ``make check-targets-all``

@@ -747,40 +747,40 @@ no decap cell is placed. The strip is the top and four slices.
      - 126,000
    * - synthesized
      - 24,900
-     - 23,779
-     - 123,379
+     - 24,003
+     - 123,603
    * - synthesized cells removed by repair
-     - -374
+     - -369
      - 0
-     - -1,496
+     - -1,476
    * - port buffers
      - 2,674
-     - 1,328
-     - 12,024
+     - 1,253
+     - 11,949
    * - clock tree
-     - 315
-     - 317
-     - 1,577
+     - 318
+     - 396
+     - 1,668
    * - scan-enable tree
-     - 518
-     - 346
-     - 2,418
+     - 520
+     - 337
+     - 2,417
    * - hold repair, functional paths
-     - 322
-     - 1,632
-     - 2,920
+     - 126
+     - 1,333
+     - 1,837
    * - hold repair, shift paths
-     - 71
-     - 282
-     - 566
+     - 63
+     - 289
+     - 541
    * - hold repair, functional and shift
      - 0
-     - 5
-     - 5
+     - 7
+     - 7
    * - setup, slew and load repair
-     - 3,424
-     - 1,656
-     - 15,352
+     - 3,437
+     - 1,674
+     - 15,422
    * - tie cells
      - 35
      - 44
@@ -790,9 +790,9 @@ no decap cell is placed. The strip is the top and four slices.
      - 42
      - 42
    * - placed
-     - 31,885
-     - 29,425
-     - 156,965
+     - 31,704
+     - 29,378
+     - 156,194
    * - plan
      - 32,000
      - 29,500
@@ -805,7 +805,10 @@ registers, the AXI writer a three-entry buffer of 514-bit beats, and each
 contribution port a skid buffer of two 416-bit entries. Registers are counted
 by name and gates by the registers that they feed. A gate that feeds several
 units is shared evenly between them (914 gates), and one that feeds only ports
-goes to the registers that feed it.
+goes to the registers that feed it. The table is taken from the top's synthesis
+in release 1.0 (23,780 cells). In release 1.1 the top synthesizes to 24,003
+cells, 33% over its estimate, because the slice's new timing view moves its
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -850,15 +853,15 @@ goes to the registers that feed it.
 Every signal port gets a buffer (2,674 at the slice's 2,832 pins), except a
 slice output whose register, or the register's inverter, stands within 10 um of
 the pin and drives nothing else (24 a slice). The scan-enable tree reaches the
-10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 393
-cells a slice and 1,919 at the top. The lane registers need none, because the
+10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 189
+cells a slice and 1,629 at the top. The lane registers need none, because the
 slice's inputs count on the minimum that the driving level promises (Slice port
 budgets), and a link of a scan chain within one clock leaf needs none
 (Clocking). The top's hold buffers sit mostly in front of its skid buffers,
 whose contribution inputs count from 0, and in the ``fabric_clk`` domain, whose
 75 ps of uncertainty holds for hold as well. The cell breakdown counts a chain
 link only where the scan input reaches a flop through buffers that the layout
-added, which holds 10,132 of the slice's 10,177 links. The 554 tied east inputs
+added, which holds 10,135 of the slice's 10,177 links. The 554 tied east inputs
 of ``u_slice3`` share 35 ties.
 
 The plan is the placed count rounded up, and the strip's plan is the top's and
@@ -922,27 +925,27 @@ promise in shift mode.
    * - ``contrib0_*``, ``contrib1_*``
      - 30
      - 86
-     - 72
+     - 85
    * - ``axi_*``
      - 0
      - 39
-     - 39
+     - 28
    * - ``seq_*``
      - 15
      - 60
-     - 59
+     - 63
    * - ``ahb_*``, on ``fabric_clk``
      - 0
      - 21
-     - 14
+     - 10
    * - ``scan_out[0]`` to ``scan_out[3]``
      - 10
      - 57
-     - 61
+     - 55
    * - ``scan_out[4]``, on ``fabric_clk``
      - 10
      - 20
-     - 29
+     - 22
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

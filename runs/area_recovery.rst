@@ -6,10 +6,10 @@ work's estimate of about 126,000. Its cell breakdown (``make cell-breakdown``) p
 excess on hold repair that an ordinary block would not need, on shift paths between two clock
 leaves and on the lane inputs of every slice. Release 1.1 removes each cause where it arose, lays
 both levels out again, and applies both revisions again by their scripts. The RTL is unchanged,
-and the strip now places 156,965 cells.
+and the strip now places 156,194 cells.
 
 The figures for release 1.1 below come from the layouts that ``make`` rebuilds from commit
-|commit|, which took 7 min 52 s for both levels, both revisions and their GDS on 12 threads.
+``092bc8c``, in about 9 minutes for both levels, both revisions and their GDS on 14 threads.
 The runs that decided each step were made on the slice from one placement, with only the named
 setting changed, and are not kept as commits.
 
@@ -62,7 +62,7 @@ miss hold, it pads every end that meets it by a few ps, for coupling that sign-o
 
 Lowering the margins helped little (table below). Hold repair now fixes only real misses on
 the estimates, and aims for 5 ps on extracted wires without the padding (``tools/layout.tcl``).
-The flow's worst hold at FF is +5.1 ps on both levels.
+The flow's worst hold at FF is +5.2 ps in the slice and +3.1 ps at the top.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +88,12 @@ The flow's worst hold at FF is +5.1 ps on both levels.
    * - margin 0 on the estimates, 5 ps on extracted wires
      - 2,302
      - 33,936
-   * - the same without padding (release 1.1)
+   * - the same without padding
      - 393
      - 31,885
+   * - release 1.1, with every buffered port net kept
+     - 189
+     - 31,704
 
 Ties and output buffers
 -----------------------
@@ -106,12 +109,12 @@ inverter drove the port alone, passed that check.
 What is left
 ------------
 
-Setup, slew and load repair (15,354 in the strip) and port buffers (12,024) were read cell by cell
-in the slice. About 1,380 of a slice's 3,424 repair buffers are repeaters on the lane and drain wires
+Setup, slew and load repair (15,422 in the strip) and port buffers (11,949) were read cell by cell
+in the slice. About 1,380 of a slice's 3,437 repair buffers are repeaters on the lane and drain wires
 that cross the 160 um slice, 513 are the scan-enable tree, and the rest buffer fanout and late paths
 inside the datapath. Sign-off wants a buffer at every digital port, so the port buffers stay. The
-top's 280 shift hold buffers, 260 of them between flops of one leaf, and about 300 functional ones
-sit in the 84-flop ``fabric_clk`` domain, whose 75 ps of uncertainty, set by the statement of work,
+top's shift hold buffers between flops of one leaf (260 of 282 in an earlier run of this flow) and
+about 300 functional ones sit in the 84-flop ``fabric_clk`` domain, whose 75 ps of uncertainty, set by the statement of work,
 holds for hold as well. Nothing of these was changed.
 
 Threshold voltages
@@ -120,10 +123,11 @@ Threshold voltages
 A new stage on each level's routed database (``flow/power.tcl``) swaps cells one flavor up, SLVT to
 LVT and LVT to RVT, where slack allows, and takes back any swap that puts a path under its floor,
 hold under its start, or a slew or load past its limit. The swaps keep every cell's outline and
-pins, so the routing stands. The slice keeps 10 ps of setup. The top keeps 70 ps, and its routed repair aims for 65 ps,
-because revision 1 adds about 55 ps on the router's send paths to the skid buffers: with 40 ps kept
-and the top repaired to 10 ps, revision 1 missed setup by 4 ps in the flow, and with 60 ps kept
-and the top repaired to 50 ps it kept 3.4 ps.
+pins, so the routing stands. The slice keeps 10 ps of setup. The top keeps 85 ps, and its routed repair aims for 80 ps,
+because the revisions add 55 to 75 ps on the router's send paths to the skid buffers: with 40 ps
+kept and the top repaired to 10 ps, revision 1 missed setup by 4 ps in the flow, with 60 ps kept
+and 50 ps repaired it kept 3.4 ps, and with 70 and 65 ps revision 2 missed by 5.1 ps on the last
+base. So little slack is left to give at the top that the stage swapped only 695 cells there.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +136,20 @@ and the top repaired to 50 ps it kept 3.4 ps.
      - slice
      - top
    * - cells swapped, SLVT to LVT, SLVT to RVT, LVT to RVT
-     - 1,037, 1,064, 2,938
-     - 926, 392, 1,256
+     - 1,483, 1,360, 2,915
+     - 98, 243, 354
    * - setup at SS before and after (ps)
-     - +11.6, +10.0
-     - +66.2, +66.3
+     - +17.3, +10.0
+     - +72.9, +72.9
    * - hold at FF before and after (ps)
-     - +5.1, +5.1
      - +5.2, +5.2
+     - +3.1, +3.1
    * - leakage at SS before and after (uW), standard cells
-     - 275.9, 160.4
-     - 206.0, 137.0
+     - 326.5, 156.3
+     - 214.8, 202.2
    * - leakage at SS before and after (uW), with the SRAMs
-     - 920.4, 804.9
-     - 463.8, 394.8
+     - 971.0, 800.9
+     - 472.6, 460.0
 
 Sign-off's power figures, at TT on the workload, are in the release record (runs/release.rst).
 
@@ -169,65 +173,65 @@ Every placed cell of both levels, by the step that added it (``make cell-breakdo
      - 24,900
      - 24,900
      - 23,780
-     - 23,779
+     - 24,003
      - 123,380
-     - 123,379
+     - 123,603
    * - synthesis cells removed by repair
      - -392
-     - -374
+     - -369
      - 0
      - 0
      - -1,568
-     - -1,496
+     - -1,476
    * - port buffers
      - 2,698
      - 2,674
      - 1,322
-     - 1,328
+     - 1,253
      - 12,114
-     - 12,024
+     - 11,949
    * - clock tree
      - 331
-     - 315
+     - 318
      - 297
-     - 315
+     - 396
      - 1,621
-     - 1,575
+     - 1,668
    * - scan-enable tree
      - 503
-     - 518
+     - 520
      - 352
-     - 342
+     - 337
      - 2,364
-     - 2,414
+     - 2,417
    * - hold repair, functional paths
      - 2,966
-     - 322
+     - 126
      - 4,362
-     - 1,632
+     - 1,333
      - 16,226
-     - 2,920
+     - 1,837
    * - hold repair, shift paths
      - 3,454
-     - 71
+     - 63
      - 2,544
-     - 282
+     - 289
      - 16,360
-     - 566
+     - 541
    * - hold repair, functional and shift
      - 1
      - 0
      - 148
-     - 5
+     - 7
      - 152
-     - 5
+     - 7
    * - setup, slew and load repair
      - 3,457
-     - 3,424
+     - 3,437
      - 1,756
-     - 1,656
+     - 1,674
      - 15,584
-     - 15,352
+     - 15,422
    * - tie cells
      - 35
      - 35
@@ -244,8 +248,8 @@ Every placed cell of both levels, by the step that added it (``make cell-breakdo
      - 42
    * - placed
      - 37,953
-     - 31,885
+     - 31,704
      - 35,166
-     - 29,425
+     - 29,378
      - 186,978
-     - 156,965
+     - 156,194

@@ -5,6 +5,37 @@ ECO 1: per-slice round-robin on the routed top
 base, ``build/scw_top/6_final.odb`` as make rebuilds it, and writes ``build/eco1/scw_top``. The
 slices, macros, pins, outline and clock tree are untouched.
 
+On the release 1.1 base
+-----------------------
+
+The base of release 1.1 was laid out again, and its synthesis changed with the slice's new view.
+The script found its nets by function again, but port 1's send now stands at its true polarity::
+
+    eco1_nets: send0: 3 nets, roots [('_14218_', 0)]
+    eco1_nets: send1: 3 nets, roots [('_14652_', 1)]
+
+The script stopped there, since it expected the inverse. It now takes either polarity: with the
+true one, the new send is the old send or the old send 0 with port 1 first, in one ``AO21`` behind
+an inverter on the old send 0. An ``OR2`` behind a ``NOR3`` read -2.3 ps in the flow. Two more
+changes had causes in the new base:
+
+- The new base's paths through the sends to the skid buffers' data enables, which the patch
+  lengthens by 55 to 70 ps, kept only what its repair and the power stage left them. The top now
+  keeps 80 ps through routing and 85 ps through the power stage (``runs/area_recovery.rst``). With
+  40 ps kept the flow read -4.1 ps, with 50 and 60 ps +3.4 ps, and with 65 and 70 ps +2.9 ps on the
+  last base, where revision 2 then missed by 5.1 ps.
+- The four turn gates took the reset from the synchronizer's own output, and those loads cost an
+  AXI output 15 ps in flat timing (-5.5 ps). They now take it from the nearest net of the reset
+  tree with the same polarity, and flat setup went from -5.5 to +7.2 ps on that base.
+
+The turn flops join the chain after ``u_skid1.main_data[79]``, whose successor is on the same
+clock leaf, ``clknet_leaf_93_core_clk``, so the chain keeps its order by leaf. The frozen table
+now keeps placement and the clock tree, and the four turn flops stand under ``except`` as new
+sinks of that leaf. ``signoff run --only frozen`` passed with 28 cells added and none removed,
+resized or moved, and 56 nets rerouted. The flow reads +50.3 ps of setup at SS and +14.8 ps of
+hold, and flat timing +10.0 ps of setup at SS and +2.6 ps of hold at FF. The sections below
+record the revision on the release 1.0 base.
+
 Patch
 -----
 

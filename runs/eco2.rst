@@ -4,6 +4,29 @@ ECO 2: padding keys dropped at the contribution ports
 ``flow/eco2.tcl`` (``make build/eco2/scw_top/6_final.odb``) starts from the routed top of ECO 1
 and writes ``build/eco2/scw_top``.
 
+On the release 1.1 base
+-----------------------
+
+The new base's synthesis formed "skid valid or accepted" for port 1 only, and port 0 takes the
+accept through other gates, so the script stopped::
+
+    eco2_nets: not found: port 0: 0 register gates take skid valid or accepted, 3 expected
+
+The patch no longer looks for one net. ``flow/eco2_nets.py`` finds every gate between the port's
+valid and the three control registers. Gates that feed only the registers take the valid with
+padding keys taken out, in place. Gates that also feed the data enables are copied for the
+registers' side, and the copies leave out the repeaters of the shared wire::
+
+    eco2_nets: port 0: valid net520, 10 cone gates, 7 copied, registers on copies 0
+    eco2_nets: port 1: valid net3193, 10 cone gates, 6 copied, registers on copies 0
+
+On an earlier base, with the valid gated by an ``AND2`` at the cone's entry, port 0's registers
+read -29.3 ps in the flow, and the copied repeaters held 88 ps of it. Without them and with the
+padding compare as the third input of the first copied gate, that path read +28.5 ps. On the
+release 1.1 base the flow reads +49.4 ps of setup at SS and +16.4 ps of hold, and flat timing
++10.0 ps and +3.1 ps. The frozen table keeps placement and the clock tree; ``signoff run --only
+frozen`` passed with 29 cells added and none removed, resized or moved, and 113 nets rerouted. The sections below record the revision on the release 1.0 base.
+
 Where the compare goes
 ----------------------
 

@@ -193,3 +193,48 @@ Not run
 
 The release bars were applied by the sign-off command as it stands; no configuration lists a
 fault, so no release-only fault ran.
+
+Release 1.1, record run
+-----------------------
+
+A clean clone of ``092bc8c`` ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``. It rebuilt
+both levels and both revisions to GDS, then signed off each configuration in turn:
+
+::
+
+    SIGNOFF PASS scw_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS scw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    FAIL  slack        40 of 42 items passed, 236 s
+            fail hold/func/FF: -0.000174 ns (at least 0), contrib1_psum[42] to u_skid1.skid_data[42]$_DFFE_PP_/D; 1 of 21552 endpoints miss, by 0.000174 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scw_slice``
+     - ``scw_top``
+     - ``scw_top_eco1``
+   * - setup at SS (ps)
+     - +13.3
+     - +74.1
+     - +77.6
+   * - hold at FF (ps)
+     - +3.7
+     - +1.8
+     - +3.1
+   * - power, workload at TT (mW)
+     - 56.42 (57.24 in release 1.0)
+     - 255.65 (259.6)
+     - 255.89
+   * - leakage (mW)
+     - 0.665 (0.698)
+     - 0.2905 (0.291)
+     - 0.2902
+   * - static drop (%)
+     - 0.71
+     - 1.69
+     - 1.69
+
+Revision 2 misses hold at one endpoint by 0.17 ps, so it is listed in ``signoff/pending``, and
+the release run was not started. The record's figures are in ``runs/signoff.csv``.
