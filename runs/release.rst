@@ -236,5 +236,10 @@ both levels and both revisions to GDS, then signed off each configuration in tur
      - 1.69
      - 1.69
 
-Revision 2 misses hold at one endpoint by 0.17 ps, so it is listed in ``signoff/pending``, and
-the release run was not started. The record's figures are in ``runs/signoff.csv``.
+Revision 2's run was killed for memory after its slack check, because a test run of CI had been
+started beside it, so its other checks did not finish and its figures are not recorded. Its
+slack check found hold missed by 0.17 ps at one endpoint, which ``signoff/pending`` lists, and the
+release run was not started. The project's own checks then ran in the same clone: all passed on
+the base and revision 1, and revision 2's target check failed only for want of sign-off's drop
+figure. The record's figures for the other three configurations are in ``runs/signoff.csv``, where
+revision 2's rows are still those of release 1.0.
