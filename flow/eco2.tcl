@@ -41,43 +41,43 @@ foreach port {0 1} {
 
     # A copied two-input AND or NAND on the valid takes the padding compare as a third input, which
     # saves a gate on the compare's path.
-    if {$mode eq "copy" && [regexp {^(N?AND)2(x[0-9]+)_ASAP7_75t_} $master -> kind drive] && [lsearch -exact $changes valid] >= 0} {
-      set pins [list C $not_padding]
-      foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-          lappend pins [[$term getMTerm] getName] [$term getNet]
+    set merged [expr {$mode eq "copy" && [regexp {^(N?AND)2(x[0-9]+)_ASAP7_75t_} $master -> kind drive]
+      && "valid" in [dict values $changes]}]
+    set pins [dict create]
+    dict for {pin source} $changes {
+      if {$source ne "valid"} {
+        dict set pins $pin $copy([string range $source 5 end])
+      } elseif {$merged} {
+        dict set pins $pin $valid
+      } else {
+        if {$kept_valid eq ""} {
+          set kept_valid [eco_gate AND2x2_ASAP7_75t_SL eco2_kept_valid$port [list A $valid B $not_padding]]
         }
+        dict set pins $pin $kept_valid
       }
-      set copy($gate) [eco_gate ${kind}3${drive}_ASAP7_75t_SL eco2_copy${port}_$index $pins]
-      incr index
-      continue
-    }
-
-    set pins {}
-    foreach {pin source} $changes {
-      if {$source eq "valid" && $kept_valid eq ""} {
-        set kept_valid [eco_gate AND2x2_ASAP7_75t_SL eco2_kept_valid$port [list A $valid B $not_padding]]
-      }
-      lappend pins $pin [expr {$source eq "valid" ? $kept_valid : $copy([string range $source 5 end])}]
     }
     if {$mode eq "rewire"} {
       connect_inputs $inst $pins
       continue
     }
     # A copy drives only the registers' gates nearby, so the repeaters of the shared wire are left out.
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set copy($gate) [lindex $pins 1]
+    if {[string match BUF* $master]} {
+      set copy($gate) [lindex [dict values $pins] 0]
       continue
     }
     foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [lsearch -exact $pins [[$term getMTerm] getName]] < 0} {
-        lappend pins [[$term getMTerm] getName] [$term getNet]
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && ![dict exists $pins [[$term getMTerm] getName]]} {
+        dict set pins [[$term getMTerm] getName] [$term getNet]
       }
       if {[$term isOutputSignal]} {
         set output [[$term getMTerm] getName]
       }
     }
-    set copy($gate) [eco_gate [[$inst getMaster] getName] eco2_copy${port}_$index $pins $output]
+    if {$merged} {
+      set master ${kind}3${drive}_ASAP7_75t_SL
+      dict set pins C $not_padding
+    }
+    set copy($gate) [eco_gate $master eco2_copy${port}_$index $pins $output]
     incr index
   }
   foreach entry $eco_registers($port) {
