@@ -48,7 +48,7 @@ build/eco%/scw_top/6_final_SS.spef build/eco%/scw_top/6_final_TT.spef build/eco%
 	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
 	    --out build/eco$*/scw_top/eco$*_nets.tcl > build/eco$*/scw_top/eco_nets.log 2>&1 || { cat build/eco$*/scw_top/eco_nets.log; exit 1; }
 	cat build/eco$*/scw_top/eco_nets.log
-	$(call run_stage,scw_top,eco$*,ECO=eco$* START_DB=$(ECO_START_eco$*)/6_final.odb BUILD_DIR=build/eco$*/scw_top,../eco$*/scw_top/6_final)
+	$(call run_stage,scw_top,eco$*,TIMING_CORNERS="$(REPAIR_CORNERS)" ECO=eco$* START_DB=$(ECO_START_eco$*)/6_final.odb BUILD_DIR=build/eco$*/scw_top,../eco$*/scw_top/6_final)
 	grep -E '^eco$*:' build/eco$*/scw_top/6_final.log || true
 
 # the patched layout against the resynthesized revision, register by register

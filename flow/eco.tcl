@@ -297,6 +297,63 @@ proc place_new {block} {
   }
 }
 
+proc eco_report {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts "$::eco_prefix: $label $name setup [format %.1f [worst_slack -max -scene $name]] hold [format %.1f [worst_slack -min -scene $name]]"
+  }
+}
+
+# hold on extracted wires, as the base's routed repair keeps it
+# The edits and the incremental route move the wires and the port budgets' reference register,
+# so an end that the base left a few ps above the hold margin can fall under it. The revision is
+# timed at both corners on its extracted wires with scan_en free, and where hold falls under the
+# base's routed margin, delay buffers go in at the failing ends. Every cell that was placed before
+# stays locked, so that only the new buffers are legalised, and the router mends the nets that
+# the repair split.
+proc eco_hold {block} {
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  read_layout_constraints constraints/scw_top.func.sdc 1
+  eco_report "routed"
+  with_scan_enable_free {
+    eco_report "routed, scan_en free,"
+    if {[worst_slack -min] >= $::hold_margin} {
+      puts "$::eco_prefix: hold holds the margin of $::hold_margin ps, no repair"
+      return
+    }
+    set before [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    global_route -start_incremental
+    repair_hold $::hold_margin
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+        lappend ::eco_new_insts $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+    puts "$::eco_prefix: [llength $added] hold buffers: [join [lmap inst $added {$inst getName}]]"
+    detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    read_layout_constraints constraints/scw_top.func.sdc 1
+    eco_report "routed after hold repair, scan_en free,"
+  }
+}
+
 # end of an edit round: place, route what changed, fill, and write the revision's database
 proc eco_finish {} {
   set block [ord::get_db_block]
@@ -312,6 +369,7 @@ proc eco_finish {} {
   global_route -end_incremental
   global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  eco_hold $block
   detailed_route -check_only
 
   filler_placement $::fill_cells
@@ -322,16 +380,12 @@ proc eco_finish {} {
   write_verilog $build_dir/6_final.v
 
   read_layout_constraints constraints/scw_top.func.sdc 1
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   foreach spef_corner {SS TT FF} {
     write_spef $build_dir/6_final_$spef_corner.spef
   }
-  read_spef $build_dir/6_final_SS.spef
   read_layout_constraints constraints/scw_top.func.sdc 1
-  foreach scene [sta::scenes] {
-    set name [$scene name]
-    puts "$::eco_prefix: $name setup [format %.1f [worst_slack -max -scene $name]] hold [format %.1f [worst_slack -min -scene $name]]"
-  }
+  eco_report "final"
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
 }
