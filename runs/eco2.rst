@@ -25,7 +25,32 @@ read -29.3 ps in the flow, and the copied repeaters held 88 ps of it. Without th
 padding compare as the third input of the first copied gate, that path read +28.5 ps. On the
 release 1.1 base the flow reads +49.4 ps of setup at SS and +16.4 ps of hold, and flat timing
 +10.0 ps and +3.1 ps. The frozen table keeps placement and the clock tree; ``signoff run --only
-frozen`` passed with 29 cells added and none removed, resized or moved, and 113 nets rerouted. The sections below record the revision on the release 1.0 base.
+frozen`` passed with 29 cells added and none removed, resized or moved, and 113 nets rerouted.
+
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The record run of ``092bc8c`` found this revision's hold at FF 0.17 ps short at one end, in both
+modes::
+
+    fail hold/func/FF: -0.000174 ns (at least 0), contrib1_psum[42] to u_skid1.skid_data[42]$_DFFE_PP_/D; 1 of 21552 endpoints miss, by 0.000174 ns in all
+
+The path is a contribution port, whose minimum input delay is 0, through its port buffer and an
+``AO32`` to a skid register. Nothing on it was edited. Two things moved it from the base's
++1.8 ps: the incremental route changed the wires around it, and the port budgets' reference
+register, the register nearest the mean clock arrival, was another one (clock arrival 213.2 ps
+against the capture's 247.2 ps). The revisions had been routed and timed at SS alone, so nothing
+had looked at FF after their edits. The router's extraction also reads this net at 9.79 fF where
+sign-off's reads 8.50 fF, so the flow saw +3.5 ps where sign-off saw -0.2 ps.
+
+``eco_finish`` in ``flow/eco.tcl`` now times each revision at SS and FF on its extracted wires,
+with ``scan_en`` free as the base's routed repair does, and where hold at either corner is under
+the base's routed margin of 5 ps, it inserts delay buffers with every placed cell locked, and
+routes the split nets again. Revision 1 took 192 ``HB1xp67`` cells and this revision 21, all in
+front of the skid registers of the contribution ports (eco1: routed FF hold 1.5 ps, then 5.1 ps;
+eco2: 1.8 ps, then 5.1 ps in the flow). With ``signoff run --only slack,frozen`` on ``bc25382``,
+hold at FF read +4.0 ps and setup at SS +46.1 ps, and the freeze passed with no cell moved. The
+sections below record the revision on the release 1.0 base.
 
 Where the compare goes
 ----------------------

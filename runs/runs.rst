@@ -216,3 +216,58 @@ revisions.
      - 0
      - 5,313
      - PASS
+   * - release 1.1 base, leaf stitch, hold budgets, Vt swap (area_recovery)
+     - 092bc8c
+     - slice
+     - final
+     - +9.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 5,852
+     - PASS (record run of 092bc8c)
+   * - release 1.1 base, leaf stitch, hold budgets, Vt swap (area_recovery)
+     - 092bc8c
+     - top
+     - final
+     - +77.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,878
+     - PASS (record run of 092bc8c)
+   * - release 1.1 revision 2, routed and timed at SS only (eco2)
+     - 092bc8c
+     - top, ECO 2
+     - final
+     - +49.4
+     - 0
+     - not run at FF
+     - not kept
+     - 0
+     - not kept
+     - FAIL: slack (hold -0.17 ps at FF, one end); run killed for memory after it
+   * - release 1.1 revision 1 with FF hold kept at 5 ps (eco1)
+     - bc25382
+     - top, ECO 1
+     - final
+     - +50.3
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - 4,893
+     - PASS (record run of bc25382)
+   * - release 1.1 revision 2 with FF hold kept at 5 ps (eco2)
+     - bc25382
+     - top, ECO 2
+     - final
+     - +35.9
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - 4,900
+     - PASS (record run of bc25382)

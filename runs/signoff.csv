@@ -36,33 +36,33 @@ scw_top_eco1,bench_flush_cycles,536
 scw_top_eco1,bench_flush_cycles_stalled,1648
 scw_top_eco1,bench_sustained_rate,1.778
 scw_top_eco1,bench_write_latency_cycles,9
-scw_top_eco1,cell_area_um2,4882.27
+scw_top_eco1,cell_area_um2,4893.47
 scw_top_eco1,core_area_um2,139006
 scw_top_eco1,die_area_um2,139006
 scw_top_eco1,excepted_endpoints,1660
 scw_top_eco1,exceptions,26
-scw_top_eco1,hold_slack_ns,0.003134
+scw_top_eco1,hold_slack_ns,0.00398
 scw_top_eco1,max_delays_ns,13.437
 scw_top_eco1,period_ns,0.937
-scw_top_eco1,power_mw,255.89
-scw_top_eco1,setup_slack_ns,0.077599
+scw_top_eco1,power_mw,255.902
+scw_top_eco1,setup_slack_ns,0.055303
 scw_top_eco1,synth_cells,23898
 scw_top_eco1,timed_endpoints,44330
-scw_top_eco1,wire_length_um,371424
+scw_top_eco1,wire_length_um,371528
 scw_top_eco2,bench_flush_cycles,536
 scw_top_eco2,bench_flush_cycles_stalled,1648
 scw_top_eco2,bench_sustained_rate,1.778
 scw_top_eco2,bench_write_latency_cycles,9
-scw_top_eco2,cell_area_um2,5321.73
+scw_top_eco2,cell_area_um2,4899.7
 scw_top_eco2,core_area_um2,139006
 scw_top_eco2,die_area_um2,139006
 scw_top_eco2,excepted_endpoints,1660
 scw_top_eco2,exceptions,26
-scw_top_eco2,hold_slack_ns,0.011474
+scw_top_eco2,hold_slack_ns,0.003999
 scw_top_eco2,max_delays_ns,13.437
 scw_top_eco2,period_ns,0.937
-scw_top_eco2,power_mw,259.915
-scw_top_eco2,setup_slack_ns,0.01522
-scw_top_eco2,synth_cells,23899
+scw_top_eco2,power_mw,255.943
+scw_top_eco2,setup_slack_ns,0.046138
+scw_top_eco2,synth_cells,23811
 scw_top_eco2,timed_endpoints,44330
-scw_top_eco2,wire_length_um,411332
+scw_top_eco2,wire_length_um,371984
