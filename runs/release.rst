@@ -238,8 +238,129 @@ both levels and both revisions to GDS, then signed off each configuration in tur
 
 Revision 2's run was killed for memory after its slack check, because a test run of CI had been
 started beside it, so its other checks did not finish and its figures are not recorded. Its
-slack check found hold missed by 0.17 ps at one endpoint, which ``signoff/pending`` lists, and the
+slack check found hold missed by 0.17 ps at one endpoint, which ``signoff/pending`` then listed, and the
 release run was not started. The project's own checks then ran in the same clone: all passed on
 the base and revision 1, and revision 2's target check failed only for want of sign-off's drop
 figure. The record's figures for the other three configurations are in ``runs/signoff.csv``, where
 revision 2's rows are still those of release 1.0.
+
+Release 1.1, record run after the revisions' hold repair
+--------------------------------------------------------
+
+Revision 2's miss came from the revisions being routed and timed at SS alone. ``bc25382`` times
+each revision at SS and FF on its extracted wires after its edits and repairs hold to the base's
+routed margin of 5 ps (``runs/eco2.rst``, Hold at the fast corner). The base's flow did not
+change, and a clean clone of ``bc25382`` rebuilt the base's DEF and GDS byte for byte as the
+working tree had, and the revisions' DEF too.
+
+A clean clone of ``bc25382`` ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` from 18:44 to
+20:28 (1 h 44 min), with nothing else running beside it. ``make`` exited 0::
+
+    SIGNOFF PASS scw_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS scw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scw_slice``
+     - ``scw_top``
+     - ``scw_top_eco1``
+     - ``scw_top_eco2``
+   * - setup at SS (ps)
+     - +13.3
+     - +74.1
+     - +55.3
+     - +46.1
+   * - hold at FF (ps)
+     - +3.7
+     - +1.8
+     - +4.0
+     - +4.0
+   * - power, workload at TT (mW)
+     - 56.42 (57.24 in release 1.0)
+     - 255.65 (259.6)
+     - 255.90
+     - 255.94
+   * - leakage (mW)
+     - 0.665 (0.698)
+     - 0.2905 (0.291)
+     - 0.2902
+     - 0.2904
+   * - static drop, VDD (%)
+     - 0.71
+     - 1.69
+     - 1.69
+     - 1.69
+   * - cell area (um2)
+     - 5,852
+     - 4,878
+     - 4,893
+     - 4,900
+   * - cells moved / added by the revision
+     - 
+     - 
+     - 0 / 220
+     - 0 / 50
+   * - sustained rate, latency (cycles)
+     - 1.581, 9
+     - 1.581, 9
+     - 1.778, 9
+     - 1.778, 9
+
+The top's ``rtl`` check now rests 31 of 30,617 compare points on random cycles (22 in release
+1.0), and the revisions' 39 of 30,629 (34), all in ``u_flush.line_address_q``. The own checks all
+passed. Flat timing, in ps, with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - func setup at SS
+     - func hold at FF
+     - shift setup at SS
+     - shift hold at FF
+   * - base
+     - +10.0
+     - +5.1
+     - +3122.8
+     - +5.2
+   * - revision 1
+     - +10.0
+     - +5.1
+     - +3123.1
+     - +5.2
+   * - revision 2
+     - +10.0
+     - +5.1
+     - +3123.0
+     - +5.2
+
+Every scan chain was intact on the base and on both revisions (48,669 scan flops). The target
+check gave 156,464 placed cells for the strip with revision 2 (156,194 for the base; target
+165,000), SLVT 3.5% of the cells, drop 2.40% on VDD and 2.26% on VSS with the slice's added, and
+the five levels' clocks within 9.0 ps of each other at SS and 9.7 ps at FF (at most 20; 9.0 and 9.6 ps
+with revision 2).
+
+
+Release 1.1, release run
+------------------------
+
+A clean clone of ``9babc8f``, which differs from ``bc25382`` only in the record and in run
+records, ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from 20:38 to 22:23
+(1 h 45 min), alone on the machine. ``make`` exited 0::
+
+    SIGNOFF PASS scw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  lock         3 of 3 items passed, 0 s       (scw_slice and scw_top; 2 of 2 for each revision)
+    PASS  record       18 of 18 items passed, 0 s     (scw_slice; 19 of 19 for each top)
+    PASS  frozen       7 of 7 items passed, 191 s     (scw_top_eco1; 6 of 6 in 187 s for scw_top_eco2)
+
+The own checks printed the same figures as in the record run, and every broken case failed as
+it should. Release 1.1 is therefore commit ``9babc8f``. No configuration lists a fault, so no
+release-only fault ran.
