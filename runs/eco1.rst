@@ -37,10 +37,11 @@ hold, and flat timing +10.0 ps of setup at SS and +2.6 ps of hold at FF.
 
 Revision 2 then missed hold at FF by 0.17 ps at sign-off (``runs/eco2.rst``), because neither
 revision had been timed at the fast corner after its edits. Each revision now keeps the base's
-routed hold margin of 5 ps at SS and FF on its extracted wires (``eco_finish`` in
-``flow/eco.tcl``). This revision's flow hold at FF was 1.5 ps after its incremental route, so
+routed hold margin of 5 ps at SS and FF on its extracted wires (``eco_hold``, called from
+``eco_finish`` in ``flow/eco.tcl``). This revision's flow hold at FF was 1.5 ps after its incremental route, so
 192 ``HB1xp67`` cells went in front of the contribution ports' skid registers, with every other
-cell locked, and the flow read 5.1 ps. With ``signoff run --only slack,frozen`` on ``bc25382``,
+cell locked, and the flow read 5.1 ps. With ``signoff run --only slack,frozen`` on the change of
+``bc25382`` before it was committed,
 hold at FF read +4.0 ps (+3.1 ps before) and setup at SS +55.3 ps (+77.6 ps before, since the
 delay cells also lie on the ports' setup paths), and the freeze passed with no cell moved. The
 sections below record the revision on the release 1.0 base.

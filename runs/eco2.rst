@@ -43,13 +43,13 @@ against the capture's 247.2 ps). The revisions had been routed and timed at SS a
 had looked at FF after their edits. The router's extraction also reads this net at 9.79 fF where
 sign-off's reads 8.50 fF, so the flow saw +3.5 ps where sign-off saw -0.2 ps.
 
-``eco_finish`` in ``flow/eco.tcl`` now times each revision at SS and FF on its extracted wires,
+``eco_hold``, called from ``eco_finish`` in ``flow/eco.tcl``, now times each revision at SS and FF on its extracted wires,
 with ``scan_en`` free as the base's routed repair does, and where hold at either corner is under
 the base's routed margin of 5 ps, it inserts delay buffers with every placed cell locked, and
 routes the split nets again. Revision 1 took 192 ``HB1xp67`` cells and this revision 21, all in
 front of the skid registers of the contribution ports (eco1: routed FF hold 1.5 ps, then 5.1 ps;
-eco2: 1.8 ps, then 5.1 ps in the flow). With ``signoff run --only slack,frozen`` on ``bc25382``,
-hold at FF read +4.0 ps and setup at SS +46.1 ps, and the freeze passed with no cell moved. The
+eco2: 1.8 ps, then 5.1 ps in the flow). With ``signoff run --only slack,frozen`` on the change of
+``bc25382`` before it was committed, hold at FF read +4.0 ps and setup at SS +46.1 ps, and the freeze passed with no cell moved. The
 sections below record the revision on the release 1.0 base.
 
 Where the compare goes

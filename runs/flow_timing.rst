@@ -235,16 +235,16 @@ record runs of ``092bc8c`` (base, whose layouts ``bc25382`` rebuilds byte for by
      - +5.1 / +4.0
      - +5.1 / +4.0
 
-Hold at FF now reads 1.1 to 3.3 ps above sign-off's, where release 1.0 was within 0.1 ps: the
-hold repair no longer pads every end, so the worst ends sit at the flow's margin, and there the
-two extractions part. The router extracts on its own, and on the top's worst end, the net from
-``contrib1_psum[42]``'s port buffer, it reads 9.79 fF where sign-off's extraction reads 8.50 fF
-(revision 2 as ``092bc8c`` built it, ``6_final_FF.spef`` against sign-off's ``parasitics/FF.spef``), so the
-flow's data path there is 2.8 ps slower. The flow's reference register for the port
-budgets is clocked 1.7 ps later than sign-off's, since each session picks the register nearest
-the mean. The flow's margin of 5 ps
-therefore leaves 1.8 to 4.0 ps at sign-off. The revisions' setup reads 5 to 10 ps below
-sign-off's, at the input paths through the new hold buffers.
+Hold at FF now reads 1.1 to 3.3 ps above sign-off's, where release 1.0's revisions read within
+0.1 ps of it (Revisions, above): the hold repair no longer pads every end, so the worst ends sit
+at the flow's margin, and there the two extractions part. The router extracts on its own, and on
+the top's worst end, the net from ``contrib1_psum[42]``'s port buffer, it reads 9.79 fF where
+sign-off's extraction reads 8.50 fF (revision 2 as ``092bc8c`` built it, ``6_final_FF.spef``
+against sign-off's ``parasitics/FF.spef``), so the flow's data path there is 2.8 ps slower. The
+flow's reference register for the port budgets is clocked 1.7 ps later than sign-off's, since
+each session picks the register nearest the mean. The flow's margin of 5 ps therefore leaves
+1.8 to 4.0 ps at sign-off. The revisions' setup reads 5 to 10 ps below sign-off's, at the input
+paths through the new hold buffers.
 
 Not checked
 -----------
