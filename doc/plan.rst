@@ -477,9 +477,8 @@ and M1 to M6 belong to the slice there.
      - no rows, because rows narrower than 14 um get no tap. The slice hops
        cross them as plain wires, and the ties for ``u_slice3``'s east inputs
        stand in the spine or the west region
-   * - beside the router
-     - 36 spare gates with tied inputs and room for four flops, for the
-       revisions
+   * - beside the router, the skid buffers and on a grid
+     - spare cells for metal-only revisions (Spare cells)
    * - east margin
      - the loops from ``u_slice3``'s ``east_scan_out`` to its
        ``east_scan_ret_in``. The east edge carries no pins
@@ -541,6 +540,151 @@ chain never ends on a synchronizer's first stage. In the slice the segments are
 four core segments run west from ``u_slice0``'s ``west_scan_ret_out[i]`` to
 ``scan_out[i]``, after the slices, and the fabric chain from ``scan_in[4]`` to
 ``scan_out[4]``.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a revision after tapeout changes metal
+only. Every gate and flop that a revision needs is a spare of the base, wired
+where it stands, and every cell, fill and tap of the base keeps its place. The
+mix follows what the two revisions build, with as much again held for one
+further change of about their size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - need
+     - cells
+   * - ECO 1, at the router
+     - 4 scan flops and 27 or 29 gates: 6 AND3, 5 XNOR2, 4 OR2, 4 AND2, 3 AO22,
+       one each of AOI22, XOR2, NAND2, NOR2 and AO31 for port 0's send, and for
+       port 1's send an OA31, or an AND3, an INV and an AO21 where the base
+       holds that send at its true polarity
+   * - ECO 2, at each contribution port
+     - about 15 gates: 8 NAND4, 2 NOR4 and 1 NAND2 for the padding compare, and
+       copies of 2 to 5 of the gates between the port's valid and its skid
+       registers (AND2, AND3, NAND2, NAND3, AO21, AO22, AOI22 or INV)
+   * - hold, in release 1.1
+     - 192 delay cells for ECO 1 and 21 for ECO 2, all at the contribution
+       skid registers
+
+The delay cells of release 1.1 were not counted by path. Each revision
+repaired every end under the base's routed hold margin of 5 ps, while the base
+top itself held 3.1 ps at FF with ``scan_en`` free, and ECO 1's edits and new
+clock sinks lowered that to 1.5 ps. A metal-only revision is held to its
+start's own hold where that is under the margin, and its flops are sinks of
+the tree in the base, so what it does not touch keeps its timing. Hold spares
+are therefore held for the paths that a revision changes: 4 ``HB1xp67`` in
+each port group, 2 in each router and grid group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - group
+     - where
+     - mix, each group
+   * - router, 2 groups
+     - at the centroids of the west and east halves of the router's
+       registers, about 2 um apart, so that the two groups form one cluster
+     - 4 SDFHx1, 2 HB1, and 36 gates in SLVT: 6 AND3, 5 XNOR2, 4 OR2, 4 AND2,
+       3 AO22, 2 NAND2, 2 INV, 2 BUF, 2 AO31, 2 OA31, and one each of AOI22,
+       XOR2, NOR2 and AO21
+   * - keys0, keys1, 2 groups each
+     - at the centroids of halves of the ``contrib0_key`` and ``contrib1_key``
+       nets, each net taken as its pin and its loads before the port buffers
+     - 6 NAND4, 2 NOR4, and one each of NAND2, INV and BUF, in SLVT
+   * - port0, port1, 3 groups each
+     - at the centroids of thirds of ``u_skid0``'s and ``u_skid1``'s cells, in
+       x order
+     - 2 NAND4, 2 NOR4, 2 NAND2, one NAND3 and one AND3 in SLVT, and 2 AND2,
+       2 INV, 4 HB1, and one each of AO21, AO22, AOI22 and BUF in RVT
+   * - fabric, 1 group
+     - at the centroid of the AHB slave's cells, so that its flop is on
+       ``fabric_clk``
+     - as a grid group
+   * - top grid, 16 groups
+     - a grid of 4 by 5 points over the west region, less the points on the
+       staging SRAMs: flush unit, AXI writer and configuration
+     - 1 SDFHx1, and 21 gates in RVT: 2 NAND2, 2 NOR2, 2 INV, 2 HB1, and one
+       each of AND2, OR2, OR3, NAND3, AND3, AO21, AOI21, OAI21, AO22, AOI22,
+       XOR2, XNOR2 and BUF
+   * - slice grid, 12 groups
+     - a grid of 4 by 4 points over the slice, less the points on its macros:
+       datapath, window, queue and control
+     - as the top grid
+
+The router's, the key compare's and the ports' last gates are SLVT because
+the sends, the key bits and the skid buffers' valid are the latest nets of the
+top. The rest are RVT, which leaks least. A group is a block of rows 6 um wide
+at its point, and legalisation keeps it within a few um of it. ASAP7 has no
+MUX2, so a revision writes a multiplexer as AO22 and INV. A slice change lands
+in all four slices, because the slice is placed four times, and is signed off
+as a new slice layout and timing view. A revision that needs a new port or
+slice pin cannot be metal-only and needs a new base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spares
+     - slice
+     - top
+     - strip
+   * - cells
+     - 264
+     - 648
+     - 1,704
+   * - of them scan flops
+     - 12
+     - 25
+     - 73
+   * - ties
+     - 36
+     - 98
+     - 242
+   * - all
+     - 300
+     - 746
+     - 1,946
+
+Every spare input is tied low. A group's inputs share ``TIELOx1`` cells, 16
+inputs each, at the group's west side and within 10 um of every pin that they
+drive, as the east ties of ``u_slice3`` are shared. A spare flop's ``D``,
+``SI`` and ``SE`` are tied in the same way. A revision takes a used spare's
+pins off its tie, and the tie net is routed again whole. The tie keeps driving
+the others, and a tie left without loads stays in place.
+
+Spare flops get their clock once the tree is built. Each group's flops join
+the leaf of the chain flop nearest them on an ungated branch, so a group's
+flops share one leaf, every such leaf holds a chain flop to follow, and the
+group beside the AHB slave is on ``fabric_clk``. The flops are then sinks of
+that leaf in the base, and a revision never changes the tree. Unused spare
+flops load the tree and draw clock power, clock a tied ``D`` and drive nothing,
+so their state reaches no output and no register. They are on no scan chain,
+and the scan shift check counts only the flops whose scan input is not on a
+tie. A used spare flop joins a chain by metal after a flop of its own leaf
+whose successor is on that leaf too, and takes that flop's scan enable. The
+chain then grows by one flop, and every flop of a chain inverts. Spares and
+their ties are held by ``dont_touch``, so repair, the threshold-voltage stage
+and fill never resize, swap or remove them. They are legalised with the rest.
+
+A revision takes for each gate the nearest free spare of the gate's function,
+a cell name without its drive and flavor, to the pins of the nets that the
+gate reads (their drivers alone where a net has more than 30 pins) and the
+loads of the net that it drives. A spare is free while every input is on a
+spare tie and its output is open, as the layout shows, so a revision never
+takes a spare that an earlier one used. A spare of another flavor than the
+gate's counts 20 um farther, so that a gate on a late net takes a fast spare
+from the group beside it. Buffers and delay cells serve each other. The stage
+fails on a gate whose nearest spare is more than 40 um away. A revision's
+flops are spare flops of one ungated leaf of their clock. Setup and hold are
+repaired only by the choice of spares, by spare buffers and delay cells, and
+by routing again. The revision is timed at SS and FF on its extracted wires
+with ``scan_en`` free, and held to the base's routed hold margin of 5 ps or
+to its start's own worst hold where that is lower. Where repair would add a
+buffer, the buffer's pins go to the nearest free spare buffer or delay cell
+instead, and the stage fails if hold is still negative.
 
 Power
 -----
@@ -1134,8 +1278,8 @@ reset, so the first tie at each slice after the reset goes to port 0, as in
 the base design. A tie in the cycle in which the reset is asserted changes
 nothing, because the reset takes precedence at that edge, and the skid buffers
 are empty until the ports open. A fabric reset does not reach the flops. They
-use the room left for four flops beside the router (Floorplan) and join the
-top's existing clock leaves and scan chains. Their next state follows the
+are spare flops of one clock leaf beside the router (Spare cells) and join a
+top scan chain after a flop of that leaf. Their next state follows the
 credit check, so a credit returning on ``u_slice0``'s ``west_credit`` now also
 ends at them, within the top's share of that path (Slice port budgets).
 

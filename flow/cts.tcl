@@ -67,6 +67,86 @@ if {$swapped} {
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 }
 
+# spare flops on the leaves
+# Each group's spare flops join the leaf of the chain flop of their clock nearest them on an
+# ungated branch, so that a group's flops share one leaf and a revision that uses them never changes
+# the tree.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}\\w+_g\\d+)_\\d+\$" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    regexp "^(${spare_prefix}\\w+_g\\d+)_\\d+\$" [$inst getName] -> group
+    dict lappend spare_groups $group $inst
+  }
+}
+# the clock port above a leaf through buffers alone, or none where a clock gate stands between
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set chain_flops {}
+set leaf_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_clock [$leaf getName]]} {
+    dict set leaf_clock [$leaf getName] [ungated_clock $leaf]
+  }
+  set clock [dict get $leaf_clock [$leaf getName]]
+  if {$clock ne ""} {
+    lappend chain_flops [list $inst $clock {*}[$inst getLocation]]
+  }
+}
+dict for {group flops} $spare_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  regexp "^${spare_prefix}(\\w+)_g\\d+\$" $group -> kind
+  set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : "core_clk"}]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach entry $chain_flops {
+    lassign $entry inst inst_clock inst_x inst_y
+    if {$inst_clock ne $clock} {
+      continue
+    }
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  foreach flop $flops {
+    $flop setDoNotTouch 0
+    [$flop findITerm CLK] connect $leaf
+    $flop setDoNotTouch 1
+  }
+  puts "cts: [llength $flops] spare flops of $group on [$leaf getName]"
+}
+
 source flow/scan_order.tcl
 
 # tree walks

@@ -72,9 +72,7 @@ if {$level eq "scw_top"} {
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl
-if {$level eq "scw_top"} {
-  source flow/spares.tcl
-}
+source flow/spares.tcl
 
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, so those get theirs by hand.

@@ -154,8 +154,9 @@ foreach segment $segments {
 }
 
 # every scan flop on one chain, with the balance of the stitch
+# spare flops stay off the chains until a revision uses one
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match "${spare_prefix}*" [$inst getName]]} {
     if {![dict exists $on_chain [$inst getName]]} {
       error "scan_order: [$inst getName] is on no chain"
     }

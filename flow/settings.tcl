@@ -111,12 +111,52 @@ set place_seed 1
 set sync_first_stage_regexp {stage1}
 
 # spares
+# Groups stand beside the logic that the revisions change, and on a grid over the rest of each
+# level. The router's gates are fast cells, because the sends are its latest nets.
 set spare_prefix spare_
-set spare_count_min 32
-set router_regexp {^u_router}
-set spare_cells {NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx2_ASAP7_75t_R 6 AND4x1_ASAP7_75t_R 4 OR4x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4}
+set spare_tie TIELOx1_ASAP7_75t_R
 set spare_inputs_per_tie 16
-set flop_room {4.32 1.08}
+set spare_group_width 6.0
+set spare_count_min_slice 200
+set spare_count_min_top 500
+set spare_tie_reach 10.0
+set spare_router_reach 20.0
+set router_regexp {^u_router\.}
+set spare_flavor_penalty 20.0
+set spare_reach 40.0
+set spare_mix_router {
+  SDFHx1_ASAP7_75t_R 4 AND3x1_ASAP7_75t_SL 6 XNOR2x2_ASAP7_75t_SL 5 OR2x2_ASAP7_75t_SL 4
+  AND2x2_ASAP7_75t_SL 4 AO22x1_ASAP7_75t_SL 3 NAND2x1_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 2
+  BUFx2_ASAP7_75t_SL 2 HB1xp67_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_SL 1 XOR2x2_ASAP7_75t_SL 1 NOR2x1_ASAP7_75t_SL 1
+  AO31x2_ASAP7_75t_SL 2 OA31x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 1}
+set spare_mix_keys {
+  NAND4xp75_ASAP7_75t_SL 6 NOR4xp75_ASAP7_75t_SL 2 NAND2x1_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 1
+  BUFx2_ASAP7_75t_SL 1}
+set spare_mix_port {
+  NAND4xp75_ASAP7_75t_SL 2 NOR4xp75_ASAP7_75t_SL 2 NAND2x1_ASAP7_75t_SL 2 NAND3x1_ASAP7_75t_SL 1
+  AND3x1_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 4}
+set spare_mix_grid {
+  SDFHx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2
+  HB1xp67_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1
+  AND3x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1 OR3x1_ASAP7_75t_R 1}
+# kind, {anchor CELLS GROUPS}, {pin PORTS GROUPS}, {net PORTS GROUPS}, {between PORTS CELLS FRACTIONS}
+# or {grid {X0 Y0 X1 Y1} COLUMNS ROWS}, mix
+# The key compare stands on the way from the key pins to the skid buffer, beside the valid's first gates.
+set spare_groups_top {
+  router {anchor {^u_router\.} 2} router
+  keys0 {between {^contrib0_key} {^u_skid0\.} {0.35 0.5}} keys
+  keys1 {between {^contrib1_key} {^u_skid1\.} {0.35 0.5}} keys
+  port0 {anchor {^u_skid0\.} 3} port
+  port1 {anchor {^u_skid1\.} 3} port
+  fabric {anchor {^u_ahb_slave\.} 1} grid
+  west {grid {0 0 slice0 167.94} 4 5} grid}
+# clock of each kind's spare flops, core_clk where not named
+set spare_clocks {fabric fabric_clk}
+set spare_groups_slice {
+  slice {grid {0 0 160.704 159.84} 4 4} grid}
 
 # clock tree
 # A skew limit of 0 asks for no skew on purpose, so that repair keeps the tree as built: port

@@ -134,7 +134,7 @@ def utilization(design, sizes, macro_masters, level, settings):
     return cells / (design.row_sites * float(settings["site_width"]) * float(settings["row_height"]))
 
 
-def trace_chains(design, sources, report):
+def trace_chains(design, sources, report, spare_prefix="spare_"):
     """Follows each chain from its source over SI and QN, through buffers and inverters, to its sink."""
     loads_of_net = defaultdict(list)
     output_net = {}
@@ -165,7 +165,8 @@ def trace_chains(design, sources, report):
                     pending.append(output_net[inst])
         return flops, nets
 
-    scan_flops = {n for n, c in design.components.items() if c[0].startswith("SDFH")}
+    # spare flops stay off the chains until a revision uses one
+    scan_flops = {n for n, c in design.components.items() if c[0].startswith("SDFH") and not n.startswith(spare_prefix)}
     visited = set()
     lengths = {}
     for source, sink in sources:
@@ -318,18 +319,6 @@ def check_top(design, settings, sizes, report):
     report.check("top pin sides", sides["misplaced"] == 0 and sides["east"] == 0,
                  ", ".join(f"{k} {v}" for k, v in sorted(sides.items())))
 
-    spares = [n for n in design.components if n.startswith(settings["spare_prefix"])]
-    report.check("spare gates", len(spares) >= int(settings["spare_count_min"]), f"{len(spares)} spare cells")
-    if spares:
-        spare_x = sum(design.components[n][2] for n in spares) / len(spares)
-        spare_y = sum(design.components[n][3] for n in spares) / len(spares)
-        width_needed, height_needed = (float(v) for v in settings["flop_room"].split())
-        rooms = [b for b in design.placement_blockages if b[2] - b[0] >= width_needed - 1e-3
-                 and b[3] - b[1] >= height_needed - 1e-3
-                 and abs((b[0] + b[2]) / 2 - spare_x) < 20 and abs((b[1] + b[3]) / 2 - spare_y) < 20]
-        report.check("room for four flops", bool(rooms),
-                     f"{len(rooms)} placement blockage of {width_needed} x {height_needed} um within 20 um of the spares")
-
     # channels hold wires only
     in_channels = [n for n, c in design.components.items() if c[0] not in ("scw_slice",)
                    and any(boxes[k][2] - 1e-3 <= c[2] < boxes[k + 1][0] - 1e-3 for k in range(len(boxes) - 1))
@@ -342,6 +331,54 @@ def check_top(design, settings, sizes, report):
     report.check("top utilization after placement", placed <= PLACED_UTILIZATION_MAX["scw_top"],
                  f"{placed:.3f} of the rows, at most {PLACED_UTILIZATION_MAX['scw_top']}")
     return masters
+
+
+def check_spares(design, settings, level, report):
+    prefix = settings["spare_prefix"]
+    tie_prefix = prefix + "tie"
+    spares = {n: c for n, c in design.components.items() if n.startswith(prefix) and not n.startswith(tie_prefix)}
+    needed = int(settings[f"spare_count_min_{'slice' if level == 'scw_slice' else 'top'}"])
+    report.check("spare cells", len(spares) >= needed, f"{len(spares)} spare cells, at least {needed}")
+
+    # every spare input on a tie within reach, every spare clock pin on a clock net
+    reach = float(settings["spare_tie_reach"])
+    far, loose = [], []
+    pins = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pins[(inst, pin)] = net
+    for net, terms in design.nets.items():
+        if not net.startswith(prefix + "tie_net"):
+            continue
+        ties = [inst for inst, _ in terms if inst.startswith(tie_prefix)]
+        for inst, pin in terms:
+            if inst in spares and ties:
+                tie = design.components[ties[0]]
+                if abs(tie[2] - spares[inst][2]) + abs(tie[3] - spares[inst][3]) > reach:
+                    far.append(inst)
+    for name, component in spares.items():
+        if component[0].startswith("SDF"):
+            clock = pins.get((name, "CLK"), "")
+            if not clock or clock.startswith(prefix):
+                loose.append(name)
+        for pin in ("A", "B", "D", "SI", "SE", "A1"):
+            net = pins.get((name, pin))
+            if net is not None and not net.startswith(prefix + "tie_net"):
+                loose.append(name)
+    report.check("spare ties", not far, f"{len(far)} spare inputs farther than {reach} um from their tie"
+                 + (f", first {far[0]}" if far else ""))
+    report.check("spare pins", not loose, f"{len(loose)} spare cells with an input off a tie or a flop off the clock"
+                 + (f", first {loose[0]}" if loose else ""))
+
+    if level == "scw_top":
+        router = [c for n, c in design.components.items() if re.match(settings["router_regexp"], n)]
+        router_x = sum(c[2] for c in router) / len(router)
+        router_y = sum(c[3] for c in router) / len(router)
+        reach = float(settings["spare_router_reach"])
+        near = [n for n, c in spares.items() if abs(c[2] - router_x) + abs(c[3] - router_y) <= reach]
+        flops = [n for n in near if spares[n][0].startswith("SDF")]
+        report.check("spares beside the router", len(near) >= 60 and len(flops) >= 8,
+                     f"{len(near)} spare cells, {len(flops)} of them flops, within {reach} um of the router's centre")
 
 
 def main():
@@ -385,6 +422,8 @@ def main():
     else:
         macro_masters = check_top(design, settings, sizes, report)
 
+    check_spares(design, settings, args.level, report)
+
     # keep-outs around every macro
     halo = float(settings["macro_halo"])
     keepouts = []
@@ -418,7 +457,7 @@ def main():
     else:
         sources = [(("u_slice0", f"west_scan_ret_out[{i}]"), ("PIN", f"scan_out[{i}]")) for i in range(4)]
         sources += [(("PIN", "scan_in[4]"), ("PIN", "scan_out[4]"))]
-    lengths = trace_chains(design, sources, report)
+    lengths = trace_chains(design, sources, report, settings["spare_prefix"])
     core = [v for k, v in lengths.items() if k[1] != "scan_in[4]"]
     if core:
         spread = max(core) / max(min(core), 1)

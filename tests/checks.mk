@@ -89,9 +89,8 @@ $(CHECKS_DIR)/cells.f: $(LOW_VT_MODELS)
 # scan shift
 # Every chain is shifted with scan_en and scan_mode held at 1. The top runs with four copies of the
 # slice's netlist of the same stage, and each run sums its chains against the scan flops of its netlists.
-SCAN_FLOP := ^\s*SDFHx[0-9]+_ASAP7_75t_(R|L|SL)\s
 SCAN_SOURCES := rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_64x64.sv tests/scan_shift/scan_chain_check.sv
-scan_flops = $$(grep -cE '$(SCAN_FLOP)' $(1))
+scan_flops = $$($(PYTHON) tests/scan_shift/count_flops.py $(1))
 
 # run folder, testbench, netlists, scan flops
 define shift_chains
@@ -131,7 +130,7 @@ scan-shift-broken: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
 	        --out $(SCAN_DIR)/broken_$$mode/scw_slice.v || exit 1; \
 	    printf '%s\n' -f $(CHECKS_DIR)/cells.f $(SCAN_SOURCES) $(SCAN_DIR)/broken_$$mode/scw_slice.v \
 	        tests/scan_shift/scan_shift_slice_tb.sv > $(SCAN_DIR)/broken_$$mode/files.f; \
-	    flops=$$(grep -cE '$(SCAN_FLOP)' $(SCAN_DIR)/broken_$$mode/scw_slice.v); \
+	    flops=$$($(PYTHON) tests/scan_shift/count_flops.py $(SCAN_DIR)/broken_$$mode/scw_slice.v); \
 	    if ( $(call simulate,scan_shift_slice_tb,$(SCAN_DIR)/broken_$$mode/files.f,$(SIM_NETLIST) +scan_flops=$$flops,$(SCAN_DIR)/broken_$$mode/shift.log) ) > /dev/null; then \
 	        echo "broken chain ($$mode) was not found"; exit 1; \
 	    fi; \
