@@ -69,10 +69,11 @@ build/eco%/scw_top/6_final.gds: build/eco%/scw_top/6_final.def build/scw_slice/6
 signoff-revision: build/$(REVISION)/scw_top/6_final.def build/$(REVISION)/scw_top/6_final.gds build/$(REVISION)/scw_top/synth.v build/$(REVISION)/src/applied
 	$(SIGNOFF) run signoff/scw_top_$(REVISION).toml --out build/signoff/scw_top_$(REVISION)
 
-# pictures of the revisions' new cells for their run records
+# pictures of the spares that each revision used, for their run records
 runs/images/%_cells.png: build/%/scw_top/6_final.def flow/picture.tcl
 	mkdir -p $(@D)
-	env LEVEL=scw_top STAGE=6_final BUILD_DIR=build/$*/scw_top IMAGE=build/$*/scw_top/6_final.png ZOOM_PREFIX=$*_ ZOOM_IMAGE=$@ \
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=build/$*/scw_top IMAGE=build/$*/scw_top/6_final.png \
+	    MARK_FILE=build/$*/scw_top/spares_used.txt ZOOM_IMAGE=$@ \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > build/$*/scw_top/picture.log 2>&1 < /dev/null || { tail -20 build/$*/scw_top/picture.log; exit 1; }
 	grep '^picture:' build/$*/scw_top/picture.log

@@ -1,10 +1,10 @@
-# edits of a routed database for the revisions
-# New cells and nets take the revision's prefix, and a gate's output net adds _y to its name,
-# because a netlist reader takes a cell and a net of one name for a clash. Every net whose pins change is kept in a list,
-# and only those nets lose their wires before the incremental route.
+# metal-only edits of a routed database for the revisions
+# Every gate of a revision is a spare of the base, wired where it stands. New nets take the
+# revision's prefix, and a gate's output net adds _y to its name. Every net whose pins change is
+# kept in a list, and only those nets lose their wires before the incremental route.
 set eco_prefix $::env(ECO)
 set start_db $::env(START_DB)
-set ::eco_new_insts {}
+set ::eco_gates {}
 set ::eco_touched_nets {}
 set ::eco_scan_previous ""
 set ::eco_used_spares {}
@@ -60,50 +60,108 @@ proc driver_of {net} {
 }
 
 # start of an edit round
+# The base's fill stays, because a revision changes metal only. Hold is timed on the start's
+# extracted wires first, so that the revision is held to the base's own hold where that is under
+# the margin.
 proc eco_start {} {
   set_routing_layers -signal $::top_signal_layers -clock $::clock_layers_top
   set_global_routing_layer_adjustment $::top_signal_layers $::route_adjustment
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
-  remove_fillers
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  read_layout_constraints constraints/scw_top.func.sdc 1
+  with_scan_enable_free {
+    set ::base_hold [worst_slack -min]
+  }
+  puts "$::eco_prefix: start hold [format %.1f $::base_hold] ps with scan_en free"
   global_route -start_incremental
 }
 
-# the room held for the revision's flops, freed for them
-proc flop_room {block} {
-  lassign $::flop_room width height
-  set dbu [$block getDbUnitsPerMicron]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box getDX] == int($width * $dbu) && [$box getDY] == int($height * $dbu)} {
-      set room [list [$box xMin] [$box yMin]]
-      odb::dbBlockage_destroy $blockage
-      return $room
-    }
+# spares by function
+# A function is the cell name without drive and flavor. Buffers and delay cells serve each other.
+proc function_of {master_name} {
+  if {![regexp {^([A-Z]+[0-9]*?)(x|xp)[0-9]} $master_name -> function]} {
+    error "$::eco_prefix: no function in the cell name $master_name"
   }
-  error "$::eco_prefix: no room of $width x $height um left for flops"
+  return [expr {[regexp {^(BUF|HB[0-9])$} $function] ? "BUF" : $function}]
 }
 
-# spare gates beside the router, in name order
-proc take_spares {block master_name count} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match "${::spare_prefix}*" [$inst getName]] && [[$inst getMaster] getName] eq $master_name
-        && ![info exists ::eco_spare_used([$inst getName])]} {
-      lappend found [$inst getName]
+proc is_spare {inst} {
+  return [expr {[string match "${::spare_prefix}*" [$inst getName]] && ![string match "${::spare_prefix}tie*" [$inst getName]]}]
+}
+
+# a spare is free while every input is on a spare tie and its output drives nothing
+proc is_free {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] && ![$term isOutputSignal] || [[$term getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL"
+        || [$term isInputSignal] && ($net eq "NULL" || ![string match "${::spare_prefix}tie_net*" [$net getName]])} {
+      return 0
     }
   }
-  set found [lsort -dictionary $found]
-  if {[llength $found] < $count} {
-    error "$::eco_prefix: [llength $found] spare $master_name left, $count needed"
+  return 1
+}
+
+proc free_spares {function} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst] && [function_of [[$inst getMaster] getName]] eq $function && [is_free $inst]} {
+      lappend found $inst
+    }
   }
-  set taken {}
-  foreach name [lrange $found 0 [expr {$count - 1}]] {
-    set ::eco_spare_used($name) 1
-    lappend taken [$block findInst $name]
+  return $found
+}
+
+proc flavor_of {master_name} {
+  regexp {_(R|L|SL)$} $master_name -> flavor
+  return $flavor
+}
+
+proc distance_um {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {double(abs($inst_x - $x) + abs($inst_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# A spare of another flavor than the one asked for counts as farther by a fixed penalty, so that
+# a gate on a late net takes a fast spare from the group beside it.
+proc nearest_spare {function flavor x y} {
+  set best ""
+  set best_cost 1e18
+  set best_distance 0
+  foreach inst [free_spares $function] {
+    set distance [distance_um $inst $x $y]
+    set cost [expr {$distance + ([flavor_of [[$inst getMaster] getName]] eq $flavor ? 0 : $::spare_flavor_penalty)}]
+    if {$cost < $best_cost || $cost == $best_cost && [$inst getName] < [$best getName]} {
+      set best $inst
+      set best_cost $cost
+      set best_distance $distance
+    }
   }
-  return $taken
+  if {$best eq ""} {
+    error "$::eco_prefix: no free spare of function $function"
+  }
+  if {$best_distance > $::spare_reach} {
+    error "$::eco_prefix: the nearest free spare of function $function, [$best getName], is [format %.1f $best_distance] um away, beyond the reach of $::spare_reach um"
+  }
+  return [list $best $best_distance]
+}
+
+# a spare's pins taken off its tie and its floating output
+proc claim_spare {inst} {
+  lappend ::eco_used_spares $inst
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isInputSignal] && [string match "${::spare_prefix}tie_net*" [$net getName]]} {
+      $net setDoNotTouch 0
+      $term disconnect
+      touch_net $net
+    }
+  }
 }
 
 proc connect_inputs {inst pins} {
@@ -123,17 +181,10 @@ proc connect_inputs {inst pins} {
 }
 
 # a gate wired to the given input nets, driving a new net of its name
+# The gate is only noted here, and takes a spare of its function when every gate is known.
 proc eco_gate {master_name name pins {output Y}} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "$::eco_prefix: no cell $master_name"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  lappend ::eco_new_insts $inst
-  connect_inputs $inst $pins
   set out [eco_net ${name}_y]
-  [$inst findITerm $output] connect $out
+  lappend ::eco_gates [list $master_name $name $pins $output $out]
   return $out
 }
 
@@ -147,22 +198,8 @@ proc find_net {name} {
 
 # a gate that drives an existing net
 proc eco_gate_to {master_name name pins out} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  lappend ::eco_new_insts $inst
-  connect_inputs $inst $pins
-  [$inst findITerm Y] connect $out
   touch_net $out
-  return $out
-}
-
-# a spare gate put to use where it stands
-proc use_spare {inst name pins} {
-  $inst setDoNotTouch 0
-  connect_inputs $inst $pins
-  set out [eco_net ${name}_y]
-  [$inst findITerm Y] connect $out
-  lappend ::eco_used_spares $inst
+  lappend ::eco_gates [list $master_name $name $pins Y $out]
   return $out
 }
 
@@ -177,19 +214,65 @@ proc cut_driver {net name} {
 }
 
 # scan
-# The new flops join a top chain after the core-domain flop nearest the room whose successor is on
-# the same clock leaf, and take that leaf and scan enable, so that the chain keeps its order by leaf. The chains invert at every flop, and an even number of new flops
-# keeps each chain's polarity.
-proc scan_anchor {block room} {
-  lassign $room x y
+# A revision's flops are spare flops of one ungated leaf of their clock. They join a top chain after the core-domain
+# flop of that leaf nearest them whose successor is on the same leaf, and take its scan enable, so
+# that the chain keeps its order by leaf. The chains invert at every flop, and an even number of
+# new flops keeps each chain's polarity.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc spare_flops {count clock x y} {
+  set leaves [dict create]
+  foreach inst [free_spares SDFH] {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne "NULL" && [clock_port $leaf] eq $clock} {
+      dict lappend leaves [$leaf getName] $inst
+    }
+  }
   set best ""
   set best_distance 1e18
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+  dict for {leaf flops} $leaves {
+    if {[llength $flops] < $count} {
       continue
     }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_core_clk$} [$clock getName]]} {
+    set flops [lsort -real -index 1 [lmap inst $flops {list $inst [distance_um $inst $x $y]}]]
+    set distance [lindex $flops [expr {$count - 1}] 1]
+    if {$distance < $best_distance} {
+      set best [lmap item [lrange $flops 0 [expr {$count - 1}]] {lindex $item 0}]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "$::eco_prefix: no ungated leaf of $clock holds $count free spare flops"
+  }
+  puts "$::eco_prefix: spare flops [join [lmap inst $best {$inst getName}]] on [[[[lindex $best 0] findITerm CLK] getNet] getName], the farthest [format %.1f $best_distance] um away"
+  return $best
+}
+
+proc scan_anchor {block flops} {
+  set leaf [[[lindex $flops 0] findITerm CLK] getNet]
+  lassign [[lindex $flops 0] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach term [$leaf getITerms] {
+    set inst [$term getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set out [[$inst findITerm QN] getNet]
@@ -199,39 +282,34 @@ proc scan_anchor {block room} {
         set successor $iterm
       }
     }
-    if {$successor eq "" || [[[$successor getInst] findITerm CLK] getNet] ne $clock} {
+    if {$successor eq "" || [[[$successor getInst] findITerm CLK] getNet] ne $leaf} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$distance < $best_distance} {
-      set best [list $out $successor $clock [[$inst findITerm SE] getNet] [$inst getName]]
+      set best [list $out $successor $leaf [[$inst findITerm SE] getNet] [$inst getName]]
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "$::eco_prefix: no core-domain scan flop with a successor"
+    error "$::eco_prefix: no scan flop on [$leaf getName] with a successor on that leaf"
   }
   set ::eco_scan_previous [lindex $best 0]
-  puts "$::eco_prefix: new flops join the chain after [lindex $best 4] on [[lindex $best 2] getName]"
+  puts "$::eco_prefix: new flops join the chain after [lindex $best 4] on [$leaf getName]"
   return $best
 }
 
-# a scan flop in the room; gives its output net and its data input net
-proc eco_flop {name room index scan} {
-  set block [ord::get_db_block]
-  lassign $room x y
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
-  lappend ::eco_new_insts $inst
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  $inst setLocation $x [expr {$y + $index * $row_height}]
-  $inst setPlacementStatus PLACED
-  connect_inputs $inst [list CLK [lindex $scan 2] SE [lindex $scan 3] SI $::eco_scan_previous]
+# a spare flop put to use; gives its output net and its data input net
+proc eco_flop {name inst scan} {
+  claim_spare $inst
+  connect_inputs $inst [list SE [lindex $scan 3] SI $::eco_scan_previous]
   set out [eco_net "${name}_qn"]
   [$inst findITerm QN] connect $out
   set data [eco_net "${name}_d"]
   [$inst findITerm D] connect $data
   set ::eco_scan_previous $out
+  puts "$::eco_prefix: [$inst getName] holds $name"
   return [list $out $data]
 }
 
@@ -242,58 +320,61 @@ proc close_scan {scan} {
   $successor connect $::eco_scan_previous
 }
 
-# placement of the new gates beside the pins they join, legalised with every other cell locked
-# A gate whose neighbours are all new waits for a later pass, when they have places.
-proc unplaced {inst} {
-  return [expr {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"}]
+# spares for the noted gates
+# A gate takes the nearest free spare of its function to the pins of the nets that it reads (their
+# drivers alone where a net is wide) and the loads of the net that it drives. Gates whose neighbours are all still unplaced wait for a
+# later pass.
+proc placed_at {inst} {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    return {}
+  }
+  return [list [$inst getLocation]]
 }
 
-proc place_new {block} {
-  set waiting [lmap inst $::eco_new_insts { expr {[unplaced $inst] ? $inst : [continue]} }]
+proc net_points {net role} {
+  set points {}
+  set whole [expr {$role eq "read" && [llength [$net getITerms]] <= 30}]
+  foreach term [$net getITerms] {
+    if {$whole || $role eq "read" && [$term isOutputSignal] || $role eq "drive" && [$term isInputSignal]} {
+      lappend points {*}[placed_at [$term getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$whole || $role eq "read" && [$bterm getIoType] eq "INPUT" || $role eq "drive" && [$bterm getIoType] eq "OUTPUT"} {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+
+proc map_to_spares {} {
+  set waiting $::eco_gates
   while {[llength $waiting]} {
     set still {}
-    foreach inst $waiting {
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 30} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {$other_inst eq $inst || [unplaced $other_inst]} {
-            continue
-          }
-          lassign [$other_inst getLocation] other_x other_y
-          incr sum_x $other_x
-          incr sum_y $other_y
-          incr count
-        }
+    foreach gate $waiting {
+      lassign $gate master_name name pins output out
+      set points {}
+      foreach net [dict values $pins] {
+        lappend points {*}[net_points $net read]
       }
-      if {$count == 0} {
-        lappend still $inst
+      lappend points {*}[net_points $out drive]
+      if {![llength $points]} {
+        lappend still $gate
         continue
       }
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus PLACED
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      lassign [nearest_spare [function_of $master_name] [flavor_of $master_name] $x $y] spare distance
+      claim_spare $spare
+      connect_inputs $spare $pins
+      [$spare findITerm $output] connect $out
+      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) is $name, [format %.1f $distance] um from its pins"
     }
     if {[llength $still] == [llength $waiting]} {
-      error "$::eco_prefix: [join [lmap inst $still {$inst getName}]] have no placed neighbour"
+      error "$::eco_prefix: [join [lmap gate $still {lindex $gate 1}]] have no placed neighbour"
     }
     set waiting $still
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::eco_new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
   }
 }
 
@@ -304,62 +385,71 @@ proc eco_report {label} {
   }
 }
 
-# hold on extracted wires, as the base's routed repair keeps it
-# The edits and the incremental route move the wires and the port budgets' reference register,
-# so an end that the base left a few ps above the hold margin can fall under it. The revision is
-# timed at both corners on its extracted wires with scan_en free, and where hold falls under the
-# base's routed margin, delay buffers go in at the failing ends. Every cell that was placed before
-# stays locked, so that only the new buffers are legalised, and the router mends the nets that
-# the repair split.
+# hold on extracted wires
+# The revision is timed at both corners on its extracted wires with scan_en free. Where hold falls
+# under the base's routed margin, or under the start's own hold if that is lower, repair places its
+# buffers, and each buffer then gives its pins to the nearest free spare buffer or delay cell and is
+# removed, so that no cell is added.
 proc eco_hold {block} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   read_layout_constraints constraints/scw_top.func.sdc 1
   eco_report "routed"
+  set target [expr {min($::hold_margin, $::base_hold)}]
   with_scan_enable_free {
     eco_report "routed, scan_en free,"
-    if {[worst_slack -min] >= $::hold_margin} {
-      puts "$::eco_prefix: hold holds the margin of $::hold_margin ps, no repair"
+    if {[worst_slack -min] >= $target} {
+      puts "$::eco_prefix: hold holds [format %.1f $target] ps, no repair"
       return
     }
     set before [dict create]
-    set locked {}
     foreach inst [$block getInsts] {
       dict set before [$inst getName] 1
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
     }
     global_route -start_incremental
-    repair_hold $::hold_margin
+    repair_timing -hold -hold_margin $target
     set added {}
     foreach inst [$block getInsts] {
       if {![dict exists $before [$inst getName]]} {
         lappend added $inst
-        lappend ::eco_new_insts $inst
       }
     }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+    foreach inst $added {
+      lassign [$inst getLocation] x y
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      lassign [nearest_spare BUF [flavor_of [[$inst getMaster] getName]] $x $y] spare distance
+      odb::dbInst_destroy $inst
+      claim_spare $spare
+      connect_inputs $spare [list A $input]
+      [$spare findITerm Y] connect $output
+      touch_net $output
+      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) is a hold buffer, [format %.1f $distance] um from repair's place"
     }
-    check_placement -verbose
+    foreach net $::eco_touched_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     global_route -end_incremental
     global_connect
-    puts "$::eco_prefix: [llength $added] hold buffers: [join [lmap inst $added {$inst getName}]]"
+    puts "$::eco_prefix: [llength $added] hold buffers on spares"
     detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
     read_layout_constraints constraints/scw_top.func.sdc 1
     eco_report "routed after hold repair, scan_en free,"
+    if {[worst_slack -min] < 0} {
+      error "$::eco_prefix: hold still fails by [format %.1f [worst_slack -min]] ps after the spares' repair"
+    }
   }
 }
 
-# end of an edit round: place, route what changed, fill, and write the revision's database
+# end of an edit round: spares for the gates, route what changed, and write the revision's database
 proc eco_finish {} {
   set block [ord::get_db_block]
   set build_dir $::build_dir
-  puts "$::eco_prefix: [llength $::eco_new_insts] new cells, [llength [lsort -unique $::eco_used_spares]] spares used, [llength $::eco_touched_nets] nets touched"
-  place_new $block
+  map_to_spares
+  puts "$::eco_prefix: [llength [lsort -unique $::eco_used_spares]] spares used, [llength $::eco_touched_nets] nets touched"
   foreach net $::eco_touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -372,8 +462,6 @@ proc eco_finish {} {
   eco_hold $block
   detailed_route -check_only
 
-  filler_placement $::fill_cells
-  global_connect
   check_placement -verbose
   write_db $build_dir/6_final.odb
   write_def $build_dir/6_final.def
@@ -386,6 +474,12 @@ proc eco_finish {} {
   }
   read_layout_constraints constraints/scw_top.func.sdc 1
   eco_report "final"
+  set used [lmap inst [lsort -unique $::eco_used_spares] {$inst getName}]
+  puts "$::eco_prefix: spares used: [join $used]"
+  set used_file [open $build_dir/spares_used.txt w]
+  puts $used_file [join $used "\n"]
+  close $used_file
+  puts "$::eco_prefix: nets rerouted: [llength $::eco_touched_nets]"
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
 }

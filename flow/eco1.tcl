@@ -28,10 +28,23 @@ set reset_root [[[$block findInst u_core_reset_sync.u_select] findITerm Y] getNe
 
 eco_start
 
-# room and spares
-set room [flop_room $block]
+# turn flops
+# The four turns are spare flops of one clock leaf beside the router.
+set router_x 0
+set router_y 0
+set router_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_router.*} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    incr router_x $x
+    incr router_y $y
+    incr router_cells
+  }
+}
+set turn_flops [spare_flops 4 core_clk [expr {$router_x / $router_cells}] [expr {$router_y / $router_cells}]]
+lassign [[lindex $turn_flops 0] getLocation] flops_x flops_y
 
-# reset from the buffer of its tree nearest the room
+# reset from the buffer of its tree nearest the flops
 # Four more loads on the synchronizer's own output slowed every reset path, one of them to an AXI
 # output by 15 ps, so the turns take the reset where the tree passes the router.
 set reset_n $reset_root
@@ -48,7 +61,7 @@ while {[llength $pending]} {
     set out [[$inst findITerm Y] getNet]
     set out_inverted [expr {$inverted ^ [string match INV* $master]}]
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [lindex $room 0]) + abs($y - [lindex $room 1])}]
+    set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
     if {!$out_inverted && $distance < $reset_distance} {
       set reset_n $out
       set reset_distance $distance
@@ -56,23 +69,19 @@ while {[llength $pending]} {
     lappend pending $out $out_inverted
   }
 }
-puts "eco1: the turns take the reset from [$reset_n getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the room"
-set spare_xnor2 [take_spares $block XNOR2x1_ASAP7_75t_R 4]
-set spare_nor2 [take_spares $block NOR2x1_ASAP7_75t_R 1]
+puts "eco1: the turns take the reset from [$reset_n getName], [format %.1f [expr {$reset_distance / double($dbu)}]] um from the flops"
 
 # the old sends, now one step before the patch
 set send0_old [cut_driver $send0 eco1_send0_n_old]
 set send1_old [cut_driver $send1 [expr {$send1_polarity ? "eco1_send1_old" : "eco1_send1_n_old"}]]
 
 # port 1's turn at its head's slice
-# The turn registers take the names that synthesis gives the revision's RTL, with the brackets
-# escaped as in every other register of the database.
 # The send nets are the latest of the router, so the turn and the slice compare are formed
 # beside them and join them in the last gate. Port 1's valid goes in with each turn flop,
 # ahead of the slice bits.
-set scan [scan_anchor $block $room]
+set scan [scan_anchor $block $turn_flops]
 for {set j 0} {$j < 4} {incr j} {
-  set turn($j) [eco_flop "u_router.port1_turn\\\[$j\\\]\$_DFFE_PP_" $room $j $scan]
+  set turn($j) [eco_flop "u_router.port1_turn\[$j\]" [lindex $turn_flops $j] $scan]
   set not_ready($j) [eco_gate OR2x2_ASAP7_75t_R eco1_turn_ready_n$j [list A $valid1 B [lindex $turn($j) 0]]]
 }
 close_scan $scan
@@ -103,13 +112,13 @@ if {$send1_polarity == 0} {
 
 # turns
 # A tie is port 0 able to send with port 1's head on the same slice; it toggles that slice's turn.
-set both_valid [use_spare [lindex $spare_nor2 0] eco1_both_valid [list A $send0_old B $valid1]]
+set both_valid [eco_gate NOR2x1_ASAP7_75t_SL eco1_both_valid [list A $send0_old B $valid1]]
 set tie [eco_gate AND3x1_ASAP7_75t_R eco1_tie [list A $both_valid B $same_low C $same_high]]
 for {set j 0} {$j < 4} {incr j} {
   set low [expr {$j & 1}]
   set high [expr {($j >> 1) & 1}]
   set tie_here [eco_gate AND3x1_ASAP7_75t_R eco1_tie$j [list A $tie B $slice_bit(1,low,$low) C $slice_bit(1,high,$high)]]
-  set toggled [use_spare [lindex $spare_xnor2 $j] eco1_toggle$j [list A [lindex $turn($j) 0] B $tie_here]]
+  set toggled [eco_gate XNOR2x2_ASAP7_75t_SL eco1_toggle$j [list A [lindex $turn($j) 0] B $tie_here]]
   eco_gate_to AND2x2_ASAP7_75t_R eco1_turn_next$j [list A $reset_n B $toggled] [lindex $turn($j) 1]
 }
 

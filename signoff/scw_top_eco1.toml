@@ -86,10 +86,13 @@ reason = "the state register only ever holds the five encoded states, so the def
 
 [frozen]
 start = "build/scw_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_router.port1_turn[0]$_DFFE_PP_", "u_router.port1_turn[1]$_DFFE_PP_", "u_router.port1_turn[2]$_DFFE_PP_", "u_router.port1_turn[3]$_DFFE_PP_"]
-reason = "the revision is a patch on the routed database of the base, which keeps every port, pin, placed cell and the clock tree. The four turn flops of the round-robin are new sinks of the clock leaf beside the router, in the room the base held for them, and join the scan chain after a flop of that leaf"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the revision is a metal-only change on the routed database of the base: every gate it needs is a spare cell that the base placed, so every cell, fill and tap keeps its place, and the clock tree keeps its cells and sinks. The four turn flops are spare flops of the clock leaf beside the router, already sinks of the tree, and join the scan chain by metal after a flop of that leaf"
 
 [[goal]]
-figure = "cells_moved"         # at most 2% of the start's 29,189 placed cells, fill and taps aside
-max = 583
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

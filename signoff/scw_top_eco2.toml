@@ -86,9 +86,13 @@ reason = "the state register only ever holds the five encoded states, so the def
 
 [frozen]
 start = "build/eco1/scw_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the revision is a patch on the routed database of ECO 1, which keeps every port, pin, placed cell and the clock tree"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the revision is a metal-only change on the routed database of ECO 1: every gate it needs is a spare cell that the base placed, so every cell, fill and tap keeps its place, and the clock tree keeps its cells and sinks."
 
 [[goal]]
-figure = "cells_moved"         # at most 2% of the start's 29,217 placed cells, fill and taps aside
-max = 584
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
