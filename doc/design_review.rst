@@ -7,9 +7,12 @@ power plans, and the design's own hazards. Nothing was simulated or placed for
 the review. A second review of the revised plan added cases 11 to 13. Cases 14
 to 17 come from the review of the revisions and of the slice reset registers
 with their asynchronous clear. Cases 18 to 22 come from the review of the
-revised clocking and slice port budgets for release 1.1. Every case but case 14
+revised clocking and slice port budgets for release 1.1, and cases 23 to 34
+from the review of the spare cells and the metal-only revisions for release
+1.2, which read the first layout with spares as well as the plan. Of cases 1 to 22, every case but case 14
 held against the plan as it then stood, and case 14 is kept with the reason why it does not hold for the
-design as built. Each fix is part of the design specification and the
+design as built. Of cases 23 to 34, cases 25 and 29 held, and the others found faults in the first
+spare plan or its scripts, which are mended. Each fix is part of the design specification and the
 interface specification, and each case names the testbench run, model or
 check that covers it.
 
@@ -277,6 +280,126 @@ check that covers it.
        and FF, the scan outputs keep their promise in shift mode, and
        ``scan_out[4]`` has its own row
      - sign-off's port budget and slack checks in both modes
+
+   * - 23
+     - a revision gate whose function no free spare holds. ASAP7 has no MUX2,
+       the first mix held no OAI21, AOI21, OA21, OR3 or NOR3, and AO31 and
+       OA31 stood only in the router groups, one of each a group. The nearest
+       spare of a function had no reach limit, so a gate on a send could take
+       an RVT spare of a grid group
+     - medium
+     - the grid groups hold AOI21, OAI21 and OR3 as well, the router groups
+       two AO31 and two OA31 each, and the plan says that a multiplexer is
+       written as AO22 and INV. A spare of another flavor than the gate's
+       counts 20 um farther, and the revision stage stops on a gate whose
+       nearest spare is more than 40 um away
+     - the revision stage's log, which gives every gate's spare and distance,
+       and its reach check
+   * - 24
+     - ECO 1's four turn flops must share one clock leaf, and the tree
+       builder, not the group, decided the leaf. In the first layout with
+       spares each router group's four flops fell on two leaves, ECO 1 found
+       four on one leaf only because one leaf held two of each group, and no
+       reserve of four was left on a leaf. The router groups held no delay
+       cell, and the stage did not fail when hold stayed under its target
+     - high
+     - spare flops get their clock after the tree is built, each group's on
+       the leaf of the chain flop nearest it on an ungated branch, so each
+       router group holds four flops on one leaf. Each router group holds two
+       HB1. The stage fails when hold is negative after the spares' repair
+     - the clock tree stage's log of each group's leaf, ECO 1's log, and
+       sign-off's hold of each revision
+   * - 25
+     - a spare that shares its tie with others is used. The revision takes
+       every input of that spare off the tie net and routes the whole tie net
+       again. The others keep their tie, and a tie left with no load stays
+     - low, holds
+     - the plan says so
+     - sign-off's frozen check with ``base_layers``, ``cells_added`` and
+       ``cells_moved`` at 0, and DRC and LVS of each revision
+   * - 26
+     - the scan shift check counted every scan flop of the netlists, spare
+       flops included, so it expected 12 flops more than the slice's chains
+       hold and 72 more at the top, and the broken chains of its failing case
+       failed on the count alone
+     - high
+     - the count takes only the scan flops whose scan input is not on a spare
+       tie, which keeps used spare flops and leaves out unused ones
+       (``tests/scan_shift/count_flops.py``)
+     - ``make scan-shift``, ``make scan-shift-top REVISION=eco1`` and
+       ``REVISION=eco2``, and ``make scan-shift-broken``
+   * - 27
+     - the plan asked for spare flops in even numbers on a chain because
+       every flop inverts, while the scan shift check takes the parity from
+       the measured length, so a one-flop change would have spent a second
+       flop for nothing
+     - low
+     - the even rule is dropped. A used flop joins a chain after a flop of
+       its own leaf, and the chain grows by one flop
+     - ``make scan-shift-top REVISION=eco1``
+   * - 28
+     - in the slice two spare flops between the macro columns had a leaf of
+       their own, with no scan flop to follow, so they could never be used
+     - medium
+     - as case 24: a spare flop takes the leaf of the nearest chain flop, so
+       every spare flop's leaf holds a chain flop
+     - the clock tree stage's log of each group's leaf
+   * - 29
+     - unused spare flops with a tied ``D`` and no load have no register in
+       the synthesized netlist or the RTL, and a used one keeps its spare name
+       for a register of the revision's RTL
+     - low, holds
+     - the plan says so. The checks take the unused ones as unmatched
+       registers without load, and a used one as a renamed register
+     - ``equiv`` and ``rtl`` of all four configurations in the record run
+   * - 30
+     - ECO 2 runs on ECO 1's database in a session of its own, whose list of
+       used spares began empty, so every spare that ECO 1 wired counted as free
+       again. Port 1's cone gates of ECO 2 stand beside the router, and a
+       spare taken twice would leave an ECO 1 net without a driver
+     - high
+     - a spare is free while every input is on a spare tie and its output is
+       open, as read from the layout
+     - ECO 2's log of spares used, and ``equiv`` and ``rtl`` of
+       ``scw_top_eco2``
+   * - 31
+     - the spares' cost against release 1.1: cells, leakage and the clock
+       power of unused spare flops, which the allowance for the spares'
+       leakage does not cover
+     - low
+     - the run record gives the spares' cells and leakage, and the power
+       figures of both levels against release 1.1's
+     - ``make cell-breakdown``, ``make check-targets-all`` and sign-off's
+       power figures in the record run
+   * - 32
+     - every spare flop of the top was on ``core_clk``, those beside the
+       AHB slave's ``fabric_clk`` flops included, and the revision stage took
+       spare flops without checking their clock
+     - medium
+     - one group stands at the AHB slave, and its flop takes the leaf of the
+       nearest chain flop, which is on ``fabric_clk``. A revision names the
+       clock of its flops and takes spare flops only from an ungated leaf of
+       that clock
+     - the clock tree stage's log, ECO 1's log, and sign-off's crossing check
+       of each revision
+   * - 33
+     - the top kept 80 ps of routed setup and an 85 ps floor in its power
+       stage because the revisions' new cells had cost up to 75 ps on the send
+       paths. With spares that figure no longer follows from anything, and the
+       port groups held their NAND3 and AND3, on the skid buffers' valid, in
+       RVT only
+     - low
+     - the margin is derived again from the metal-only revisions' measured
+       cost (Timing budget), and the port groups hold NAND3 and AND3 in SLVT
+     - the revisions' stage logs and sign-off's setup of each revision
+   * - 34
+     - a revision that needs a new top port, a slice pin or a change inside
+       the slice cannot be metal-only at the top, and the plan did not say so
+     - low
+     - the plan says that such a revision needs a new base, and that a slice
+       change is signed off as a new slice layout and view for all four
+       placements
+     - sign-off's frozen check with ``ports``, ``pins`` and ``pin_order``
 
 The review also recomputed, and found sound, the macro area of 6,458 um2 per
 slice, the 840 x 168 um strip with 8 um channels, about 1,410 pins per slice
