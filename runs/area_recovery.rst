@@ -153,6 +153,67 @@ base. So little slack is left to give at the top that the stage swapped only 695
 
 Sign-off's power figures, at TT on the workload, are in the release record (runs/release.rst).
 
+The layout tool's own recovery, ``repair_timing -recover_power 100 -setup_margin 10``, was run on a
+copy of release 1.1's routed slice, built from commit ``1ed0c7b`` and read with its constraints and
+extracted wires as the stage reads them, and it does not serve on a routed database. It kept the
+10 ps floor, but gave 3,877 of the 5,838 cells it changed another drive strength with another
+outline or other pins and moved 30 cells, after which the layout tool's wiring check found 53,660
+faults and the slice would have to be routed again. With ``-sequence vt_swap`` it moved nothing and
+the wiring check stayed clean, yet 386 of its 3,832 swaps still went to another drive of the same
+width with other pin shapes (``NAND2x1`` to ``NAND2xp67``, ``INVx1`` to ``INVxp33``), which the
+stage refuses, and it left 9.0% of room to the slew limit where the stage keeps 15%.
+``-match_cell_footprint`` changed nothing, because the ASAP7 Liberty files give no cell footprints,
+and ``-skip_size_down`` stopped every swap. The tool's figures below are timed on the wires as they
+were routed before its changes, the slice was not routed again after them, and the top was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed slice of ``1ed0c7b``, flow extraction, 4 threads
+     - the stage
+     - ``repair_timing -recover_power 100 -setup_margin 10``
+     - the same with ``-sequence vt_swap``
+   * - cells changed
+     - 5,758
+     - 5,838
+     - 3,832
+   * - of them to another drive strength
+     - 0
+     - 3,877
+     - 386
+   * - cells moved
+     - 0
+     - 30
+     - 0
+   * - faults of the wiring check after
+     - 0
+     - 53,660
+     - 0
+   * - setup at SS after (ps), +17.35 before
+     - +9.99
+     - +10.34
+     - +10.80
+   * - hold at SS and FF after (ps), +4.84 and +5.18 before
+     - +4.84, +5.18
+     - +4.84, +5.18
+     - +4.82, +5.18
+   * - least room to the slew limit after, 30.4% before
+     - 15.0%
+     - 4.8%
+     - 9.0%
+   * - leakage at SS after (uW), standard cells, 326.5 before
+     - 156.3
+     - 192.9
+     - 175.1
+   * - leakage at SS after (uW), with the SRAMs, 971.0 before
+     - 800.9
+     - 837.5
+     - 819.6
+   * - wall time of the whole session (s)
+     - 39.3
+     - 10.0
+     - 9.0
+
 Cell breakdown
 --------------
 
