@@ -28,6 +28,7 @@ def main():
     args = parser.parse_args()
 
     failures = 0
+    worst = {}
     print(f"{'mode':6} {'corner':6} {'flat WNS':>9} {'TNS':>9} {'hold':>8}   {'abstract WNS':>12} {'TNS':>9} {'hold':>8}"
           f"   {'flat - abstract':>17}")
     for mode in MODES:
@@ -49,12 +50,18 @@ def main():
                 line += (f"   {abstract['setup_wns_ps']:12.1f} {abstract['setup_tns_ps']:9.1f} {abstract['hold_wns_ps']:8.1f}"
                          f"   {flat['setup_wns_ps'] - abstract['setup_wns_ps']:+8.1f} {flat['hold_wns_ps'] - abstract['hold_wns_ps']:+8.1f}")
             print(line)
+            for figure in ("setup_wns_ps", "hold_wns_ps"):
+                if figure not in worst or flat[figure] < worst[figure][0]:
+                    worst[figure] = (flat[figure], f"{mode} {corner}")
             for label in ("worst_setup", "worst_hold"):
                 if label in flat:
                     print(f"    {label.replace('_', ' ')}: {flat[label]}")
             if flat["setup_wns_ps"] < 0 or flat["hold_wns_ps"] < 0:
                 print(f"FAIL flat {mode} {corner}: negative slack")
                 failures += 1
+    for figure, label in (("setup_wns_ps", "setup"), ("hold_wns_ps", "hold")):
+        if figure in worst:
+            print(f"worst flat {label}: {worst[figure][0]:.1f} ps, {worst[figure][1]}")
     print(f"{failures} failed")
     sys.exit(1 if failures else 0)
 
