@@ -592,8 +592,10 @@ each port group, 2 in each router and grid group.
        3 AO22, 2 NAND2, 2 INV, 2 BUF, 2 AO31, 2 OA31, and one each of AOI22,
        XOR2, NOR2 and AO21
    * - keys0, keys1, 2 groups each
-     - at the centroids of halves of the ``contrib0_key`` and ``contrib1_key``
-       nets, each net taken as its pin and its loads before the port buffers
+     - on the line from the ``contrib0_key`` or ``contrib1_key`` pins to the
+       centroid of ``u_skid0``'s or ``u_skid1``'s cells, at 35% and 50% of its
+       length, where the key bits' repeated wires and the valid's first gates
+       pass
      - 6 NAND4, 2 NOR4, and one each of NAND2, INV and BUF, in SLVT
    * - port0, port1, 3 groups each
      - at the centroids of thirds of ``u_skid0``'s and ``u_skid1``'s cells, in
@@ -604,7 +606,7 @@ each port group, 2 in each router and grid group.
      - at the centroid of the AHB slave's cells, so that its flop is on
        ``fabric_clk``
      - as a grid group
-   * - top grid, 16 groups
+   * - west, 16 groups
      - a grid of 4 by 5 points over the west region, less the points on the
        staging SRAMs: flush unit, AXI writer and configuration
      - 1 SDFHx1, and 21 gates in RVT: 2 NAND2, 2 NOR2, 2 INV, 2 HB1, and one
@@ -633,20 +635,20 @@ slice pin cannot be metal-only and needs a new base.
      - strip
    * - cells
      - 264
-     - 648
-     - 1,704
+     - 622
+     - 1,678
    * - of them scan flops
      - 12
      - 25
      - 73
    * - ties
-     - 36
-     - 98
-     - 242
+     - 48
+     - 112
+     - 304
    * - all
-     - 300
-     - 746
-     - 1,946
+     - 312
+     - 734
+     - 1,982
 
 Every spare input is tied low. A group's inputs share ``TIELOx1`` cells, 16
 inputs each, at the group's west side and within 10 um of every pin that they
@@ -1046,6 +1048,17 @@ synthesis and placement is recorded with the runs.
 The top's port budgets leave 534 ps inside for the contribution ports, 439 ps
 for AXI, 394 ps for the sequencer and 1,325 ps for AHB, so every top port has a
 register next to its pins.
+
+The base top keeps setup for the revisions: its routed repair aims for 80 ps
+at SS, and its threshold-voltage stage swaps no cell that would bring a path
+under 85 ps. ECO 1 puts its turn logic into both sends, and the paths through
+the sends to the skid buffers' data enables are the top's latest. Applied
+metal-only to a top that kept 60 ps through routing and 65 ps through the
+power stage, ECO 1 took the flow's setup at SS from +61.5 to -5.0 ps, 66.5 ps
+on those paths, and on the top that keeps 80 and 85 ps from +70.1 to +43.1 ps.
+Sign-off reads the top's setup about 8 ps lower than the flow. The margin
+therefore stays at 80 ps, and ECO 2 takes what ECO 1 leaves. The power stage
+takes the rest of every path.
 
 The array gives no minimum delay at its ports, so the top's inputs count from 0.
 Each top output promises that its data changes no earlier than a stated time
