@@ -356,18 +356,17 @@ def check_spares(design, settings, level, report):
                 tie = design.components[ties[0]]
                 if abs(tie[2] - spares[inst][2]) + abs(tie[3] - spares[inst][3]) > reach:
                     far.append(inst)
+    # spare flops get their clock after the tree, so placement leaves it open
     for name, component in spares.items():
-        if component[0].startswith("SDF"):
-            clock = pins.get((name, "CLK"), "")
-            if not clock or clock.startswith(prefix):
-                loose.append(name)
+        if component[0].startswith("SDF") and pins.get((name, "CLK"), "").startswith(prefix):
+            loose.append(name)
         for pin in ("A", "B", "D", "SI", "SE", "A1"):
             net = pins.get((name, pin))
             if net is not None and not net.startswith(prefix + "tie_net"):
                 loose.append(name)
     report.check("spare ties", not far, f"{len(far)} spare inputs farther than {reach} um from their tie"
                  + (f", first {far[0]}" if far else ""))
-    report.check("spare pins", not loose, f"{len(loose)} spare cells with an input off a tie or a flop off the clock"
+    report.check("spare pins", not loose, f"{len(loose)} spare cells with an input off a tie or a clock on a tie"
                  + (f", first {loose[0]}" if loose else ""))
 
     if level == "scw_top":
