@@ -128,11 +128,14 @@ proc distance_um {inst x y} {
 
 # A spare of another flavor than the one asked for counts as farther by a fixed penalty, so that
 # a gate on a late net takes a fast spare from the group beside it.
-proc nearest_spare {function flavor x y} {
+proc nearest_spare {function flavor x y {pattern *}} {
   set best ""
   set best_cost 1e18
   set best_distance 0
   foreach inst [free_spares $function] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
     set distance [distance_um $inst $x $y]
     set cost [expr {$distance + ([flavor_of [[$inst getMaster] getName]] eq $flavor ? 0 : $::spare_flavor_penalty)}]
     if {$cost < $best_cost || $cost == $best_cost && [$inst getName] < [$best getName]} {
@@ -386,10 +389,20 @@ proc eco_report {label} {
 }
 
 # hold on extracted wires
-# The revision is timed at both corners on its extracted wires with scan_en free. Where hold falls
-# under the base's routed margin, or under the start's own hold if that is lower, repair places its
-# buffers, and each buffer then gives its pins to the nearest free spare buffer or delay cell and is
-# removed, so that no cell is added.
+# The revision is timed at both corners on its extracted wires with scan_en free. Every end whose
+# hold falls under the base's routed margin, or under the start's own hold if that is lower, gets
+# the nearest free spare delay cell in front of its pin, and the router mends the split nets.
+proc hold_ends {target} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend ends [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $ends]
+}
+
 proc eco_hold {block} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   read_layout_constraints constraints/scw_top.func.sdc 1
@@ -401,29 +414,24 @@ proc eco_hold {block} {
       puts "$::eco_prefix: hold holds [format %.1f $target] ps, no repair"
       return
     }
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] 1
-    }
+    set ends [hold_ends $target]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $target
-    set added {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
-      }
-    }
-    foreach inst $added {
+    set index 0
+    foreach end $ends {
+      set inst [$block findInst [file dirname $end]]
+      set term [$inst findITerm [file tail $end]]
+      set net [$term getNet]
       lassign [$inst getLocation] x y
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      lassign [nearest_spare BUF [flavor_of [[$inst getMaster] getName]] $x $y] spare distance
-      odb::dbInst_destroy $inst
+      lassign [nearest_spare BUF R $x $y HB*] spare distance
       claim_spare $spare
-      connect_inputs $spare [list A $input]
-      [$spare findITerm Y] connect $output
-      touch_net $output
-      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) is a hold buffer, [format %.1f $distance] um from repair's place"
+      $term disconnect
+      touch_net $net
+      connect_inputs $spare [list A $net]
+      set delayed [eco_net ${::eco_prefix}_hold${index}_y]
+      [$spare findITerm Y] connect $delayed
+      $term connect $delayed
+      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it"
+      incr index
     }
     foreach net $::eco_touched_nets {
       set wire [$net getWire]
@@ -433,7 +441,7 @@ proc eco_hold {block} {
     }
     global_route -end_incremental
     global_connect
-    puts "$::eco_prefix: [llength $added] hold buffers on spares"
+    puts "$::eco_prefix: [llength $ends] ends under [format %.1f $target] ps, each behind a spare delay cell"
     detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
     read_layout_constraints constraints/scw_top.func.sdc 1
