@@ -77,3 +77,9 @@ runs/images/%_cells.png: build/%/scw_top/6_final.def flow/picture.tcl
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > build/$*/scw_top/picture.log 2>&1 < /dev/null || { tail -20 build/$*/scw_top/picture.log; exit 1; }
 	grep '^picture:' build/$*/scw_top/picture.log
+
+# layers whose masks a revision changes, from the base's GDS and the revision's, layer by layer
+.PHONY: mask-layers
+mask-layers: build/scw_top/6_final.gds build/$(REVISION)/scw_top/6_final.gds flow/mask_layers.py
+	$(PYTHON) flow/mask_layers.py --base build/scw_top/6_final.gds --revision build/$(REVISION)/scw_top/6_final.gds \
+	    --top scw_top --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

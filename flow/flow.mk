@@ -86,6 +86,21 @@ runs/images/scw_slice_final.png: build/scw_slice/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_slice/picture_record.log 2>&1 < /dev/null \
 	    || { tail -20 build/scw_slice/picture_record.log; exit 1; }
 
+# pictures of the routed top, and of each level's spares, for the run records
+runs/images/scw_top_final.png: build/scw_top/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_top STAGE=6_final WIDTH=1600 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_record.log 2>&1 < /dev/null \
+	    || { tail -20 build/scw_top/picture_record.log; exit 1; }
+
+runs/images/%_spares.png: build/%/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	grep -oE '^ *- spare_[a-z0-9]+_g[0-9]+_[0-9]+ ' $< | sed 's/^ *- //' > build/$*/spares.txt
+	env LEVEL=$* STAGE=6_final IMAGE=build/$*/6_final_spares_whole.png MARK_FILE=build/$*/spares.txt ZOOM_IMAGE=$@ \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > build/$*/picture_spares.log 2>&1 < /dev/null || { tail -20 build/$*/picture_spares.log; exit 1; }
+	grep '^picture:' build/$*/picture_spares.log
+
 # floorplan and scan targets
 .PHONY: check-targets pictures
 check-targets: build/$(LEVEL)/2_place.def

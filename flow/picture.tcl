@@ -36,7 +36,7 @@ if {$level eq "scw_top" && ![info exists ::env(IMAGE)]} {
 }
 
 # a revision's new cells and the spares it used, with their neighbourhood
-# MARK_FILE names one cell a line, each drawn filled and labelled.
+# MARK_FILE names one cell a line, each drawn filled, and labelled where there are 12 or fewer.
 if {[info exists ::env(ZOOM_PREFIX)] || [info exists ::env(MARK_FILE)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,8 +95,10 @@ if {[info exists ::env(ZOOM_PREFIX)] || [info exists ::env(MARK_FILE)]} {
     foreach inst $marked {
       set bbox [$inst getBBox]
       gui::highlight_inst [$inst getName] 4
-      gui::add_label [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}] [expr {double([$bbox yMax]) / $dbu}] \
-        [$inst getName] "bottom center" yellow 9
+      if {[llength $marked] <= 12} {
+        gui::add_label [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}] [expr {double([$bbox yMax]) / $dbu}] \
+          [$inst getName] "bottom center" yellow 9
+      }
     }
     save_image {*}$options -area $area -width 900 $zoom_image
   } false

@@ -58,6 +58,18 @@ check-targets-cases:
 # Every placed cell of both levels by the step that added it, read from each level's database.
 BREAKDOWN_DIR = $(CHECKS_DIR)/breakdown_$(CHECK_STAGE)
 
+# leakage and clock-pin power of each level's spares on its routed wires, at TT and SS
+.PHONY: spare-power
+spare-power: build/scw_slice/6_final.odb build/scw_top/6_final.odb
+	mkdir -p $(BREAKDOWN_DIR)
+	for level in scw_slice scw_top; do \
+	    for corner in TT SS; do \
+	        env LEVEL=$$level CORNER=$$corner $(PNR) tests/spare_power.tcl > $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log 2>&1 \
+	            || { tail -20 $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log; exit 1; }; \
+	        grep '^spare_power:' $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log; \
+	    done; \
+	done
+
 cell-breakdown: build/scw_slice/$(CHECK_STAGE).odb build/scw_top/$(CHECK_STAGE).odb build/scw_slice/synth.v build/scw_top/synth.v
 	mkdir -p $(BREAKDOWN_DIR)
 	for level in scw_slice scw_top; do \
