@@ -269,10 +269,9 @@ SPEF, or a clock in an SDC. ``make views-broken`` runs the same check on a copy
 of the base views in which seven views are spoilt, one of each kind, and
 passes only when the check fails on those seven and no others.
 
-The base views were built from the routed databases and passed the check, and
-``make views-broken`` passed. The revisions' databases have not been built, so
-``make views-eco1`` and ``make views-eco2`` stop at the missing top database
-and their views do not exist yet.
+``make views`` built the views of the base and both revisions again from the
+layouts of release 1.2 (commit ``d23e893``), and all 17 of each design passed
+the check. ``make views-broken`` passed.
 
 Revised design
 ~~~~~~~~~~~~~~
@@ -294,9 +293,14 @@ differences from the base design:
      - the same files
    * - Liberty
      - new models. The timing of paths through the contribution ports may
-       differ slightly, because the revisions add cells behind those ports
-   * - GDS, top netlist, top SPEF
-     - new, from the revised top's database
+       differ slightly, because the revisions wire spare cells behind those
+       ports
+   * - GDS
+     - new metal and vias only. Every cell, fill and tap stands as in the
+       base, and only the masks below change
+   * - top netlist, top SPEF
+     - new, from the revised top's database. The spare cells that a revision
+       uses keep their names (``spare_*``)
    * - slice netlist and SPEF
      - the same, because the slices are frozen
 
@@ -314,3 +318,26 @@ design must allow for:
   other.
 
 The views in ``eco1`` carry the first change only.
+
+Both revisions are metal-only changes on spare cells that the base places
+(design specification, Spare cells), so a later stepping that takes them
+changes only the masks of the top's routing. ``make mask-layers
+REVISION=eco1`` and ``REVISION=eco2`` compare each revision's GDS with the
+base's layer by layer (``flow/mask_layers.py``). The cell placements of the
+top, its fill and taps included, are the same in all three, and the slices
+are the same cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - masks
+     - revised design (ECO 1 + ECO 2) and intermediate design (ECO 1) against
+       the base design
+   * - M2 to M7 and V1 to V6
+     - change, in the top's own wiring only
+   * - M1
+     - changes only in the enclosures of V1, which the via cells carry
+   * - every layer below M1 (well, fin, gate, active, implants, LIG, LISD, V0),
+       M8, M9 and V7, V8
+     - the same

@@ -872,13 +872,15 @@ Cell counts
 
 The sizes were estimated at about 27,000 cells a slice, 18,000 at the top and
 126,000 placed cells in the strip. Synthesis comes within 2.1% of the strip's
-estimate, but the layout adds port buffers, clock trees and repair to the
-synthesized logic. The planned sizes are therefore taken from the final layouts
-of release 1.1, with every placed cell assigned to the step that added it
-(``make cell-breakdown``). A synthesized cell that repair resized keeps its
-name and counts as synthesized. Taps (2,598 a slice, 4,759 at the top) and
-fillers are no logic and are left out, as the target check leaves them out, and
-no decap cell is placed. The strip is the top and four slices.
+estimate, but the layout adds port buffers, clock trees, repair and spares to
+the synthesized logic. The planned sizes are therefore taken from the final
+layouts, with every placed cell assigned to the step that added it (``make
+cell-breakdown``). The table gives release 1.2, whose layout carries the
+spares, and the plan was set from release 1.1, which placed 31,704, 29,378
+and 156,194. A synthesized cell that repair resized keeps its name and counts
+as synthesized. Taps (2,598 a slice, 4,759 at the top) and fillers are no
+logic and are left out, as the target check leaves them out, and no decap cell
+is placed. The strip is the top and four slices.
 
 .. list-table::
    :header-rows: 1
@@ -893,56 +895,58 @@ no decap cell is placed. The strip is the top and four slices.
      - 126,000
    * - synthesized
      - 24,900
-     - 24,003
-     - 123,603
+     - 23,750
+     - 123,350
    * - synthesized cells removed by repair
-     - -369
+     - -390
      - 0
-     - -1,476
+     - -1,560
    * - port buffers
      - 2,674
-     - 1,253
-     - 11,949
+     - 1,292
+     - 11,988
    * - clock tree
-     - 318
-     - 396
-     - 1,668
+     - 321
+     - 342
+     - 1,626
    * - scan-enable tree
-     - 520
-     - 337
-     - 2,417
+     - 533
+     - 354
+     - 2,486
    * - hold repair, functional paths
-     - 126
-     - 1,333
-     - 1,837
+     - 270
+     - 1,295
+     - 2,375
    * - hold repair, shift paths
-     - 63
-     - 289
-     - 541
+     - 67
+     - 286
+     - 554
    * - hold repair, functional and shift
      - 0
-     - 7
-     - 7
+     - 10
+     - 10
    * - setup, slew and load repair
-     - 3,437
+     - 3,523
      - 1,674
-     - 15,422
+     - 15,766
    * - tie cells
      - 35
      - 44
      - 184
-   * - spare gates and their ties
-     - 0
-     - 42
-     - 42
+   * - spare cells and their ties, as planned (Spare cells)
+     - 312 (312)
+     - 734 (734)
+     - 1,982 (1,982)
    * - placed
-     - 31,704
-     - 29,378
-     - 156,194
+     - 32,245
+     - 29,781
+     - 158,761
    * - plan
      - 32,000
      - 29,500
      - 157,500
+
+The revisions place no cell, so the revised strip holds the base's 158,761.
 
 The slice synthesizes 7.8% under its estimate. The top synthesizes 32% over
 its estimate, because three units with wide registers hold 92% of its logic.
@@ -953,8 +957,8 @@ by name and gates by the registers that they feed. A gate that feeds several
 units is shared evenly between them (914 gates), and one that feeds only ports
 goes to the registers that feed it. The table is taken from the top's synthesis
 in release 1.0 (23,780 cells). In release 1.1 the top synthesizes to 24,003
-cells, 33% over its estimate, because the slice's new timing view moves its
-paths.
+cells and in release 1.2 to 23,750, 32% over its estimate, because each
+slice's new timing view moves its paths.
 
 .. list-table::
    :header-rows: 1
@@ -999,8 +1003,8 @@ paths.
 Every signal port gets a buffer (2,674 at the slice's 2,832 pins), except a
 slice output whose register, or the register's inverter, stands within 10 um of
 the pin and drives nothing else (24 a slice). The scan-enable tree reaches the
-10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 189
-cells a slice and 1,629 at the top. The lane registers need none, because the
+10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 337
+cells a slice and 1,591 at the top in release 1.2. The lane registers need none, because the
 slice's inputs count on the minimum that the driving level promises (Slice port
 budgets), and a link of a scan chain within one clock leaf needs none
 (Clocking). The top's hold buffers sit mostly in front of its skid buffers,
@@ -1010,8 +1014,8 @@ link only where the scan input reaches a flop through buffers that the layout
 added, which holds 10,135 of the slice's 10,177 links. The 554 tied east inputs
 of ``u_slice3`` share 35 ties.
 
-The plan is the placed count rounded up, and the strip's plan is the top's and
-four slices'. Placed counts are held within 10% of it, and the estimates are
+The plan is release 1.1's placed count rounded up, and the strip's plan is the
+top's and four slices'. Release 1.2 places 1.6% more, nearly all of it spares. Placed counts are held within 10% of it, and the estimates are
 reported beside them. The sizes of release 1.0, 37,953 a slice, 35,166 at the
 top and 186,978 in the strip, and the causes that release 1.1 removed are
 recorded with the runs (Area and power recovery).

@@ -5,6 +5,41 @@ ECO 1: per-slice round-robin on the routed top
 base, ``build/scw_top/6_final.odb`` as make rebuilds it, and writes ``build/eco1/scw_top``. The
 slices, macros, pins, outline and clock tree are untouched.
 
+On the release 1.2 base, metal-only
+-----------------------------------
+
+The base of release 1.2 holds spare cells (design specification, Spare cells), and the revision
+is now a metal-only change: every gate and flop is a spare, picked by query, and no cell is added
+or moved (``runs/spares.rst``). The script is the same patch, with ``eco_gate`` noting each gate
+and ``eco_finish`` giving it the nearest free spare of its function. Port 1's send stands at its
+inverse on this base, so its last gate is an ``OA31``. From the stage's log::
+
+    eco1: spare flops spare_router_g0_1 spare_router_g0_0 spare_router_g0_2 spare_router_g0_3 on clknet_leaf_159_core_clk, the farthest 4.7 um away
+    eco1: the turns take the reset from net2456, 11.7 um from the flops
+    eco1: new flops join the chain after u_router.credit_count\[0\]\[3\]$_DFFE_PP_ on clknet_leaf_159_core_clk
+    eco1: spare_router_g0_1 holds u_router.port1_turn[0]
+    eco1: spare_router_g1_79 (AO31x2_ASAP7_75t_SL) is eco1_send0_n, 4.1 um from its pins
+    eco1: 33 spares used, 58 nets touched
+    eco1: hold holds 5.0 ps, no repair
+    eco1: final SS setup 43.1 hold 16.4
+    eco1: final FF setup 220.4 hold 5.1
+
+Twenty-nine spares come from the two router groups, all SLVT, within 5.5 um of their pins. The
+four ``AND2`` gates of the turns' next state ask for RVT, and took RVT spares of the port groups
+17 to 19 um away, since the SLVT ones count 20 um farther. The four turn flops hold the router's
+register names in the resynthesized revision, and keep their spare names in the layout, which
+the ``equiv`` and ``rtl`` checks take as renamed registers. The picture marks the spares used
+(``make runs/images/eco1_cells.png``).
+
+.. image:: images/eco1_cells.png
+   :alt: the router's region with the 33 spares that ECO 1 used marked in red
+
+With ``signoff run --only frozen,equiv,rtl,slack`` on the layout of ``4fcdc88``, the freeze
+passed with ``base_layers`` kept, equiv and rtl passed (27 of 30,629 compare points on random
+cycles), and setup read +62.7 ps at SS and hold +2.9 ps at FF. The GDS comparison (``make
+mask-layers REVISION=eco1``) finds the 810,412 cell placements the same and changes on M1 to M7
+and V1 to V6 only. The sections below record the revision on earlier bases.
+
 On the release 1.1 base
 -----------------------
 
@@ -72,12 +107,9 @@ nearest core-domain flop, and join the top's part of chain 0 after
 ``u_skid0.main_data[378]``. Five spare gates (four ``XNOR2`` for the toggles, one ``NOR2``)
 are used where they stand.
 
-.. image:: images/eco1_cells.png
-   :alt: the router's neighbourhood after ECO 1, signal wires hidden
-
-The picture (``make runs/images/eco1_cells.png``) shows the area of the new cells: the four
-turn registers in the held room at about (85, 44) um and the send logic at about (118 to 126,
-25 to 30) um, beside the spare row.
+On that base the four turn registers stood in the held room at about (85, 44) um and the send
+logic at about (118 to 126, 25 to 30) um, beside the spare row. Its picture is replaced by release
+1.2's above.
 
 Results
 -------

@@ -4,6 +4,47 @@ ECO 2: padding keys dropped at the contribution ports
 ``flow/eco2.tcl`` (``make build/eco2/scw_top/6_final.odb``) starts from the routed top of ECO 1
 and writes ``build/eco2/scw_top``.
 
+On the release 1.2 base, metal-only
+-----------------------------------
+
+The revision is now a metal-only change on ECO 1's layout, with every gate a spare picked by
+query (``runs/spares.rst``). A spare counts as free only while its inputs are on a spare tie and
+its output is open, so the spares that ECO 1 used are never taken again. Each port's padding
+compare takes the key groups that stand on the way from its key pins to its skid buffer, and the
+copies of the valid's gates take the nearest spares of their function::
+
+    eco2: spare_keys0_g0_84 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n0_0, 9.2 um from its pins
+    eco2: spare_keys0_g0_90 (NOR4xp75_ASAP7_75t_SL) is eco2_key_low0, 2.5 um from its pins
+    eco2: spare_west_g1_303 (NAND3x1_ASAP7_75t_R) is eco2_copy0_0, 22.8 um from its pins
+    eco2: spare_keys1_g1_121 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n1_0, 2.0 um from its pins
+    eco2: routed SS setup 43.2 hold 16.7
+    eco2: routed, scan_en free, FF setup -885.3 hold 3.3
+
+Hold at FF then read 3.3 ps, under ECO 1's 5.1 ps, at four data registers of the skid buffers
+whose key bit wires the compare now taps. Each got the nearest spare delay cell in front of its
+``D``::
+
+    eco2: spare_port0_g1_165 (HB1xp67_ASAP7_75t_R) delays u_skid0.skid_data[0]$_DFFE_PP_/D, 11.9 um from it
+    eco2: spare_port1_g1_224 (HB1xp67_ASAP7_75t_R) delays u_skid1.main_data[103]$_DFFE_PP_/D, 10.8 um from it
+    eco2: spare_router_g1_75 (HB1xp67_ASAP7_75t_R) delays u_skid1.skid_data[103]$_DFFE_PP_/D, 10.5 um from it
+    eco2: spare_port1_g1_227 (HB1xp67_ASAP7_75t_R) delays u_skid1.skid_data[98]$_DFFE_PP_/D, 13.0 um from it
+    eco2: 4 ends under 5.0 ps, each behind a spare delay cell
+    eco2: final SS setup 9.6 hold 16.7
+    eco2: final FF setup 220.4 hold 5.1
+
+``u_skid1.main_data[103]`` also lies on a send path, so setup fell from +43.2 to +9.6 ps. The
+layout tool's own hold repair had first sized 823 buffers of the base into delay cells, which
+would have broken the freeze, and with every cell held it added nothing, so the stage now puts
+the delay cells in itself. The revision uses 31 spares and reroutes 126 nets, and the GDS
+comparison (``make mask-layers REVISION=eco2``) against the base finds the cell placements the
+same and changes on M1 to M7 and V1 to V6 only. The picture marks the spares used (``make
+runs/images/eco2_cells.png``).
+
+.. image:: images/eco2_cells.png
+   :alt: the west region's south part with the 31 spares that ECO 2 used marked in red
+
+The sections below record the revision on earlier bases.
+
 On the release 1.1 base
 -----------------------
 
@@ -80,9 +121,6 @@ the keys arrive 375 ps into the cycle. The compare is now a three-level tree of 
 it joins in the last new gate. A second try took the accept from the frozen accept net, which
 heads the port-to-enable path, and its two new loads cost 5 ps there (+7.2 ps in the flow); the
 accept is now formed again from its terms, and the flow reads +12.2 ps.
-
-.. image:: images/eco2_cells.png
-   :alt: the contribution ports' skid control after ECO 2, signal wires hidden
 
 Results
 -------
