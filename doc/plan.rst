@@ -596,12 +596,13 @@ each port group, 2 in each router and grid group.
        centroid of ``u_skid0``'s or ``u_skid1``'s cells, at 35% and 50% of its
        length, where the key bits' repeated wires and the valid's first gates
        pass
-     - 6 NAND4, 2 NOR4, and one each of NAND2, INV and BUF, in SLVT
+     - 6 NAND4, 2 NOR4, 2 INV, and one each of NAND2, BUF, AND2, OR2 and AO21,
+       in SLVT
    * - port0, port1, 3 groups each
      - at the centroids of thirds of ``u_skid0``'s and ``u_skid1``'s cells, in
        x order
-     - 2 NAND4, 2 NOR4, 2 NAND2, one NAND3 and one AND3 in SLVT, and 2 AND2,
-       2 INV, 4 HB1, and one each of AO21, AO22, AOI22 and BUF in RVT
+     - 2 NAND4, 2 NOR4, 2 NAND2, 2 AND2, 2 INV, and one each of NAND3, AND3,
+       AO21, AO22, AOI22, OR2 and BUF in SLVT, and 4 HB1 in RVT
    * - fabric, 1 group
      - at the centroid of the AHB slave's cells, so that its flop is on
        ``fabric_clk``
@@ -617,9 +618,8 @@ each port group, 2 in each router and grid group.
        datapath, window, queue and control
      - as the top grid
 
-The router's, the key compare's and the ports' last gates are SLVT because
-the sends, the key bits and the skid buffers' valid are the latest nets of the
-top. The rest are RVT, which leaks least. A group is a block of rows 6 um wide
+The gates of the router, key and port groups are SLVT, because the sends, the
+key bits and the skid buffers' valid are the latest nets of the top. The rest are RVT, which leaks least. A group is a block of rows 6 um wide
 at its point, and legalisation keeps it within a few um of it. ASAP7 has no
 MUX2, so a revision writes a multiplexer as AO22 and INV. A slice change lands
 in all four slices, because the slice is placed four times, and is signed off
@@ -634,21 +634,21 @@ slice pin cannot be metal-only and needs a new base.
      - top
      - strip
    * - cells
-     - 264
-     - 622
-     - 1,678
+     - 258
+     - 639
+     - 1,671
    * - of them scan flops
-     - 12
-     - 25
-     - 73
+     - 6
+     - 20
+     - 44
    * - ties
      - 48
-     - 112
-     - 304
+     - 118
+     - 310
    * - all
-     - 312
-     - 734
-     - 1,982
+     - 306
+     - 757
+     - 1,981
 
 Every spare input is tied low. A group's inputs share ``TIELOx1`` cells, 16
 inputs each, at the group's west side and within 10 um of every pin that they
@@ -658,9 +658,13 @@ pins off its tie, and the tie net is routed again whole. The tie keeps driving
 the others, and a tie left without loads stays in place.
 
 Spare flops get their clock once the tree is built. Each group's flops join
-the leaf of the chain flop nearest them on an ungated branch, so a group's
-flops share one leaf, every such leaf holds a chain flop to follow, and the
-group beside the AHB slave is on ``fabric_clk``. The flops are then sinks of
+the leaf of the chain flop of their clock nearest them on an ungated branch, so
+a group's flops share one leaf, every such leaf holds a chain flop to follow,
+and the group beside the AHB slave is on ``fabric_clk``. Where no such flop
+stands within 15 um, the leaf's wire to the group would slow that leaf's clock
+edges past the clock slew limit, as it did at four grid groups of the slice's
+gated datapath, so the group keeps no flop: 6 of the slice's 12 grid groups and
+5 of the top's 16. The flops are then sinks of
 that leaf in the base, and a revision never changes the tree. Unused spare
 flops load the tree and draw clock power, clock a tied ``D`` and drive nothing,
 so their state reaches no output and no register. They are on no scan chain,
@@ -684,9 +688,11 @@ flops are spare flops of one ungated leaf of their clock. Setup and hold are
 repaired only by the choice of spares, by spare buffers and delay cells, and
 by routing again. The revision is timed at SS and FF on its extracted wires
 with ``scan_en`` free, and held to the base's routed hold margin of 5 ps or
-to its start's own worst hold where that is lower. Where repair would add a
-buffer, the buffer's pins go to the nearest free spare buffer or delay cell
-instead, and the stage fails if hold is still negative.
+to its start's own worst hold where that is lower. Every end under that target
+whose functional setup slack exceeds 90 ps gets the nearest free spare delay
+cell in front of its pin, and the stage fails if hold is still negative. The
+layout tool's own hold repair is not used, because it resized cells of the
+base.
 
 Power
 -----
@@ -1053,15 +1059,16 @@ The top's port budgets leave 534 ps inside for the contribution ports, 439 ps
 for AXI, 394 ps for the sequencer and 1,325 ps for AHB, so every top port has a
 register next to its pins.
 
-The base top keeps setup for the revisions: its routed repair aims for 80 ps
+The base top keeps setup for the revisions: its routed repair aims for 90 ps
 at SS, and its threshold-voltage stage swaps no cell that would bring a path
-under 85 ps. ECO 1 puts its turn logic into both sends, and the paths through
-the sends to the skid buffers' data enables are the top's latest. Applied
-metal-only to a top that kept 60 ps through routing and 65 ps through the
-power stage, ECO 1 took the flow's setup at SS from +61.5 to -5.0 ps, 66.5 ps
-on those paths, and on the top that keeps 80 and 85 ps from +70.1 to +43.1 ps.
-Sign-off reads the top's setup about 8 ps lower than the flow. The margin
-therefore stays at 80 ps, and ECO 2 takes what ECO 1 leaves. The power stage
+under 95 ps. ECO 1 puts its turn logic into both sends, and the paths through
+the sends to the skid buffers' data enables and the credit counters are the
+top's latest. Applied metal-only, ECO 1 took the flow's setup at SS from +61.5
+to -5.0 ps on a top that kept 60 and 65 ps, and from +81.7 to -1.2 ps on one
+that kept 80 and 85 ps, where port 1's send stood at its true polarity and took
+an inverter and an ``AO21``. It costs up to 83 ps, so the top keeps 90 and
+95 ps, and ECO 1 took the release 1.2 top from +94.9 to +35.6 ps. ECO 2's
+compare is a path of its own that the base does not hold. The power stage
 takes the rest of every path.
 
 The array gives no minimum delay at its ports, so the top's inputs count from 0.

@@ -68,17 +68,10 @@ if {$swapped} {
 }
 
 # spare flops on the leaves
-# Each group's spare flops join the leaf of the chain flop of their clock nearest them on an
-# ungated branch, so that a group's flops share one leaf and a revision that uses them never changes
-# the tree.
-set spare_groups [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp "^(${spare_prefix}\\w+_g\\d+)_\\d+\$" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    regexp "^(${spare_prefix}\\w+_g\\d+)_\\d+\$" [$inst getName] -> group
-    dict lappend spare_groups $group $inst
-  }
-}
-# the clock port above a leaf through buffers alone, or none where a clock gate stands between
+# Each group's spare flops join the leaf of the nearest chain flop of their clock on an ungated
+# branch, so that a group's flops share one leaf and a revision that uses them never changes the
+# tree. Where no such flop stands within reach, as among the slice's gated datapath, the long
+# leaf wire would slow the leaf's clock edges, so the group keeps no flop.
 proc ungated_clock {net} {
   for {set depth 0} {$depth < 30} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -98,6 +91,13 @@ proc ungated_clock {net} {
   return ""
 }
 
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}\\w+_g\\d+)_\\d+\$" [$inst getName] -> group] && [$inst findITerm CLK] ne "NULL"} {
+    dict lappend spare_groups $group $inst
+  }
+}
+
 set chain_flops {}
 set leaf_clock [dict create]
 foreach inst [$block getInsts] {
@@ -110,9 +110,12 @@ foreach inst [$block getInsts] {
   }
   set clock [dict get $leaf_clock [$leaf getName]]
   if {$clock ne ""} {
-    lappend chain_flops [list $inst $clock {*}[$inst getLocation]]
+    lappend chain_flops [list $leaf $clock {*}[$inst getLocation]]
   }
 }
+
+set dbu [$block getDbUnitsPerMicron]
+set spare_flops_removed 0
 dict for {group flops} $spare_groups {
   set sum_x 0
   set sum_y 0
@@ -125,26 +128,42 @@ dict for {group flops} $spare_groups {
   set y [expr {$sum_y / [llength $flops]}]
   regexp "^${spare_prefix}(\\w+)_g\\d+\$" $group -> kind
   set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : "core_clk"}]
-  set nearest ""
+  set leaf ""
   set nearest_distance 1e18
   foreach entry $chain_flops {
-    lassign $entry inst inst_clock inst_x inst_y
-    if {$inst_clock ne $clock} {
-      continue
-    }
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $inst
+    lassign $entry leaf_net leaf_port flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$leaf_port eq $clock && $distance < $nearest_distance} {
+      set leaf $leaf_net
       set nearest_distance $distance
     }
   }
-  set leaf [[$nearest findITerm CLK] getNet]
+  set distance_um [expr {$nearest_distance / double($dbu)}]
+  if {$leaf eq "" || $distance_um > $spare_clock_reach} {
+    foreach flop $flops {
+      set ties {}
+      foreach term [$flop getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] isDoNotTouch]} {
+          lappend ties [$term getNet]
+          [$term getNet] setDoNotTouch 0
+        }
+      }
+      $flop setDoNotTouch 0
+      odb::dbInst_destroy $flop
+      foreach tie [lsort -unique $ties] {
+        $tie setDoNotTouch 1
+      }
+      incr spare_flops_removed
+    }
+    puts "cts: [llength $flops] spare flops of $group removed, the nearest ungated chain flop of $clock [format %.1f $distance_um] um away"
+    continue
+  }
   foreach flop $flops {
     $flop setDoNotTouch 0
     [$flop findITerm CLK] connect $leaf
     $flop setDoNotTouch 1
   }
-  puts "cts: [llength $flops] spare flops of $group on [$leaf getName]"
+  puts "cts: [llength $flops] spare flops of $group on [$leaf getName], [format %.1f $distance_um] um from its nearest chain flop"
 }
 
 source flow/scan_order.tcl

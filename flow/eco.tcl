@@ -391,7 +391,8 @@ proc eco_report {label} {
 # hold on extracted wires
 # The revision is timed at both corners on its extracted wires with scan_en free. Every end whose
 # hold falls under the base's routed margin, or under the start's own hold if that is lower, gets
-# the nearest free spare delay cell in front of its pin, and the router mends the split nets.
+# the nearest free spare delay cell in front of its pin where its setup allows, and the router
+# mends the split nets.
 proc hold_ends {target} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
@@ -410,41 +411,52 @@ proc eco_hold {block} {
   set target [expr {min($::hold_margin, $::base_hold)}]
   with_scan_enable_free {
     eco_report "routed, scan_en free,"
-    if {[worst_slack -min] >= $target} {
-      puts "$::eco_prefix: hold holds [format %.1f $target] ps, no repair"
-      return
+    set ends [expr {[worst_slack -min] < $target ? [hold_ends $target] : {}}]
+  }
+  if {![llength $ends]} {
+    puts "$::eco_prefix: hold holds [format %.1f $target] ps, no repair"
+    return
+  }
+
+  # A delay cell and its wire cost one end 63 ps of setup, and a buffer 18 um away cost another 74 ps,
+  # so only an end with the setup to spare takes a delay cell.
+  global_route -start_incremental
+  set index 0
+  foreach end $ends {
+    set setup [get_property [get_pins $end] slack_max]
+    if {$setup <= $::eco_delay_setup_min} {
+      puts "$::eco_prefix: $end left as it is, setup [format %.1f $setup] ps"
+      continue
     }
-    set ends [hold_ends $target]
-    global_route -start_incremental
-    set index 0
-    foreach end $ends {
-      set inst [$block findInst [file dirname $end]]
-      set term [$inst findITerm [file tail $end]]
-      set net [$term getNet]
-      lassign [$inst getLocation] x y
-      lassign [nearest_spare BUF R $x $y HB*] spare distance
-      claim_spare $spare
-      $term disconnect
-      touch_net $net
-      connect_inputs $spare [list A $net]
-      set delayed [eco_net ${::eco_prefix}_hold${index}_y]
-      [$spare findITerm Y] connect $delayed
-      $term connect $delayed
-      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it"
-      incr index
+    set inst [$block findInst [file dirname $end]]
+    set term [$inst findITerm [file tail $end]]
+    set net [$term getNet]
+    lassign [$inst getLocation] x y
+    lassign [nearest_spare BUF R $x $y HB*] spare distance
+    claim_spare $spare
+    $term disconnect
+    touch_net $net
+    connect_inputs $spare [list A $net]
+    set delayed [eco_net ${::eco_prefix}_hold${index}_y]
+    [$spare findITerm Y] connect $delayed
+    $term connect $delayed
+    puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it, setup [format %.1f $setup] ps"
+    incr index
+  }
+  foreach net $::eco_touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    foreach net $::eco_touched_nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    global_connect
-    puts "$::eco_prefix: [llength $ends] ends under [format %.1f $target] ps, each behind a spare delay cell"
-    detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
-    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-    read_layout_constraints constraints/scw_top.func.sdc 1
+  }
+  global_route -end_incremental
+  global_connect
+  puts "$::eco_prefix: [llength $ends] ends under [format %.1f $target] ps, $index of them behind a spare delay cell"
+  detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  read_layout_constraints constraints/scw_top.func.sdc 1
+  eco_report "routed after hold repair,"
+  with_scan_enable_free {
     eco_report "routed after hold repair, scan_en free,"
     if {[worst_slack -min] < 0} {
       error "$::eco_prefix: hold still fails by [format %.1f [worst_slack -min]] ps after the spares' repair"

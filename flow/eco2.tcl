@@ -77,6 +77,8 @@ foreach port {0 1} {
       set master ${kind}3${drive}_ASAP7_75t_SL
       dict set pins C $not_padding
     }
+    # The copies lie on the valid's path after the compare, so they ask for fast spares.
+    regsub {_(R|L)$} $master _SL master
     set copy($gate) [eco_gate $master eco2_copy${port}_$index $pins $output]
     incr index
   }

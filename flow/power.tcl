@@ -43,10 +43,14 @@ proc leakage {scene} {
   return $watts
 }
 
+# Limits are read with scan_en free, because held at 0 it hides the slews of the scan-enable tree.
 proc limit_figures {} {
-  return [list \
-    slew_violations [sta::max_slew_violation_count] cap_violations [sta::max_capacitance_violation_count] \
-    slew_room [sta::max_slew_check_slack_limit] cap_room [sta::max_capacitance_check_slack_limit]]
+  with_scan_enable_free {
+    set figures [list \
+      slew_violations [sta::max_slew_violation_count] cap_violations [sta::max_capacitance_violation_count] \
+      slew_room [sta::max_slew_check_slack_limit] cap_room [sta::max_capacitance_check_slack_limit]]
+  }
+  return $figures
 }
 
 # late clock arrivals of the registers, and of the port registers against the mean of their clock
@@ -148,10 +152,11 @@ proc failing_shift_paths {} {
 }
 
 proc limits_hold {} {
-  return [expr {[sta::max_slew_violation_count] <= [dict get $::start_limits slew_violations] &&
-    [sta::max_capacitance_violation_count] <= [dict get $::start_limits cap_violations] &&
-    [sta::max_slew_check_slack_limit] >= $::slew_floor - 1e-6 &&
-    [sta::max_capacitance_check_slack_limit] >= $::cap_floor - 1e-6}]
+  set limits [limit_figures]
+  return [expr {[dict get $limits slew_violations] <= [dict get $::start_limits slew_violations] &&
+    [dict get $limits cap_violations] <= [dict get $::start_limits cap_violations] &&
+    [dict get $limits slew_room] >= $::slew_floor - 1e-6 &&
+    [dict get $limits cap_room] >= $::cap_floor - 1e-6}]
 }
 
 # cells on the nets of a path, with both registers' clock nets

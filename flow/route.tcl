@@ -88,18 +88,23 @@ repair_extracted $routed_setup_margin $hold_margin [list -slew_margin $slew_marg
   [list -ext_model_file $platform_dir/rcx_patterns.rules] [list -output_drc $build_dir/4_route_drc.rpt]
 report_stage "routed"
 
-# shift hold on extracted wires
-# The repair above times the functional mode alone, so scan paths get their own hold pass.
+# shift hold and scan-enable slews on extracted wires
+# The repair above times the functional mode alone, with scan_en held, which hides the slews of
+# the scan-enable tree as well as the scan paths' hold, so both get a pass of their own.
 with_scan_enable_free {
   report_stage "routed, scan_en free,"
-  if {[worst_slack -min] < $hold_margin} {
+  set shift_slews [sta::max_slew_violation_count]
+  puts "route: $shift_slews slew violations with scan_en free"
+  if {[worst_slack -min] < $hold_margin || $shift_slews > 0} {
     global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_stage "routed after shift hold repair, scan_en free,"
+    puts "route: [sta::max_slew_violation_count] slew violations with scan_en free after repair"
   }
 }
 detailed_route -check_only

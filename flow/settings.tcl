@@ -112,7 +112,8 @@ set sync_first_stage_regexp {stage1}
 
 # spares
 # Groups stand beside the logic that the revisions change, and on a grid over the rest of each
-# level. The router's gates are fast cells, because the sends are its latest nets.
+# level. The gates at the router, the key compare and the skid buffers are fast cells, because the
+# sends, the key bits and the skid buffers' valid are the top's latest nets.
 set spare_prefix spare_
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_inputs_per_tie 16
@@ -124,18 +125,20 @@ set spare_router_reach 20.0
 set router_regexp {^u_router\.}
 set spare_flavor_penalty 20.0
 set spare_reach 40.0
+# functional setup slack that an end needs to take a delay cell for its hold
+set eco_delay_setup_min 90.0
 set spare_mix_router {
   SDFHx1_ASAP7_75t_R 4 AND3x1_ASAP7_75t_SL 6 XNOR2x2_ASAP7_75t_SL 5 OR2x2_ASAP7_75t_SL 4
   AND2x2_ASAP7_75t_SL 4 AO22x1_ASAP7_75t_SL 3 NAND2x1_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 2
   BUFx2_ASAP7_75t_SL 2 HB1xp67_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_SL 1 XOR2x2_ASAP7_75t_SL 1 NOR2x1_ASAP7_75t_SL 1
   AO31x2_ASAP7_75t_SL 2 OA31x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 1}
 set spare_mix_keys {
-  NAND4xp75_ASAP7_75t_SL 6 NOR4xp75_ASAP7_75t_SL 2 NAND2x1_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 1
-  BUFx2_ASAP7_75t_SL 1}
+  NAND4xp75_ASAP7_75t_SL 6 NOR4xp75_ASAP7_75t_SL 2 NAND2x1_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 2
+  BUFx2_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 1 OR2x2_ASAP7_75t_SL 1 AO21x2_ASAP7_75t_SL 1}
 set spare_mix_port {
   NAND4xp75_ASAP7_75t_SL 2 NOR4xp75_ASAP7_75t_SL 2 NAND2x1_ASAP7_75t_SL 2 NAND3x1_ASAP7_75t_SL 1
-  AND3x1_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
-  AOI22x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 4}
+  AND3x1_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 1 AO22x1_ASAP7_75t_SL 1
+  AOI22x1_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 2 OR2x2_ASAP7_75t_SL 1 BUFx2_ASAP7_75t_SL 1 HB1xp67_ASAP7_75t_R 4}
 set spare_mix_grid {
   SDFHx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2
   HB1xp67_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1
@@ -153,8 +156,10 @@ set spare_groups_top {
   port1 {anchor {^u_skid1\.} 3} port
   fabric {anchor {^u_ahb_slave\.} 1} grid
   west {grid {0 0 slice0 167.94} 4 5} grid}
-# clock of each kind's spare flops, core_clk where not named
+# clock of each kind's spare flops, core_clk where not named, and the farthest that a group may
+# stand from a chain flop of an ungated leaf and keep its flops
 set spare_clocks {fabric fabric_clk}
+set spare_clock_reach 15.0
 set spare_groups_slice {
   slice {grid {0 0 160.704 159.84} 4 4} grid}
 
@@ -202,14 +207,14 @@ set late_gate_master ICGx2_ASAP7_75t_SL
 # routing
 set route_start_slack -60.0
 # The sign-off extraction read a lane input path 4 ps slower than the flow's own, so routed repair keeps 10 ps in hand.
-# The top keeps 80 ps, because the revisions add up to 75 ps on the router's send paths.
+# The top keeps 90 ps, because ECO 1 adds up to 83 ps on the router's send paths.
 set slice_routed_setup_margin 10
-set top_routed_setup_margin 80
+set top_routed_setup_margin 90
 
 # threshold voltages after routing
-# The top's paths keep 85 ps for the revisions.
+# The top's paths keep 95 ps for the revisions.
 set slice_power_setup_floor 10.0
-set top_power_setup_floor 85.0
+set top_power_setup_floor 95.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
