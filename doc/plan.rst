@@ -653,7 +653,8 @@ slice pin cannot be metal-only and needs a new base.
 Every spare input is tied low. A group's inputs share ``TIELOx1`` cells, 16
 inputs each, at the group's west side and within 10 um of every pin that they
 drive, as the east ties of ``u_slice3`` are shared. A spare flop's ``D``,
-``SI`` and ``SE`` are tied in the same way. A revision takes a used spare's
+``SI`` and ``SE`` are tied in the same way, and its ``CLK`` is on its clock's
+port net until the tree is built. A revision takes a used spare's
 pins off its tie, and the tie net is routed again whole. The tie keeps driving
 the others, and a tie left without loads stays in place.
 

@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set spare_flops_removed 0
+set left {}
 dict for {group flops} $spare_groups {
   set sum_x 0
   set sum_y 0
@@ -141,6 +142,7 @@ dict for {group flops} $spare_groups {
   set distance_um [expr {$nearest_distance / double($dbu)}]
   if {$leaf eq "" || $distance_um > $spare_clock_reach} {
     foreach flop $flops {
+      lappend left [[$flop findITerm CLK] getNet]
       set ties {}
       foreach term [$flop getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] isDoNotTouch]} {
@@ -159,12 +161,38 @@ dict for {group flops} $spare_groups {
     continue
   }
   foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    lappend left [$clock_pin getNet]
     $flop setDoNotTouch 0
-    [$flop findITerm CLK] connect $leaf
+    $clock_pin disconnect
+    $clock_pin connect $leaf
     $flop setDoNotTouch 1
   }
   puts "cts: [llength $flops] spare flops of $group on [$leaf getName], [format %.1f $distance_um] um from its nearest chain flop"
 }
+
+# The tree built leaf buffers for the spare flops too, and one that now drives nothing goes.
+set emptied 0
+foreach net [lsort -unique $left] {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "cts: $emptied tree buffers left without load by the spare flops removed"
 
 source flow/scan_order.tcl
 

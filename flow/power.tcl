@@ -43,14 +43,10 @@ proc leakage {scene} {
   return $watts
 }
 
-# Limits are read with scan_en free, because held at 0 it hides the slews of the scan-enable tree.
 proc limit_figures {} {
-  with_scan_enable_free {
-    set figures [list \
-      slew_violations [sta::max_slew_violation_count] cap_violations [sta::max_capacitance_violation_count] \
-      slew_room [sta::max_slew_check_slack_limit] cap_room [sta::max_capacitance_check_slack_limit]]
-  }
-  return $figures
+  return [list \
+    slew_violations [sta::max_slew_violation_count] cap_violations [sta::max_capacitance_violation_count] \
+    slew_room [sta::max_slew_check_slack_limit] cap_room [sta::max_capacitance_check_slack_limit]]
 }
 
 # late clock arrivals of the registers, and of the port registers against the mean of their clock
@@ -152,11 +148,10 @@ proc failing_shift_paths {} {
 }
 
 proc limits_hold {} {
-  set limits [limit_figures]
-  return [expr {[dict get $limits slew_violations] <= [dict get $::start_limits slew_violations] &&
-    [dict get $limits cap_violations] <= [dict get $::start_limits cap_violations] &&
-    [dict get $limits slew_room] >= $::slew_floor - 1e-6 &&
-    [dict get $limits cap_room] >= $::cap_floor - 1e-6}]
+  return [expr {[sta::max_slew_violation_count] <= [dict get $::start_limits slew_violations] &&
+    [sta::max_capacitance_violation_count] <= [dict get $::start_limits cap_violations] &&
+    [sta::max_slew_check_slack_limit] >= $::slew_floor - 1e-6 &&
+    [sta::max_capacitance_check_slack_limit] >= $::cap_floor - 1e-6}]
 }
 
 # cells on the nets of a path, with both registers' clock nets
@@ -236,6 +231,23 @@ proc cell_slack {name} {
 # from the mean.
 set fixed_masters {ICG* TAPCELL* FILLER* DECAP*}
 set fixed_instances {sram_clock* slice_clock*}
+
+# The functional constraints hold scan_en at 0, which hides the slews of its tree, so the tree's
+# buffers keep the flavor that routing gave them.
+set scan_enable_tree {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      dict set scan_enable_tree [$inst getName] 1
+      if {[output_net $inst] ne ""} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+}
 set cells {}
 set insts {}
 set movable {}
@@ -245,7 +257,8 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [higher_vt $master] eq ""} {
     continue
   }
-  if {[lsearch -glob $fixed_masters [$master getName]] >= 0 || [lsearch -glob $fixed_instances [$inst getName]] >= 0} {
+  if {[lsearch -glob $fixed_masters [$master getName]] >= 0 || [lsearch -glob $fixed_instances [$inst getName]] >= 0
+      || [dict exists $scan_enable_tree [$inst getName]]} {
     continue
   }
   set clock_cell 0

@@ -95,10 +95,15 @@ with_scan_enable_free {
   report_stage "routed, scan_en free,"
   set shift_slews [sta::max_slew_violation_count]
   puts "route: $shift_slews slew violations with scan_en free"
-  if {[worst_slack -min] < $hold_margin || $shift_slews > 0} {
+  set shift_hold [expr {[worst_slack -min] < $hold_margin}]
+  if {$shift_hold || $shift_slews > 0} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_hold $hold_margin
+    if {$shift_slews > 0} {
+      repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {$shift_hold} {
+      repair_hold $hold_margin
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/4_route_drc.rpt -verbose 1

@@ -1,8 +1,8 @@
 # spare cells
 # Each group is a cluster of spares with ties of its own, placed after global placement and
 # legalised with the rest. Groups of a kind stand at the centroids of equal shares of their anchor
-# cells or port nets, taken in x order, or on a grid over a region. Flops get their clock after the
-# tree is built, from the leaf of the nearest chain flop.
+# cells or port nets, taken in x order, or on a grid over a region. A flop is clocked from its
+# clock's port until the tree is built, and then joins the leaf of a nearby chain flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -143,6 +143,7 @@ proc grid_points {region columns rows} {
 set spare_index 0
 set spare_ties 0
 proc place_group {kind group point mix} {
+  set clock [expr {[dict exists $::spare_clocks $kind] ? [dict get $::spare_clocks $kind] : "core_clk"}]
   lassign $point x y
   lassign [free_point $x $y] x y
   set width_limit [expr {round($::spare_group_width * $::dbu)}]
@@ -168,7 +169,11 @@ proc place_group {kind group point mix} {
       $spare setPlacementStatus PLACED
       incr offset_x [$master getWidth]
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getName] eq "CLK"} {
+          [$spare findITerm CLK] connect [[$::block findBTerm $clock] getNet]
+          continue
+        }
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         if {$tied == $::spare_inputs_per_tie} {

@@ -356,7 +356,7 @@ def check_spares(design, settings, level, report):
                 tie = design.components[ties[0]]
                 if abs(tie[2] - spares[inst][2]) + abs(tie[3] - spares[inst][3]) > reach:
                     far.append(inst)
-    # spare flops get their clock after the tree, so placement leaves it open
+    # spare flops are clocked from the port until the tree is built
     for name, component in spares.items():
         if component[0].startswith("SDF") and pins.get((name, "CLK"), "").startswith(prefix):
             loose.append(name)
