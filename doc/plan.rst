@@ -635,20 +635,20 @@ slice pin cannot be metal-only and needs a new base.
      - strip
    * - cells
      - 258
-     - 639
-     - 1,671
+     - 637
+     - 1,669
    * - of them scan flops
      - 6
-     - 20
-     - 44
+     - 18
+     - 42
    * - ties
      - 48
      - 118
      - 310
    * - all
      - 306
-     - 757
-     - 1,981
+     - 755
+     - 1,979
 
 Every spare input is tied low. A group's inputs share ``TIELOx1`` cells, 16
 inputs each, at the group's west side and within 10 um of every pin that they
@@ -665,7 +665,8 @@ and the group beside the AHB slave is on ``fabric_clk``. Where no such flop
 stands within 15 um, the leaf's wire to the group would slow that leaf's clock
 edges past the clock slew limit, as it did at four grid groups of the slice's
 gated datapath, so the group keeps no flop: 6 of the slice's 12 grid groups and
-5 of the top's 16. The flops are then sinks of
+7 of the top's 16. A leaf buffer that the tree built for such flops and that
+drives nothing then goes too. The flops are then sinks of
 that leaf in the base, and a revision never changes the tree. Unused spare
 flops load the tree and draw clock power, clock a tied ``D`` and drive nothing,
 so their state reaches no output and no register. They are on no scan chain,
@@ -902,58 +903,59 @@ is placed. The strip is the top and four slices.
      - 126,000
    * - synthesized
      - 24,900
-     - 23,750
-     - 123,350
+     - 24,410
+     - 124,010
    * - synthesized cells removed by repair
-     - -390
+     - -377
      - 0
-     - -1,560
+     - -1,508
    * - port buffers
      - 2,674
-     - 1,292
-     - 11,988
+     - 1,259
+     - 11,955
    * - clock tree
-     - 321
-     - 342
-     - 1,626
+     - 300
+     - 320
+     - 1,520
    * - scan-enable tree
-     - 533
-     - 354
-     - 2,486
+     - 547
+     - 362
+     - 2,550
    * - hold repair, functional paths
-     - 270
-     - 1,295
-     - 2,375
+     - 124
+     - 1,727
+     - 2,223
    * - hold repair, shift paths
-     - 67
-     - 286
-     - 554
+     - 26
+     - 276
+     - 380
    * - hold repair, functional and shift
      - 0
-     - 10
-     - 10
+     - 4
+     - 4
    * - setup, slew and load repair
-     - 3,523
-     - 1,674
-     - 15,766
+     - 3,445
+     - 1,669
+     - 15,449
    * - tie cells
      - 35
      - 44
      - 184
    * - spare cells and their ties, as planned (Spare cells)
-     - 312 (312)
-     - 734 (734)
-     - 1,982 (1,982)
+     - 306 (306)
+     - 755 (755)
+     - 1,979 (1,979)
    * - placed
-     - 32,245
-     - 29,781
-     - 158,761
+     - 31,980
+     - 30,826
+     - 158,746
    * - plan
      - 32,000
      - 29,500
      - 157,500
 
-The revisions place no cell, so the revised strip holds the base's 158,761.
+The revisions place no cell, so the revised strip holds the base's 158,746.
+The top places 4.5% over its plan, within the 10% that the plan allows.
 
 The slice synthesizes 7.8% under its estimate. The top synthesizes 32% over
 its estimate, because three units with wide registers hold 92% of its logic.
@@ -964,7 +966,7 @@ by name and gates by the registers that they feed. A gate that feeds several
 units is shared evenly between them (914 gates), and one that feeds only ports
 goes to the registers that feed it. The table is taken from the top's synthesis
 in release 1.0 (23,780 cells). In release 1.1 the top synthesizes to 24,003
-cells and in release 1.2 to 23,750, 32% over its estimate, because each
+cells and in release 1.2 to 24,410, 36% over its estimate, because each
 slice's new timing view moves its paths.
 
 .. list-table::
@@ -1010,8 +1012,8 @@ slice's new timing view moves its paths.
 Every signal port gets a buffer (2,674 at the slice's 2,832 pins), except a
 slice output whose register, or the register's inverter, stands within 10 um of
 the pin and drives nothing else (24 a slice). The scan-enable tree reaches the
-10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 337
-cells a slice and 1,591 at the top in release 1.2. The lane registers need none, because the
+10,185 scan flops of a slice and the 7,925 of the top. Hold repair adds 150
+cells a slice and 2,007 at the top in release 1.2. The lane registers need none, because the
 slice's inputs count on the minimum that the driving level promises (Slice port
 budgets), and a link of a scan chain within one clock leaf needs none
 (Clocking). The top's hold buffers sit mostly in front of its skid buffers,
@@ -1068,7 +1070,8 @@ top's latest. Applied metal-only, ECO 1 took the flow's setup at SS from +61.5
 to -5.0 ps on a top that kept 60 and 65 ps, and from +81.7 to -1.2 ps on one
 that kept 80 and 85 ps, where port 1's send stood at its true polarity and took
 an inverter and an ``AO21``. It costs up to 83 ps, so the top keeps 90 and
-95 ps, and ECO 1 took the release 1.2 top from +94.9 to +35.6 ps. ECO 2's
+95 ps. On the release 1.2 top the routed repair reached +73.7 ps, on paths
+that neither revision touches, and ECO 1 left that figure as it was. ECO 2's
 compare is a path of its own that the base does not hold. The power stage
 takes the rest of every path.
 

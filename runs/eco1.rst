@@ -12,33 +12,32 @@ The base of release 1.2 holds spare cells (design specification, Spare cells), a
 is now a metal-only change: every gate and flop is a spare, picked by query, and no cell is added
 or moved (``runs/spares.rst``). The script is the same patch, with ``eco_gate`` noting each gate
 and ``eco_finish`` giving it the nearest free spare of its function. Port 1's send stands at its
-inverse on this base, so its last gate is an ``OA31``. From the stage's log::
+inverse on this base, so its last gate is an ``OA31``. From the stage's log on ``3dd341b``::
 
-    eco1: spare flops spare_router_g0_1 spare_router_g0_0 spare_router_g0_2 spare_router_g0_3 on clknet_leaf_159_core_clk, the farthest 4.7 um away
-    eco1: the turns take the reset from net2456, 11.7 um from the flops
-    eco1: new flops join the chain after u_router.credit_count\[0\]\[3\]$_DFFE_PP_ on clknet_leaf_159_core_clk
+    eco1: spare flops spare_router_g0_1 spare_router_g0_0 spare_router_g1_42 spare_router_g0_2 on clknet_leaf_106_core_clk, the farthest 2.7 um away
+    eco1: the turns take the reset from net1513, 16.3 um from the flops
+    eco1: new flops join the chain after u_router.credit_count\[2\]\[2\]$_DFFE_PP_ on clknet_leaf_106_core_clk
     eco1: spare_router_g0_1 holds u_router.port1_turn[0]
-    eco1: spare_router_g1_79 (AO31x2_ASAP7_75t_SL) is eco1_send0_n, 4.1 um from its pins
-    eco1: 33 spares used, 58 nets touched
+    eco1: spare_router_g1_80 (AO31x2_ASAP7_75t_SL) is eco1_send0_n, 3.6 um from its pins
+    eco1: spare_router_g1_81 (OA31x2_ASAP7_75t_SL) is eco1_send1_n, 3.8 um from its pins
+    eco1: spare_west_g3_368 (OR2x2_ASAP7_75t_R) is eco1_turn_ready_n0, 21.8 um from its pins
+    eco1: 31 spares used, 55 nets touched
     eco1: hold holds 5.0 ps, no repair
-    eco1: final SS setup 43.1 hold 16.4
-    eco1: final FF setup 220.4 hold 5.1
+    eco1: final SS setup 73.7 hold 11.6
+    eco1: final FF setup 221.5 hold 5.1
 
-Twenty-nine spares come from the two router groups, all SLVT, within 5.5 um of their pins. The
-four ``AND2`` gates of the turns' next state ask for RVT, and took RVT spares of the port groups
-17 to 19 um away, since the SLVT ones count 20 um farther. The four turn flops hold the router's
-register names in the resynthesized revision, and keep their spare names in the layout, which
-the ``equiv`` and ``rtl`` checks take as renamed registers. The picture marks the spares used
-(``make runs/images/eco1_cells.png``).
+Twenty-nine spares come from the two router groups, all SLVT, within 7 um of their pins. Two
+gates off the sends, a turn's ready ``OR2`` and a tie ``AND3``, took RVT spares of a grid group
+about 21 um away. The four turn flops hold the router's register names in the resynthesized
+revision and keep their spare names in the layout, which the ``equiv`` and ``rtl`` checks take as
+renamed registers. The top's worst path lies elsewhere, so the flow's setup at SS stays at the
+base's +73.7 ps. The picture marks the spares used (``make runs/images/eco1_cells.png``).
 
 .. image:: images/eco1_cells.png
-   :alt: the router's region with the 33 spares that ECO 1 used marked in red
+   :alt: the router's region with the spares that ECO 1 used marked in red
 
-With ``signoff run --only frozen,equiv,rtl,slack`` on the layout of ``4fcdc88``, the freeze
-passed with ``base_layers`` kept, equiv and rtl passed (27 of 30,629 compare points on random
-cycles), and setup read +62.7 ps at SS and hold +2.9 ps at FF. The GDS comparison (``make
-mask-layers REVISION=eco1``) finds the 810,412 cell placements the same and changes on M1 to M7
-and V1 to V6 only. The sections below record the revision on earlier bases.
+Sign-off's figures are in the release record (``runs/release.rst``). The sections below record
+the revision on earlier bases.
 
 On the release 1.1 base
 -----------------------

@@ -11,37 +11,35 @@ The revision is now a metal-only change on ECO 1's layout, with every gate a spa
 query (``runs/spares.rst``). A spare counts as free only while its inputs are on a spare tie and
 its output is open, so the spares that ECO 1 used are never taken again. Each port's padding
 compare takes the key groups that stand on the way from its key pins to its skid buffer, and the
-copies of the valid's gates take the nearest spares of their function::
+copies of the valid's gates ask for fast spares of their function. From the stage's log on
+``3dd341b``::
 
-    eco2: spare_keys0_g0_84 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n0_0, 9.2 um from its pins
-    eco2: spare_keys0_g0_90 (NOR4xp75_ASAP7_75t_SL) is eco2_key_low0, 2.5 um from its pins
-    eco2: spare_west_g1_303 (NAND3x1_ASAP7_75t_R) is eco2_copy0_0, 22.8 um from its pins
-    eco2: spare_keys1_g1_121 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n1_0, 2.0 um from its pins
-    eco2: routed SS setup 43.2 hold 16.7
-    eco2: routed, scan_en free, FF setup -885.3 hold 3.3
+    eco2: spare_keys0_g0_85 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n0_0, 1.8 um from its pins
+    eco2: spare_keys0_g1_107 (NAND2x1_ASAP7_75t_SL) is eco2_not_padding0, 7.2 um from its pins
+    eco2: spare_west_g1_326 (AND3x1_ASAP7_75t_R) is eco2_copy0_0, 7.4 um from its pins
+    eco2: spare_port0_g1_165 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n1_0, 2.6 um from its pins
+    eco2: spare_port0_g0_150 (NAND3x1_ASAP7_75t_SL) is eco2_copy1_0, 18.4 um from its pins
+    eco2: 25 spares used, 107 nets touched
+    eco2: routed SS setup 50.8 hold 11.6
+    eco2: routed, scan_en free, FF setup -805.4 hold 3.5
 
-Hold at FF then read 3.3 ps, under ECO 1's 5.1 ps, at four data registers of the skid buffers
-whose key bit wires the compare now taps. Each got the nearest spare delay cell in front of its
-``D``::
+Hold at FF then read 3.5 ps, under ECO 1's 5.1 ps, at eight data registers of the skid buffers
+whose key bit wires the compare now taps. Each had more than 90 ps of setup, and took the nearest
+spare delay cell in front of its ``D``::
 
-    eco2: spare_port0_g1_165 (HB1xp67_ASAP7_75t_R) delays u_skid0.skid_data[0]$_DFFE_PP_/D, 11.9 um from it
-    eco2: spare_port1_g1_224 (HB1xp67_ASAP7_75t_R) delays u_skid1.main_data[103]$_DFFE_PP_/D, 10.8 um from it
-    eco2: spare_router_g1_75 (HB1xp67_ASAP7_75t_R) delays u_skid1.skid_data[103]$_DFFE_PP_/D, 10.5 um from it
-    eco2: spare_port1_g1_227 (HB1xp67_ASAP7_75t_R) delays u_skid1.skid_data[98]$_DFFE_PP_/D, 13.0 um from it
-    eco2: 4 ends under 5.0 ps, each behind a spare delay cell
-    eco2: final SS setup 9.6 hold 16.7
-    eco2: final FF setup 220.4 hold 5.1
+    eco2: spare_west_g2_343 (HB1xp67_ASAP7_75t_R) delays u_skid0.main_data[202]$_DFFE_PP_/D, 1.3 um from it, setup 161.6 ps
+    eco2: spare_router_g1_75 (HB1xp67_ASAP7_75t_R) delays u_skid1.main_data[73]$_DFFE_PP_/D, 4.3 um from it, setup 138.5 ps
+    eco2: 8 ends under 5.0 ps, 8 of them behind a spare delay cell
+    eco2: final SS setup 51.8 hold 11.7
+    eco2: final FF setup 221.7 hold 4.9
 
-``u_skid1.main_data[103]`` also lies on a send path, so setup fell from +43.2 to +9.6 ps. The
-layout tool's own hold repair had first sized 823 buffers of the base into delay cells, which
-would have broken the freeze, and with every cell held it added nothing, so the stage now puts
-the delay cells in itself. The revision uses 31 spares and reroutes 126 nets, and the GDS
-comparison (``make mask-layers REVISION=eco2``) against the base finds the cell placements the
-same and changes on M1 to M7 and V1 to V6 only. The picture marks the spares used (``make
-runs/images/eco2_cells.png``).
+The layout tool's own hold repair had first sized 823 buffers of the base into delay cells,
+which would have broken the freeze, so the stage puts the delay cells in itself. The revision uses
+33 spares and reroutes 130 nets. Sign-off's figures are in the release record
+(``runs/release.rst``). The picture marks the spares used (``make runs/images/eco2_cells.png``).
 
 .. image:: images/eco2_cells.png
-   :alt: the west region's south part with the 31 spares that ECO 2 used marked in red
+   :alt: the west region's south part with the spares that ECO 2 used marked in red
 
 The sections below record the revision on earlier bases.
 
