@@ -3,66 +3,66 @@ scw_slice,bench_flush_cycles,536
 scw_slice,bench_flush_cycles_stalled,1648
 scw_slice,bench_sustained_rate,1.581
 scw_slice,bench_write_latency_cycles,9
-scw_slice,cell_area_um2,5852.27
+scw_slice,cell_area_um2,5868.83
 scw_slice,core_area_um2,25686.9
 scw_slice,die_area_um2,25686.9
 scw_slice,excepted_endpoints,0
 scw_slice,exceptions,4
-scw_slice,hold_slack_ns,0.003707
+scw_slice,hold_slack_ns,0.004475
 scw_slice,period_ns,0.937
-scw_slice,power_mw,56.4188
-scw_slice,setup_slack_ns,0.013304
+scw_slice,power_mw,56.4347
+scw_slice,setup_slack_ns,0.009865
 scw_slice,synth_cells,24900
 scw_slice,timed_endpoints,45934
-scw_slice,wire_length_um,581540
+scw_slice,wire_length_um,579626
 scw_top,bench_flush_cycles,536
 scw_top,bench_flush_cycles_stalled,1648
 scw_top,bench_sustained_rate,1.581
 scw_top,bench_write_latency_cycles,9
-scw_top,cell_area_um2,4878.25
+scw_top,cell_area_um2,5019.3
 scw_top,core_area_um2,139006
 scw_top,die_area_um2,139006
 scw_top,excepted_endpoints,1652
 scw_top,exceptions,26
-scw_top,hold_slack_ns,0.001843
+scw_top,hold_slack_ns,0.001662
 scw_top,max_delays_ns,13.437
 scw_top,period_ns,0.937
-scw_top,power_mw,255.652
-scw_top,setup_slack_ns,0.074067
-scw_top,synth_cells,24003
+scw_top,power_mw,255.94
+scw_top,setup_slack_ns,0.07103
+scw_top,synth_cells,24410
 scw_top,timed_endpoints,44314
-scw_top,wire_length_um,371201
+scw_top,wire_length_um,371064
 scw_top_eco1,bench_flush_cycles,536
 scw_top_eco1,bench_flush_cycles_stalled,1648
 scw_top_eco1,bench_sustained_rate,1.778
 scw_top_eco1,bench_write_latency_cycles,9
-scw_top_eco1,cell_area_um2,4893.47
+scw_top_eco1,cell_area_um2,5019.3
 scw_top_eco1,core_area_um2,139006
 scw_top_eco1,die_area_um2,139006
 scw_top_eco1,excepted_endpoints,1660
 scw_top_eco1,exceptions,26
-scw_top_eco1,hold_slack_ns,0.00398
+scw_top_eco1,hold_slack_ns,0.001662
 scw_top_eco1,max_delays_ns,13.437
 scw_top_eco1,period_ns,0.937
-scw_top_eco1,power_mw,255.902
-scw_top_eco1,setup_slack_ns,0.055303
-scw_top_eco1,synth_cells,23898
+scw_top_eco1,power_mw,256.179
+scw_top_eco1,setup_slack_ns,0.07103
+scw_top_eco1,synth_cells,23800
 scw_top_eco1,timed_endpoints,44330
-scw_top_eco1,wire_length_um,371528
+scw_top_eco1,wire_length_um,371350
 scw_top_eco2,bench_flush_cycles,536
 scw_top_eco2,bench_flush_cycles_stalled,1648
 scw_top_eco2,bench_sustained_rate,1.778
 scw_top_eco2,bench_write_latency_cycles,9
-scw_top_eco2,cell_area_um2,4899.7
+scw_top_eco2,cell_area_um2,5019.3
 scw_top_eco2,core_area_um2,139006
 scw_top_eco2,die_area_um2,139006
 scw_top_eco2,excepted_endpoints,1660
 scw_top_eco2,exceptions,26
-scw_top_eco2,hold_slack_ns,0.003999
+scw_top_eco2,hold_slack_ns,0.001662
 scw_top_eco2,max_delays_ns,13.437
 scw_top_eco2,period_ns,0.937
-scw_top_eco2,power_mw,255.943
-scw_top_eco2,setup_slack_ns,0.046138
-scw_top_eco2,synth_cells,23811
+scw_top_eco2,power_mw,256.214
+scw_top_eco2,setup_slack_ns,0.061429
+scw_top_eco2,synth_cells,23898
 scw_top_eco2,timed_endpoints,44330
-scw_top_eco2,wire_length_um,371984
+scw_top_eco2,wire_length_um,372037
