@@ -270,7 +270,7 @@ of the base views in which seven views are spoilt, one of each kind, and
 passes only when the check fails on those seven and no others.
 
 ``make views`` built the views of the base and both revisions again from the
-layouts of release 1.2 (commit ``d23e893``), and all 17 of each design passed
+layouts of release 1.2 (commit ``3dd341b``), and all 17 of each design passed
 the check. ``make views-broken`` passed.
 
 Revised design

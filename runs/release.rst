@@ -364,3 +364,76 @@ records, ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from 20:38 to 2
 The own checks printed the same figures as in the record run, and every broken case failed as
 it should. Release 1.1 is therefore commit ``9babc8f``. No configuration lists a fault, so no
 release-only fault ran.
+
+
+Release 1.2, record run
+-----------------------
+
+A clean clone of ``3dd341b`` ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` from 03:51
+to 05:39 (1 h 48 min). A CI run of the same commit ran beside it for its first ten minutes, and the
+working tree's pictures and views later.
+``make`` exited 0::
+
+    SIGNOFF PASS scw_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS scw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS scw_top_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Both revisions' freezes kept ports, pins, pin order, outline, base layers and clock tree with no
+exception::
+
+    frozen: ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, base_layers 0 changes, clock_tree 0 changes
+    scw_top_eco1: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 56
+    scw_top_eco2: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 134
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scw_slice``
+     - ``scw_top``
+     - ``scw_top_eco1``
+     - ``scw_top_eco2``
+   * - setup at SS (ps)
+     - +9.9
+     - +71.0
+     - +71.0
+     - +61.4
+   * - hold, worst corner (ps)
+     - +4.5 (SS)
+     - +1.7 (FF)
+     - +1.7 (FF)
+     - +1.7 (FF)
+   * - power with the workload at TT, leakage (mW)
+     - 56.435, 0.662
+     - 255.94, 0.285
+     - 256.18, 0.284
+     - 256.21, 0.284
+   * - cell area (um2)
+     - 5,868.8
+     - 5,019.3
+     -
+     -
+   * - sustained rate, latency (cycles)
+     - 1.581, 9
+     - 1.581, 9
+     - 1.778, 9
+     - 1.778, 9
+
+The top's worst setup path runs between two slices' drain ports, which neither revision touches,
+so ECO 1 keeps the base's +71.0 ps. ECO 2's worst is its own compare, ``contrib0_key[7]`` to
+``u_skid0.main_valid``. The worst hold of the three tops, +1.7 ps at FF, is the flush unit's path
+into a staging SRAM's data input. The top's ``rtl`` check rests 23 of 30,617 compare points on
+random cycles and the revisions' 37 of 30,629, all in ``u_flush.line_address_q``.
+
+The own checks all passed. Every scan chain was intact on the base and on both revisions (48,665
+scan flops on the base's chains, the unused spare flops left out). Flat timing, worst over modes
+and corners: base +10.0 ps setup at func SS and +4.9 ps hold at func FF, ECO 1 +10.0 and +5.0 ps,
+ECO 2 +10.0 and +4.6 ps. The target check gave 158,746 placed cells for the strip (target 165,000),
+the same with either revision, SLVT 2.8% of the cells, drop 2.40% on VDD and 2.26% on VSS with the
+slice's added, and the five levels' clocks within 7.6 ps of each other at SS and 4.6 ps at FF.
+
+Power with the workload is over release 1.1's at both levels, by 0.015 mW a slice and 0.29 mW at
+the top with its four slices, while leakage is lower at both. The statement of this release allows
+the spares' own leakage, 0.00003 mW a slice and 0.003 mW in the strip, which does not cover it
+(README, Open). No release run has been made on this record yet.

@@ -271,3 +271,47 @@ revisions.
      - 0
      - 4,900
      - PASS (record run of bc25382)
+   * - release 1.2 base with spares (spares)
+     - 3dd341b
+     - slice
+     - final
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 5,869
+     - PASS (record run of 3dd341b)
+   * - release 1.2 base with spares (spares)
+     - 3dd341b
+     - top
+     - final
+     - +73.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 5,019
+     - PASS (record run of 3dd341b)
+   * - release 1.2 revision 1, metal-only on spares (eco1)
+     - 3dd341b
+     - top, ECO 1
+     - final
+     - +73.7
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - not kept
+     - PASS (record run of 3dd341b)
+   * - release 1.2 revision 2, metal-only on spares (eco2)
+     - 3dd341b
+     - top, ECO 2
+     - final
+     - +51.8
+     - 0
+     - +4.9
+     - not kept
+     - 0
+     - not kept
+     - PASS (record run of 3dd341b)
