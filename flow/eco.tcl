@@ -388,6 +388,19 @@ proc eco_report {label} {
   }
 }
 
+# the touched nets lose their wires and are routed again
+proc route_touched {} {
+  foreach net $::eco_touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
+}
+
 # hold on extracted wires
 # The revision is timed at both corners on its extracted wires with scan_en free. Every end whose
 # hold falls under the base's routed margin, or under the start's own hold if that is lower, gets
@@ -443,16 +456,8 @@ proc eco_hold {block} {
     puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it, setup [format %.1f $setup] ps"
     incr index
   }
-  foreach net $::eco_touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  global_connect
   puts "$::eco_prefix: [llength $ends] ends under [format %.1f $target] ps, $index of them behind a spare delay cell"
-  detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
+  route_touched
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   read_layout_constraints constraints/scw_top.func.sdc 1
   eco_report "routed after hold repair,"
@@ -470,15 +475,7 @@ proc eco_finish {} {
   set build_dir $::build_dir
   map_to_spares
   puts "$::eco_prefix: [llength [lsort -unique $::eco_used_spares]] spares used, [llength $::eco_touched_nets] nets touched"
-  foreach net $::eco_touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  route_touched
   eco_hold $block
   detailed_route -check_only
 
