@@ -40,21 +40,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# spare flops off the tree while it is built
-# The tree is built for the functional registers alone, and the flops join a leaf once it
-# stands. Built with them as sinks, the top's tree drew 0.12 mW more on the workload.
-set spare_clock_pins 0
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {[string match "${spare_prefix}*" [$inst getName]] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    $inst setDoNotTouch 0
-    $clock_pin disconnect
-    $inst setDoNotTouch 1
-    incr spare_clock_pins
-  }
-}
-puts "cts: $spare_clock_pins spare flop clock pins taken off the tree while it is built"
-
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
@@ -131,6 +116,7 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set spare_flops_removed 0
+set left {}
 dict for {group flops} $spare_groups {
   set sum_x 0
   set sum_y 0
@@ -156,6 +142,7 @@ dict for {group flops} $spare_groups {
   set distance_um [expr {$nearest_distance / double($dbu)}]
   if {$leaf eq "" || $distance_um > $spare_clock_reach} {
     foreach flop $flops {
+      lappend left [[$flop findITerm CLK] getNet]
       set ties {}
       foreach term [$flop getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] isDoNotTouch]} {
@@ -175,6 +162,7 @@ dict for {group flops} $spare_groups {
   }
   foreach flop $flops {
     set clock_pin [$flop findITerm CLK]
+    lappend left [$clock_pin getNet]
     $flop setDoNotTouch 0
     $clock_pin disconnect
     $clock_pin connect $leaf
@@ -182,6 +170,29 @@ dict for {group flops} $spare_groups {
   }
   puts "cts: [llength $flops] spare flops of $group on [$leaf getName], [format %.1f $distance_um] um from its nearest chain flop"
 }
+
+# The tree built leaf buffers for the spare flops too, and one that now drives nothing goes.
+set emptied 0
+foreach net [lsort -unique $left] {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "cts: $emptied tree buffers left without load by the spare flops removed"
 
 source flow/scan_order.tcl
 
@@ -371,7 +382,7 @@ report_clock_skew -hold
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 with_scan_enable_free {
-  repair_hold_with_delay_cells $estimate_hold_margin
+  repair_hold $estimate_hold_margin
 }
 detailed_placement
 check_placement -verbose
@@ -380,7 +391,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 with_scan_enable_free {
-  repair_hold_with_delay_cells $estimate_hold_margin
+  repair_hold $estimate_hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -47,15 +47,6 @@ proc read_layout_constraints {sdc built} {
   }
 }
 
-# hold repair with the kit's delay cells
-# A delay cell gives a hold end its delay in fewer cells, and with less power, than the chains
-# of buffers that repair builds without them; no other repair takes them.
-proc repair_hold_with_delay_cells {margin} {
-  unset_dont_use $::hold_delay_cells
-  repair_hold $margin
-  set_dont_use $::hold_delay_cells
-}
-
 proc with_scan_enable_free {body} {
   unset_case_analysis [get_ports scan_en]
   uplevel 1 $body

@@ -42,7 +42,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   with_scan_enable_free {
-    repair_hold_with_delay_cells $estimate_hold_margin
+    repair_hold $estimate_hold_margin
   }
 }
 detailed_placement
@@ -102,7 +102,7 @@ with_scan_enable_free {
       repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
     if {$shift_hold} {
-      repair_hold_with_delay_cells $hold_margin
+      repair_hold $hold_margin
     }
     detailed_placement
     global_route -end_incremental

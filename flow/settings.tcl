@@ -200,8 +200,6 @@ set setup_margin 5
 # the estimates read some lane input paths 20 ps or more below what the routed slice gives.
 set estimate_hold_margin 0
 set hold_margin 5
-# delay cells that hold repair may use, and no other repair (all weak cells are otherwise left out)
-set hold_delay_cells {HB*xp67_ASAP7*}
 set slew_margin 15
 set cap_margin 10
 set late_gate_master ICGx2_ASAP7_75t_SL
