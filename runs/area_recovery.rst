@@ -214,6 +214,115 @@ were routed before its changes, the slice was not routed again after them, and t
      - 10.0
      - 9.0
 
+Power against release 1.1
+-------------------------
+
+Release 1.2's record run gave more workload power than release 1.1's at both levels, against the
+target of release 1.1's figure plus the spares' own leakage: the slice 56.435 mW against 56.42, the
+top with four slices 255.94 mW against 255.65. Release 1.1's layouts were built again from
+``9babc8f`` and timed by the sign-off command's power check alone (``--only power``); it gave
+56.419 and 255.652 mW, the record's figures. Its per-cell table (``power/instances.tsv``), read
+by class against release 1.2's, shows where the difference lies (mW, internal and switching):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slice, 1.1
+     - slice, 1.2
+     - top alone, 1.1
+     - top alone, 1.2
+   * - clock tree
+     - 1.174
+     - 1.112
+     - 2.415
+     - 2.535
+   * - hold buffers
+     - 0.028 (194)
+     - 0.039 (157)
+     - 0.132 (1,632)
+     - 0.188 (2,008)
+   * - other logic
+     - 11.315
+     - 11.361
+     - 3.352
+     - 3.375
+   * - registers
+     - 4.136
+     - 4.143
+     - 6.045
+     - 6.054
+   * - spares
+     - 
+     - 0.008
+     - 
+     - 0.022
+   * - SRAMs
+     - 12.100
+     - 12.110
+     - 5.742
+     - 5.742
+   * - leakage
+     - 0.665
+     - 0.662
+     - 0.2905
+     - 0.285
+
+At the top, the tree's leaves draw the same power in both releases (1.856 and 1.854 mW), but the
+branches above them draw 0.104 mW more: the builder made 313 buffers in 11 levels where it made
+389 in 9, with larger cells. The hold buffers at the top are 376 more, nearly all from the hold
+repair after the tree (1,025 in place of 561), which follows that tree's skew. In the slice the
+tree draws less and the logic's switching more; the difference there is within what a new
+placement moves.
+
+Three changes were tried on release 1.2's placement, each from the clock tree stage on, with the
+flow's scripts changed in one place, and timed by the sign-off power check. Each row adds to the
+one above it. A rebuild with the scripts unchanged gave release 1.2's DEF byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - why
+     - slice (mW)
+     - top with four slices (mW)
+   * - release 1.2 as recorded
+     - 
+     - 56.435
+     - 255.94
+   * - 1. build the tree without the spare flops, which then join their leaves as before
+     - the spare flops were sinks while the tree was built, at places where no functional
+       register asked for a branch; the top's tree then had 300 buffers, and the tree's own
+       estimate of clock power fell from 2.53 to 2.46 mW (2.44 for release 1.1's)
+     - not run
+     - 255.82, with release 1.2's slices
+   * - 2. and repair hold with the kit's delay cells (``HB1xp67`` to ``HB4xp67``)
+     - a delay cell gives an end its hold delay in fewer cells and with less power than a chain
+       of buffers; the top then held 1,366 hold cells in place of 2,008
+     - 56.341
+     - 255.78, with release 1.2's slices; 255.47 with its own (the top alone 30.10, and four
+       slices of 56.341)
+   * - 3. and let the top's power stage swap down to 90 ps of setup in place of 95
+     - the kept setup is 90 ps, and the stage may take the rest
+     - not run
+     - 255.78 (0.001 lower than 2)
+
+Attempt 2 met the power target at both levels, and was committed as ``149ca08`` and built whole,
+both revisions included. The new slice gave the top new timing views, so the top was placed
+again, and revision 2 then missed setup at SS by 53 ps in the flow's timing (revision 1 kept
++16.3 ps, against +73.7 ps on release 1.2's top). The path runs from ``contrib0_key[13]`` through
+revision 2's key compare to ``u_skid0.skid_valid``: on the new placement the nearest free spares
+for its gates were a ``NAND4`` of port 1's key group and an RVT ``NAND3x1`` of the west grid,
+whose output took 119 ps with 198 ps of slew. The revision stage picks spares by distance and has
+no other means on setup, so the change was taken back (``ffeefe0``), and release 1.2 keeps the
+layouts of ``3dd341b``. Attempt 3 gained nothing worth the setup that the revisions need. The
+power target therefore stays missed, with release 1.2's figures as the best of a layout that
+passes every other target. Taking attempt 2 into a later release needs revision 2's spares chosen
+by timing, or more fast ``NAND3`` spares at the ports.
+
+The runs of this section used the sign-off command's power check alone; none of the three
+attempts ran the whole sign-off.
+
 Cell breakdown
 --------------
 

@@ -436,4 +436,31 @@ slice's added, and the five levels' clocks within 7.6 ps of each other at SS and
 Power with the workload is over release 1.1's at both levels, by 0.015 mW a slice and 0.29 mW at
 the top with its four slices, while leakage is lower at both. The statement of this release allows
 the spares' own leakage, 0.00003 mW a slice and 0.003 mW in the strip, which does not cover it
-(README, Open). No release run has been made on this record yet.
+(README, Open; ``runs/area_recovery.rst``, Power against release 1.1).
+
+
+Release 1.2, release run
+------------------------
+
+A clean clone of ``25ac753``, which holds the record above and differs from ``3dd341b`` only in
+run records, documents and one procedure of the revision stage that leaves its layouts byte for
+byte the same, ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from 06:03 to 07:44
+(1 h 40 min; its largest process held 13.8 GB). Power trials on copies of the layout ran beside it on
+two to three threads. ``make`` exited 0::
+
+    SIGNOFF PASS scw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS scw_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  lock         3 of 3 items passed, 0 s       (scw_slice and scw_top; 2 of 2 for each revision)
+    PASS  record       18 of 18 items passed, 0 s     (scw_slice; 19 of 19 for each top)
+    PASS  frozen       6 of 6 items passed, 192 s     (scw_top_eco1; 6 of 6 in 187 s for scw_top_eco2)
+
+Both levels' and both revisions' DEF and GDS came out byte for byte the same as the record run's
+(MD5 compared). The own checks all passed with the record run's figures (flat timing at func:
+setup +10.0 ps at SS, hold +9.7 ps at SS and +4.9 ps at FF), and every broken case failed as it
+should. Release 1.2 is therefore commit ``25ac753``. No configuration lists a fault, so no
+release-only fault ran. It misses one target of its statement, workload power, by 0.015 mW a
+slice and 0.29 mW at the top with four slices; three attempts to close it are in
+``runs/area_recovery.rst`` (Power against release 1.1).

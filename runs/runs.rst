@@ -315,3 +315,47 @@ revisions.
      - 0
      - not kept
      - PASS (record run of 3dd341b)
+   * - power attempt 2: tree without spare flops, delay-cell hold (area_recovery)
+     - 149ca08
+     - slice
+     - final
+     - +10.0
+     - 0
+     - +5.2
+     - not kept
+     - 0
+     - not kept
+     - power check only: 56.341 mW
+   * - power attempt 2: tree without spare flops, delay-cell hold (area_recovery)
+     - 149ca08
+     - top
+     - final
+     - +72.5
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - not kept
+     - power check only: 255.47 mW with four slices
+   * - power attempt 2, revision 1 (area_recovery)
+     - 149ca08
+     - top, ECO 1
+     - final
+     - +16.3
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - power attempt 2, revision 2 (area_recovery)
+     - 149ca08
+     - top, ECO 2
+     - final
+     - -53.1
+     - not kept
+     - +2.7
+     - not kept
+     - 0
+     - not kept
+     - not run
