@@ -118,3 +118,34 @@ proc speed_late_branches {block free_ports tolerance ladder slew_limit} {
   puts "clock: [dict size $registers] port registers, $late_count late, [dict size $sized] tree buffers sized up"
   return [dict size $sized]
 }
+
+# scan enable tree
+# The buffers and inverters that carry scan_en from its port (their names), the pins that the tree
+# reaches, and the largest fanout of any of its nets.
+proc walk_scan_enable {block} {
+  set buffers {}
+  set sinks 0
+  set widest 0
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set fanout 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        if {[output_net $inst] ne ""} {
+          lappend pending [output_net $inst]
+        }
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  return [dict create buffers $buffers sinks $sinks widest $widest]
+}

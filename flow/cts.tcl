@@ -128,7 +128,7 @@ dict for {group flops} $spare_groups {
   set x [expr {$sum_x / [llength $flops]}]
   set y [expr {$sum_y / [llength $flops]}]
   regexp "^${spare_prefix}(\\w+)_g\\d+\$" $group -> kind
-  set clock [expr {[dict exists $spare_clocks $kind] ? [dict get $spare_clocks $kind] : "core_clk"}]
+  set clock [spare_clock $kind]
   set leaf ""
   set nearest_distance 1e18
   foreach entry $chain_flops {
@@ -399,29 +399,9 @@ global_connect
 
 # scan enable tree
 # Every scan flop and clock gate takes scan_en, so the port must reach them through a tree of buffers.
-set pending [list [[$block findBTerm scan_en] getNet]]
-set buffers 0
-set widest 0
-set sinks 0
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set fanout 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      continue
-    }
-    incr fanout
-    set master [[[$term getInst] getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      incr buffers
-      lappend pending [output_net [$term getInst]]
-    } else {
-      incr sinks
-    }
-  }
-  set widest [expr {max($widest, $fanout)}]
-}
-puts "cts: scan_en reaches $sinks pins through $buffers buffers, largest fanout $widest"
+set scan_enable [walk_scan_enable $block]
+puts "cts: scan_en reaches [dict get $scan_enable sinks] pins through [llength [dict get $scan_enable buffers]] buffers,\
+  largest fanout [dict get $scan_enable widest]"
 
 # clock tree timing
 estimate_parasitics -placement

@@ -235,18 +235,8 @@ set fixed_instances {sram_clock* slice_clock*}
 # The functional constraints hold scan_en at 0, which hides the slews of its tree, so the tree's
 # buffers keep the flavor that routing gave them.
 set scan_enable_tree {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      dict set scan_enable_tree [$inst getName] 1
-      if {[output_net $inst] ne ""} {
-        lappend pending [output_net $inst]
-      }
-    }
-  }
+foreach name [dict get [walk_scan_enable $block] buffers] {
+  dict set scan_enable_tree $name 1
 }
 set cells {}
 set insts {}

@@ -47,6 +47,14 @@ proc read_layout_constraints {sdc built} {
   }
 }
 
+# clock of a kind of spare group: the one that spare_clocks names, else core_clk
+proc spare_clock {kind} {
+  if {[dict exists $::spare_clocks $kind]} {
+    return [dict get $::spare_clocks $kind]
+  }
+  return core_clk
+}
+
 proc with_scan_enable_free {body} {
   unset_case_analysis [get_ports scan_en]
   uplevel 1 $body

@@ -143,7 +143,7 @@ proc grid_points {region columns rows} {
 set spare_index 0
 set spare_ties 0
 proc place_group {kind group point mix} {
-  set clock [expr {[dict exists $::spare_clocks $kind] ? [dict get $::spare_clocks $kind] : "core_clk"}]
+  set clock [spare_clock $kind]
   lassign $point x y
   lassign [free_point $x $y] x y
   set width_limit [expr {round($::spare_group_width * $::dbu)}]
