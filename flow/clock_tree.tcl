@@ -138,8 +138,9 @@ proc walk_scan_enable {block} {
       set inst [$term getInst]
       if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend buffers [$inst getName]
-        if {[output_net $inst] ne ""} {
-          lappend pending [output_net $inst]
+        set out [output_net $inst]
+        if {$out ne ""} {
+          lappend pending $out
         }
       } else {
         incr sinks
