@@ -320,6 +320,30 @@ power target therefore stays missed, with release 1.2's figures as the best of a
 passes every other target. Taking attempt 2 into a later release needs revision 2's spares chosen
 by timing, or more fast ``NAND3`` spares at the ports.
 
+The revisions of attempt 2, from the flow's logs of ``149ca08``::
+
+    eco1: final SS setup 16.3 hold 17.8
+    eco2: spare_keys1_g0_115 (NAND4xp75_ASAP7_75t_SL) is eco2_key_n0_3, 21.2 um from its pins
+    eco2: spare_west_g0_303 (NAND3x1_ASAP7_75t_R) is eco2_copy0_0, 17.0 um from its pins
+    eco2: final SS setup -53.1 hold 17.7
+    u_skid0.skid_valid$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1267.60 1320.66  -53.06 (VIOLATED)
+
+The sign-off power check of attempt 2's layouts printed ``figures: power_mw=56.341`` for the
+slice and ``figures: power_mw=30.1`` for the top alone, whose slices it reads from a run of the
+slice's power check alone, so the four slices are added here.
+
+.. figure:: images/power_attempt2_top_final.png
+   :alt: attempt 2's routed top
+
+   The routed top of ``149ca08`` (attempt 2), without wiring, drawn by ``make
+   runs/images/scw_top_final.png`` on a checkout of that commit.
+
+.. figure:: images/power_attempt2_eco2_cells.png
+   :alt: revision 2 on attempt 2's top, with the spares that it used marked
+
+   Revision 2 on the top of ``149ca08``, the spares that it used marked in red, drawn by
+   ``make runs/images/eco2_cells.png`` on a checkout of that commit.
+
 The runs of this section used the sign-off command's power check alone; none of the three
 attempts ran the whole sign-off.
 
