@@ -14,6 +14,7 @@ include model/model.mk
 include model/cases.mk
 include tests/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF := signoff
 # make signoff SIGNOFF_FLAGS=--record writes each configuration's figures to runs/signoff.csv;

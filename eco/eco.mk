@@ -6,15 +6,17 @@ REVISIONS := eco1 eco2
 REVISION_CHAIN_eco1 := eco1
 REVISION_CHAIN_eco2 := eco1 eco2
 REVISION_INPUTS := $(shell find rtl tb model designs -type f -not -name '*.pyc')
+# a chain's patches stand in eco/<name>, or where PATCH_DIR_<name> says
+patch_dir = $(or $(PATCH_DIR_$(1)),eco/$(1))
 
 .SECONDEXPANSION:
-build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$*),$$(sort $$(wildcard eco/$$(revision)/*.patch))) eco/revision_paths.py
+build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$*),$$(sort $$(wildcard $$(call patch_dir,$$(revision))/*.patch))) eco/revision_paths.py
 	rm -rf build/$*/src
 	mkdir -p build/$*/src
 	cp -r rtl tb model designs build/$*/src/
 	find build/$*/src -name '__pycache__' -prune -exec rm -rf {} +
-	for revision in $(REVISION_CHAIN_$*); do \
-	    for patch in $$(ls eco/$$revision/*.patch | sort); do \
+	for directory in $(foreach revision,$(REVISION_CHAIN_$*),$(call patch_dir,$(revision))); do \
+	    for patch in $$(ls $$directory/*.patch | sort); do \
 	        patch -d build/$*/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	    done; \
 	done
