@@ -407,3 +407,77 @@ edge against the M4 and M6 slots, the horizontal tracks over a slice for the
 crossing nets, the router's 1.75 contributions a cycle on uniform keys, the
 inverse of the hash, drain responses that never meet on the chain, the port
 budgets, and room for both revisions in the top's router with the slices frozen.
+
+Speed grade 9600
+----------------
+
+The plan of the speed grade 9600 (Design specification, section Speed grade
+9600) was reviewed in the same way, from the requirements, the plan with the
+grade's section and the grade's limits, against its budgets, at limits and at
+mode changes. Nothing was simulated or placed for the review. Each fix is part
+of the grade's section of the design specification. None of the runs that
+cover these cases has been made yet, so all five stay open until their runs
+are recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - the grade's first limits scaled the neighbours' delays at the top's
+       ports with the period, to 334, 418 and 458 ps. The neighbours do not
+       speed up with this block's clock. ECO 2's padding compare takes about
+       473 ps after ``contrib0_key`` in the metal-only revision, which met the
+       scaled budget by 2 ps and misses the true 430 ps by about 43 ps
+     - high
+     - the grade keeps 375, 470 and 515 ps. Every core port keeps a register
+       next to its pins, and the grade's RTL builds the padding compare to fit
+       430 ps
+     - the sign-off port budgets of ``scw_top_9600`` and the grade's trial
+       placement
+   * - G2
+     - ``FWD_DEPTH`` = 6 with the read data register: A, six other slots of
+       A's bank, A again. The second A reads the SRAM because the first A will
+       leave the window before the add. The window-full stall then writes the
+       first A and drops it, and the add uses the word read before that write,
+       so the first A's sum is lost. The same holds at 4 with four slots of
+       A's bank between, and at 2 with A, X, X, A
+     - high
+     - a read whose slot matches an unwritten entry that leaves before its add
+       stalls until that entry is written (the repeat stall), and the stall
+       table is derived again
+     - the grade's pipeline model (``model/murphi/slice_pipeline_9600.m``) and
+       the repeats at distances 1 to 8 in both banks in the grade's
+       testbench
+   * - G3
+     - the floorplan check held 46% +/- 1% utilization, and the read data
+       register with the data stage takes the base's outline to about 47.3 to 47.9%, so a correct grade
+       fails it unless the design is padded or cut
+     - medium
+     - 46% fixed the base's outline at its RTL freeze. The grade keeps that
+       outline, its checks hold the outline and the pins equal to the base's,
+       and its utilization is reported
+     - the grade's floorplan and pin checks
+   * - G4
+     - the released top's worst path, the westward drain hop between two
+       slices at +71.0 ps with 937 ps, has about -33 ps at 833 ps with the
+       slices as released, and the plan did not list it
+     - medium
+     - listed among the paths to watch at 833 ps, with its slack
+     - the grade's trial placement
+   * - G5
+     - the top's static drop with the SRAM power scaled to the clock is about
+       1.93% against its 2% share
+     - low
+     - the plan notes that the top's grid may need strengthening
+     - the sign-off drop of ``scw_top_9600``
+
+The review also recomputed, and found sound, the scaled SRAM power, the port
+skew against the shorter period, the router and eastward hop margins at
+833 ps, the latency bound with the farthest write in cycle 10, and the cell
+ceilings.

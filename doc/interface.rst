@@ -5,7 +5,9 @@ hopsack-scw accumulates partial sums from two contribution ports into four
 slices and writes one line per voxel over AXI4 when the sequencer ends a tile.
 This document gives what is seen at the ports of ``scw_top`` and ``scw_slice``
 and in the register map for the base design, and the section Revisions gives
-what the two revisions change. The pipeline behind the ports and the
+what the two revisions change. The speed grade 9600 is the revised design at a
+core clock of 833 ps, and its write and ``seq_idle`` cycles are given beside
+the base's under Idle and latency. The pipeline behind the ports and the
 derivation of every size are in the design specification.
 
 Conventions
@@ -36,7 +38,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 937 ps
+     - core clock, 937 ps (833 ps in the speed grade 9600)
    * - ``core_rst_n``
      - in
      - 1
@@ -306,7 +308,10 @@ Idle and latency
 
 For a lone contribution to slice k with no other traffic, accepted in cycle 0,
 the slice writes it in cycle 6+k, and ``seq_idle`` is high again from cycle
-9+2k on. The lag from the write to the rise is therefore 3+k cycles.
+9+2k on. The lag from the write to the rise is therefore 3+k cycles. In the
+speed grade 9600 a register on the accumulator read data moves the write to
+cycle 7+k and the rise to cycle 10+2k, and the lag stays 3+k cycles (Design
+specification, section Speed grade 9600).
 
 .. list-table::
    :header-rows: 1
@@ -315,22 +320,32 @@ the slice writes it in cycle 6+k, and ``seq_idle`` is high again from cycle
      - write cycle
      - ``seq_idle`` high from cycle
      - lag after the write
+     - write cycle, grade 9600
+     - ``seq_idle`` high from cycle, grade 9600
    * - ``u_slice0``
      - 6
      - 9
      - 3
+     - 7
+     - 10
    * - ``u_slice1``
      - 7
      - 11
      - 4
+     - 8
+     - 12
    * - ``u_slice2``
      - 8
      - 13
      - 5
+     - 9
+     - 14
    * - ``u_slice3``
      - 9
      - 15
      - 6
+     - 10
+     - 16
 
 The bound that verification checks is 10 cycles from the port transfer to the
 write, without contention. It is measured as the cycle in which ``seq_idle``
@@ -685,7 +700,8 @@ In the rules below, n is a cycle and every output named is a register.
    * - busy
      - west_busy(n+1) = east_busy(n) | b(n). The local busy b(n) is 1 while a
        lane register holds a non-zero target, the input queue is not empty, the
-       tag, read or add stage is valid, the forwarding window holds an
+       tag, read or add stage is valid (or, in the speed grade 9600, its
+       data stage), the forwarding window holds an
        unwritten update (the cycle of its write counts as unwritten), or the
        spill buffer is not empty
    * - spill hold

@@ -1454,3 +1454,585 @@ on port 0 in consecutive cycles.
 
 The signed-off build has ``FWD_DEPTH`` = 6. The ``repeats`` run at depths 2
 and 4 needs a build of its own with the define ``SCW_FWD_DEPTH``.
+
+Speed grade 9600
+----------------
+
+The speed grade 9600 runs ``core_clk`` at 833 ps (1,200 MHz), the CK of an
+LPDDR5X-9600 controller, so flushed lines still need no crossing. It is a new
+tapeout of the revised design (the base with ECO 1 and then ECO 2), laid out
+whole, with a register on the accumulator read data that the shorter period
+needs. Its sign-off configurations are ``scw_slice_9600`` and
+``scw_top_9600``, each with its own limits. ``fabric_clk`` (2.5 ns) and the shift clocks (10 ns) do not
+change. This section gives only what the grade changes, and everything else is
+as specified above for the revised design.
+
+Compatibility and sources
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is pin- and footprint-compatible with the base. It keeps the
+outlines (slice 160.704 x 159.84 um, strip 827.712 x 167.94 um), the ports and
+their pin places, the macros and their places, the clock and reset names, the
+modes, the port prefixes and the routing layers, so its floorplan is the
+base's (Floorplan). Its cells are placed, its clock trees built and its nets
+routed afresh from the grade's netlists.
+
+The grade's sources are a copy of the RTL, the testbench, the model and the
+design descriptions under ``build/9600/src``, to which the patches of ECO 1,
+then those of ECO 2, then the grade's own (``grade/9600``) are applied (``make
+build/9600/src/applied``). Its layouts are built under ``build/9600`` by the
+base's stage scripts with the grade's constraints. The base and both revisions
+build as before, to the same netlists and layouts byte for byte.
+``FWD_DEPTH`` stays a parameter, 2 to 6 accepted, set by the define
+``SCW_FWD_DEPTH``.
+
+Pipeline with the read data register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's accumulate stage does not fit 833 ps (Timing at 833 ps), so the
+grade takes the fallback named under Latency bound. The SRAM output is
+registered, and the add starts from registers only. Cycles count as under Slice
+pipeline, for a contribution to slice k that meets no stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - cycle
+     - stage
+     - work
+   * - 0 to 3+k
+     - port, route, queue, tag
+     - as in the base
+   * - 4+k
+     - read
+     - accumulator read at bank set[0], row {set[5:1], way}, unless the slot
+       is new or the window will supply the old value. The old-value source
+       for the add two cycles later is chosen here
+   * - 5+k
+     - data
+     - the macro output is taken at the end of the cycle into the read data
+       register, one 512-bit register whose bank is chosen by a select
+       registered at the read stage. It is loaded through a clock gate only
+       in a cycle after a read
+   * - 6+k
+     - add
+     - sixteen saturating adds to the old value, which is the read data
+       register, a window entry or zero. The result enters the forwarding
+       window at the end of the cycle
+   * - 7+k
+     - write
+     - the window writes its oldest unwritten entry, if neither the read
+       stage nor a drain request reads that bank in this cycle
+
+The farthest slice therefore writes in cycle 10, at the bound. The data stage
+and the add stage never stall, so the read data register holds the output of
+the read two cycles earlier whenever the add uses it. The data stage counts as
+occupied for the slice's busy, so busy has no gap between the read and the
+write. A drain read does not load the read data register. Its response goes
+from the macro output to the drain chain register as in the base.
+
+Old-value choice
+~~~~~~~~~~~~~~~~
+
+In the cycle n in which the read stage advances, it chooses where the add
+stage will find the old value in cycle n+2. The window in cycle n+2 is the
+present window after two pushes: the add stage's update at the end of cycle n,
+if the add stage holds one, and the update of the contribution now in the data
+stage at the end of cycle n+1, if there is one. Each push overwrites the
+oldest position. The read stage therefore knows in cycle n which position will
+hold which slot in cycle n+2 and selects by position, and the add stage reads
+only registered window entries. The choice, in order, is:
+
+#. zero, for a slot allocated by this contribution, with no read
+#. the newest entry for the slot in the window as it will stand in cycle n+2,
+   with no read. The data stage's and the add stage's updates are that
+   window's two newest entries
+#. otherwise the SRAM, read in cycle n, provided that no unwritten entry of
+   the present window holds the slot. Such an entry leaves before cycle n+2
+   and the SRAM does not yet hold it, so the read stage stalls instead (Stall
+   rules)
+
+This replaces the base's rule 2, with its entries 0 to ``FWD_DEPTH``-2, and
+the add stage's override by the update entered at the end of cycle n (Read
+stage and old-value source). Both updates newer than the present window are
+window entries by the time of the add.
+
+Window and write-back
+~~~~~~~~~~~~~~~~~~~~~
+
+The window is the base's (Forwarding window and write-back). It holds the last
+``FWD_DEPTH`` updates, writes its oldest unwritten entry in every cycle in
+which neither the read stage nor a drain request reads that bank, and an entry
+leaves once it is written and ``FWD_DEPTH`` younger updates have entered. An
+update enters at the end of its add cycle, two cycles after its read, and can
+be written from the next cycle.
+
+Because the read stage decides two cycles before the add, the two oldest
+entries of the present window can leave before that add. If one of them holds
+the read's slot and is unwritten, a read would return a word without it, and
+the entry could then be written and leave before the add. The base's argument that such a
+read cannot arise (Stalls) no longer holds, and the grade stalls that read
+instead.
+
+Stall rules
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition in cycle n
+     - effect
+   * - the add stage holds a contribution and all ``FWD_DEPTH`` window
+       entries are unwritten
+     - window-full stall, as in the base. The read stage and every stage
+       before it hold, and no read is issued, so the oldest entry is written
+       in cycle n
+   * - the read stage's slot has no entry in the window of cycle n+2 but
+       matches an unwritten entry of the present window
+     - repeat stall. The read stage and every stage before it hold, and no
+       read is issued. The read stage decides again in cycle n+1
+   * - the tag stage holds a spill and the spill buffer is full
+     - the tag stage and the queue hold, as in the base
+   * - any stall, while contributions keep arriving
+     - the queue fills and stops returning credits, as in the base
+
+A repeat stall lasts one cycle. The matching entry leaves within the next two
+pushes, so it stands in one of the two oldest positions. If it is the oldest
+entry, or the oldest entry is written, it is the oldest unwritten entry,
+because updates are written in age order. Otherwise every entry is unwritten
+and both pushes follow, so the add stage holds an update and the window-full
+stall comes first and writes the oldest. A cycle without a read writes the
+oldest unwritten entry, which is then the match, and in the next cycle the read
+stage finds the slot written and reads the SRAM, or takes the slot's window
+entry. The slice's assertion that no read finds an update that is neither
+written nor held (Verification) is kept, and in the grade it checks this
+stall.
+
+Cycle figures at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lone contribution to slice k is written in cycle 7+k. The slice is busy
+through the cycle of the write, so slice k's ``west_busy`` is high last in
+cycle 8+k, ``u_slice0``'s in cycle 8+2k, and ``seq_idle`` is high from cycle
+10+2k, one cycle later than in the base for every slice. The lag after the
+write stays 3+k cycles, because the busy chain and the top's registers after
+it do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - write cycle
+     - ``seq_idle`` high from cycle
+     - lag after the write
+   * - ``u_slice0``
+     - 7
+     - 10
+     - 3
+   * - ``u_slice1``
+     - 8
+     - 12
+     - 4
+   * - ``u_slice2``
+     - 9
+     - 14
+     - 5
+   * - ``u_slice3``
+     - 10
+     - 16
+     - 6
+
+The ``latency`` run's figure ``write_latency_cycles`` is therefore 10 in the
+grade, at the bound. The ``workload`` run measures the sustained rate of the
+grade again, against the same 1.5 contributions a cycle. The other figures
+that the testbench checks keep the base's values, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - reason it stays
+   * - credit loop 2+2k cycles, 8 to ``u_slice3``, ``IN_DEPTH`` = 8
+     - the credit is returned when a contribution leaves the queue for the
+       tag stage, which the grade does not move
+   * - the ``latency`` run's stream to ``u_slice3`` whose reads alternate
+       banks, at one a cycle
+     - an update read in cycle m is written in cycle m+3, whose read uses the
+       other bank, so at most one entry is unwritten and the window never
+       fills. This holds at every depth from 2, where the base needed 3
+   * - at most 2/3 of a contribution a cycle to random existing slots
+     - every such update still needs a read and a write of a single-port
+       bank (Router throughput and sustained rate)
+   * - ``SPILL_HOLD_FREE`` = 16 (at least 10), ``seq_idle`` high 3 cycles
+       after the W transfer of a lone spill line
+     - a spill leaves at the tag stage, and the spill buffer, the drain
+       chain and the top are unchanged
+   * - a drain response in cycle r+3, a line on ``axi_wvalid`` 4 cycles after
+       ``u_slice0``'s ``west_drain``
+     - the drain read does not pass through the read data register
+   * - slices out of reset at the sixth edge, ports open after the seventh
+     - the reset synchronizers and slice reset registers are unchanged
+   * - a padding contribution's ``seq_idle`` lag of 2 cycles, the counters'
+       timing, the send cycles of the round-robin cases
+     - the top's ports, router and counters are the revised design's
+
+In a run of reads of one bank the window first fills at the read of
+c(``FWD_DEPTH``\ +2), one contribution later than in the base, because an
+update enters the window a cycle later. The ``bank_conflict`` run's 24 hits
+in a row to one bank cover it.
+
+Repeat stalls
+~~~~~~~~~~~~~
+
+With one read a cycle, the add of a contribution read in cycle n takes place
+in cycle n+2, when the window holds the updates read in cycles n-1 down to
+n-``FWD_DEPTH``. The two newest of them entered at the ends of cycles n and
+n+1. A repeat up to ``FWD_DEPTH`` reads back is therefore forwarded. In cycle
+n the present window holds the updates read in cycles n-3 down to
+n-2-``FWD_DEPTH``, so those read ``FWD_DEPTH``\ +1 and ``FWD_DEPTH``\ +2
+reads back leave before the add. A repeat at such a distance or beyond reads
+the SRAM if its first update is written, and otherwise takes the repeat stall.
+
+An update read in cycle m enters at the end of cycle m+2 and can be written
+from cycle m+3. Where the reads after it use the other bank, it is written in
+cycle m+3, and only a repeat that reads in that very cycle, at distance 3,
+finds it unwritten. Distance 3 is forwarded from ``FWD_DEPTH`` = 3 on, so this
+stall occurs at ``FWD_DEPTH`` = 2 only. Where the reads after it use its own
+bank, it stays unwritten until the window fills. In cycle c the add stage
+holds the update read in cycle c-2 and the window the unwritten updates read in
+cycles m to c-3, so the window is full in cycle m+``FWD_DEPTH``\ +2. A repeat
+at distance ``FWD_DEPTH``\ +1 reads one cycle earlier and takes the repeat
+stall, which writes the first update. At any larger distance the window-full
+stall comes first. In a run of back-to-back reads it lasts two cycles,
+because the data stage's update enters right behind the add stage's, and it
+writes the first update and the one after it. Two reads then pass before the
+window is full again, so a long run of reads of one bank stalls in half of the
+cycles, as in the base. Reads of the other bank fill the window with their own
+updates in the same way, but only from the distance ``FWD_DEPTH``\ +3,
+because the first update is written in cycle m+3 and is not among the
+unwritten entries.
+
+The table gives the outcome of the second contribution to A for a stream at
+one contribution a cycle into one slice: A, then d-1 distinct other existing
+slots of the stated bank, then A again, all hits. It comes from stepping these
+rules cycle by cycle. F is forwarded and S read from the SRAM. A figure before
+S counts the stall cycles before the second read, r for the repeat stall and w
+for window-full stalls. The w stalls come from the reads between, and the same
+stream with another existing slot of A's bank in place of the second A gives
+them too, without the r stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FWD_DEPTH``
+     - others in
+     - d = 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - 2
+     - A's bank
+     - F
+     - F
+     - 1r S
+     - 2w S
+     - 2w S
+     - 4w S
+     - 4w S
+     - 6w S
+   * - 2
+     - the other bank
+     - F
+     - F
+     - 1r S
+     - S
+     - 2w S
+     - 2w S
+     - 4w S
+     - 4w S
+   * - 4
+     - A's bank
+     - F
+     - F
+     - F
+     - F
+     - 1r S
+     - 2w S
+     - 2w S
+     - 4w S
+   * - 4
+     - the other bank
+     - F
+     - F
+     - F
+     - F
+     - S
+     - S
+     - 2w S
+     - 2w S
+   * - 6
+     - A's bank
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+     - 1r S
+     - 2w S
+   * - 6
+     - the other bank
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+     - S
+     - S
+
+The design review's case G2 is the entry 1r at ``FWD_DEPTH`` = 6 and d = 7.
+Without the repeat stall the second A would read the SRAM in cycle n+7, the
+window-full stall of cycle n+8 would write the first A and drop it from the
+window, and the add in cycle n+9 would use the word read before that write. At
+``FWD_DEPTH`` = 2 a repeat at d = 3 stalls once in either bank, where the base
+stalled only in A's bank. One at d = 4 stalls twice in A's bank and not at all
+in the other, where the base stalled twice and once.
+
+Window depth at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+``FWD_DEPTH`` is chosen again for the grade, between 2 and 6. The choice rests
+on the cells that each depth costs, on the worst slack at 833 ps of the add
+path and of the read-stage decision, whose window match and stall decision
+grow with the depth, and on the stalls in the table under Repeat stalls. One
+synthesis of the grade's slice at each depth (``make
+build/9600/scw_slice_fwdN/synth.v``) decides. Until then the base's 6 is the
+working assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FWD_DEPTH``
+     - cells
+     - registers
+     - cell area (um2)
+     - estimated worst slack (ps)
+   * - 2
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+   * - 3
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+   * - 4
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+   * - 5
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+   * - 6
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+     - (synthesis pending)
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C with 5% OCV and 28 ps of setup uncertainty a core path
+has 805 ps. The figures below are planning estimates, which the grade's trial
+placement replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - path
+     - estimate
+     - note
+   * - add: read data register, bank or window select, 32-bit add,
+       saturation, window register
+     - about 600 ps
+     - starts at registers. In the base the SRAM's 240 ps was part of this
+       path, which took about 820 ps
+   * - data: SRAM clock to output, bank select, read data register
+     - 240 ps and the select
+     - the SRAM output with the 10% derate of its typical-only view
+   * - read-stage decision: window match by position, stalls, SRAM enable
+       and write grant
+     - from synthesis
+     - grows with ``FWD_DEPTH`` (Window depth at 833 ps)
+   * - tag: compare, bypass, allocate, tag write
+     - about 680 ps
+     -
+   * - router to ``u_slice0``, with the credit check
+     - about 650 ps
+     - 30 ps over the 620 ps that the slice's west input budget leaves it.
+       The base's first placement reached ``u_slice0`` with 350 ps to spare
+       (First placement of both levels)
+   * - westward drain hop between two slices, at the top
+     - about -33 ps of slack
+     - the released top's worst path, +71.0 ps at 937 ps (Release 1.0,
+       section Release 1.2, record run), less the 104 ps by which the period
+       shrinks, with the slices as released
+   * - flush unit's address sum into ``u_flush.line_address_q``
+     -
+     - the top's worst path in the base's first placement
+
+The neighbours' delays at the top's ports stay the base's: 375 ps at the
+contribution ports, 470 ps for AXI, 515 ps for the sequencer and 1.1 ns for
+AHB. The array, the memory interface and the sequencer's long wire do not speed
+up with this block's clock. That leaves 430 ps inside for the contribution
+ports, 335 ps for AXI and 290 ps for the sequencer, and AHB keeps 1,325 ps on
+``fabric_clk``, so every core port keeps a register next to its pins. ECO 2's
+padding compare took about 473 ps after ``contrib0_key`` in the metal-only
+revision (909 ps less the 375 ps budget and its +61.4 ps of slack in the
+release 1.2 record run), and in the grade's RTL it must fit 430 ps. The reset
+pins' bound is one core period, 833 ps (Resets).
+
+Slice port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets are derived as in the base (Slice port budgets), for
+805 ps and the same 20 ps of channel. Every eastward input is registered at the
+west edge and gets 620 ps for the router and its credit check, which leaves
+185 ps inside. An eastward output's budget is the next slice's 185 ps plus the
+channel, 205 ps. Westward chain outputs come from a register at the west edge
+and leave 180 ps inside, a budget of 625 ps, and westward inputs get the next
+slice's 180 ps plus the channel, 200 ps. The top then has about 440 ps from
+``u_slice0``'s credit pins to its lane target pins, against 441 ps in the base.
+
+These are planning values. The grade's trial constraints
+(``constraints/scw_slice_9600.func.sdc``) carry them, and the grade's trial
+placement confirms or changes them. The minimum delays and the promises behind
+them are the base's, because hold does not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 7 10 10 35
+
+   * - slice port group
+     - dir
+     - max (ps)
+     - min (ps)
+     - base max (ps)
+   * - ``west_lane*``, ``west_drain_req_*``, ``west_spill_hold``
+     - in
+     - 620
+     - 53
+     - 650
+   * - ``east_lane*``, ``east_drain_req_*``, ``east_spill_hold``
+     - out
+     - 205
+     - -65
+     - 280
+   * - ``west_credit``, ``west_busy``, ``west_drain_*``
+     - out
+     - 625
+     - 0
+     - 700
+   * - ``east_credit``, ``east_busy``, ``east_drain_*``
+     - in
+     - 200
+     - -12
+     - 230
+   * - ``west_scan_in``, ``east_scan_ret_in``, ``east_scan_out``,
+       ``west_scan_ret_out``
+     - in, out
+     - 30% of the period
+     - 3, -15
+     - 30% of the period
+   * - ``core_rst``
+     - in
+     - 450
+     - 0
+     - 450
+
+The eastward hop between two slices has 600 ps in the driver, 20 ps of channel
+and 185 ps in the receiver, 805 ps in all, with nothing left for the offset
+between the two slices' clocks, so flat timing at SS carries the hop's setup
+as in the base. A westward input has 605 ps to cross the slice to its register
+at the west edge, against 679 ps in the base, and that crossing is part of the
+westward drain hop in the table above. ``core_rst`` keeps 450 ps, which leaves 355 ps
+to spread it inside the slice, against 459 ps in the base.
+
+Floorplan and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's outline was fixed from 46% slice utilization at the base's RTL
+freeze (Floorplan). The grade keeps that outline, so its utilization is
+reported and not held. The read data register and the data stage's registers
+raise it to about 47 to 48%, a planning figure that the grade's floorplan
+replaces. The grade's floorplan and pin checks hold the outlines, the pins and
+the macro places equal to the base's, and report the utilization.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree plan is the base's (Clocking). Each slice's clock pin is
+balanced against the top's registers in the same way, and the five levels'
+mean arrivals must lie within 20 ps of one another at SS and at FF. The hold
+budgets across the levels, the promises of 65 ps eastward and none westward
+and the minimum input delays derived from them (Slice port budgets), do not
+depend on the period and stay as they are.
+
+Static drop at 1,200 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the drop analysis the SRAM power is scaled with the clock, to 6.75 mW per
+64x256 and 3.38 mW per 64x64. The 3% static drop per rail is shared as in the
+base, 1% in the slice and 2% at the top. Release 1.2's drops on VDD, 0.71% in
+the slice and 1.69% at the top (README, Status), scaled with the clock become
+about 0.80% and 1.90%, and the design review estimated the top's at about
+1.93% (Design review, case G5). The top's grid may therefore need
+strengthening, which the grade's sign-off drop decides.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the base's spare plan (Spare cells), with the same groups at
+the same points, because its floorplan is the base's. ECO 1's turn flops and
+ECO 2's compare are part of the grade's RTL and use no spare.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench is the revised design's (Verification of the
+revisions), with the grade's own patch applied after the revisions' bench
+patches. It changes only the cycle figures that this section gives new values
+for, because the write moves one cycle later: the ``latency`` run expects
+``seq_idle`` high from cycle 10+2k and derives the write in cycle 7+k. It adds
+directed cases for the stall that the read data register brings:
+
+* repeats at distances ``FWD_DEPTH``\ +1 and ``FWD_DEPTH``\ +2 in A's bank and
+  in the other bank, at ``FWD_DEPTH`` 2, 4 and 6, where a window entry leaves
+  between the repeat's read and its add, with the sums checked
+* case G2 of the design review, and each counterexample of the grade's
+  pipeline model (``model/murphi/slice_pipeline_9600.m``)
+
+The grade's pipeline model steps the pipeline of this section cycle by cycle,
+with its tables and only the stalls and bypasses stated here. Neither the
+model nor the grade's testbench has run yet. The stall table under Repeat
+stalls is to be confirmed by the model.
+
+RTL freeze of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL freeze is declared in this section once placed timing at both
+levels misses the period by no more than about 5% (42 ps). It is not yet
+declared.
