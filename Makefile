@@ -49,14 +49,21 @@ early-top: build/scw_top/synth.v $(SLICE_VIEWS)
 ci:
 	CI_INSTALL=0 bash .ci/run
 
-# sign-off of both levels and both revisions, slice first, then the project's own checks, outside CI
+# sign-off of both levels, both revisions and the speed grade, each slice before its top, then the
+# project's own checks, outside CI
 # Every step runs even when one before it fails, and the run fails if any did.
 SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build/scw_top/6_final.def build/scw_top/6_final.gds \
 	$(foreach revision,$(REVISIONS),build/$(revision)/scw_top/6_final.def build/$(revision)/scw_top/6_final.gds \
-	build/$(revision)/scw_top/synth.v build/$(revision)/src/applied)
+	build/$(revision)/scw_top/synth.v build/$(revision)/src/applied) \
+	$(foreach level,scw_slice scw_top,$(GRADE_DIR)/$(level)/6_final.def $(GRADE_DIR)/$(level)/6_final.gds) $(GRADE_SOURCES)
 OWN_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken \
 	check-targets-cases check-targets-all mutant-proofs mutant-proofs-broken
 REVISION_CHECKS := scan-shift-top flat-timing x-check check-targets-all
+# The mutant proofs cover mutants that survived the base's sign-off, in the base's RTL. The grade's
+# survivors are known only from its own sign-off, so the proofs are not run on it.
+GRADE_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken reset-check reset-check-broken \
+	check-targets-all check-targets-$(SPEED_GRADE)-broken check-pins-$(SPEED_GRADE) check-pins-$(SPEED_GRADE)-broken \
+	check-sources-$(SPEED_GRADE)
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
@@ -65,6 +72,9 @@ signoff: $(SIGNOFF_LAYOUTS)
 	for revision in $(REVISIONS); do \
 	    $(SIGNOFF) run signoff/scw_top_$$revision.toml $(SIGNOFF_FLAGS) --out build/signoff/scw_top_$$revision || status=1; \
 	done; \
+	for level in scw_slice scw_top; do \
+	    $(SIGNOFF) run signoff/$${level}_$(SPEED_GRADE).toml $(SIGNOFF_FLAGS) --out build/signoff/$${level}_$(SPEED_GRADE) || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -72,6 +82,9 @@ signoff: $(SIGNOFF_LAYOUTS)
 	    for check in $(REVISION_CHECKS); do \
 	        $(MAKE) $$check REVISION=$$revision || { echo "signoff: $$check of $$revision failed"; status=1; }; \
 	    done; \
+	done; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) $$check GRADE=$(SPEED_GRADE) || { echo "signoff: $$check of $(SPEED_GRADE) failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -8,10 +8,15 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_db $build_dir/$stage.odb
 
 # parasitics and constraints of one mode
-# The SPEF is read again after the SDC, whose set_load is timed wrongly until it is.
+# The SPEF is read again after the SDC, whose set_load is timed wrongly until it is. A speed
+# grade gives its own functional constraints in SDC and keeps the base's shift mode.
 set spef $build_dir/${stage}_$corner.spef
+set sdc constraints/$level.$mode.sdc
+if {$mode eq "func" && [info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
 read_spef $spef
-read_layout_constraints constraints/$level.$mode.sdc 1
+read_layout_constraints $sdc 1
 read_spef $spef
 
 proc emit {key args} {

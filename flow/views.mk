@@ -1,11 +1,15 @@
 # hand-off views for chip integration
-# Each design gets its own folder under build/views. The revisions change only the top, so all
-# three take the one routed slice.
-VIEW_DESIGNS := base eco1 eco2
+# Each design gets its own folder under build/views. The revisions change only the top, so they
+# take the base's routed slice and constraints. The speed grade has its own slice and functional
+# constraints, which keep the base's names in its folder, and the base's shift constraints.
+VIEW_DESIGNS := base eco1 eco2 $(SPEED_GRADE)
 VIEW_TOP_base := build/scw_top
 VIEW_TOP_eco1 := build/eco1/scw_top
 VIEW_TOP_eco2 := build/eco2/scw_top
+VIEW_TOP_$(SPEED_GRADE) := $(GRADE_DIR)/scw_top
 VIEW_SLICE := build/scw_slice
+VIEW_SLICE_$(SPEED_GRADE) := $(GRADE_DIR)/scw_slice
+VIEW_SDC_SUFFIX_$(SPEED_GRADE) := _$(SPEED_GRADE)
 VIEW_CORNERS := SS TT FF
 VIEW_NAMES := scw_top.gds scw_top.lef scw_top.v scw_slice.v \
 	$(foreach corner,$(VIEW_CORNERS),scw_top_$(corner).lib scw_top_$(corner).spef scw_slice_$(corner).spef) \
@@ -27,7 +31,8 @@ $(1)/scw_top_%.lib: $(1)/6_final.odb $(1)/6_final_%.spef constraints/scw_top.fun
 $(1)/scw_top.lef: $(1)/scw_top_SS.lib
 endef
 
-# views of one design from its top's database folder
+# views of one design from its top's and its slice's database folders, with the suffix of its
+# functional constraints
 define design_views
 build/views/$(1)/scw_top.gds: $(2)/6_final.gds
 	$$(copy_view)
@@ -44,13 +49,16 @@ $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/scw_top_$(corner).lib): build/
 $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/scw_top_$(corner).spef): build/views/$(1)/scw_top_%.spef: $(2)/6_final_%.spef
 	$$(copy_view)
 
-build/views/$(1)/scw_slice.v: $(VIEW_SLICE)/6_final.v
+build/views/$(1)/scw_slice.v: $(3)/6_final.v
 	$$(copy_view)
 
-$(foreach corner,$(VIEW_CORNERS),build/views/$(1)/scw_slice_$(corner).spef): build/views/$(1)/scw_slice_%.spef: $(VIEW_SLICE)/6_final_%.spef
+$(foreach corner,$(VIEW_CORNERS),build/views/$(1)/scw_slice_$(corner).spef): build/views/$(1)/scw_slice_%.spef: $(3)/6_final_%.spef
 	$$(copy_view)
 
-$(foreach level,scw_top scw_slice,build/views/$(1)/$(level).func.sdc build/views/$(1)/$(level).shift.sdc): build/views/$(1)/%: constraints/%
+$(foreach level,scw_top scw_slice,build/views/$(1)/$(level).func.sdc): build/views/$(1)/%.func.sdc: constraints/%$(4).func.sdc
+	$$(copy_view)
+
+$(foreach level,scw_top scw_slice,build/views/$(1)/$(level).shift.sdc): build/views/$(1)/%: constraints/%
 	$$(copy_view)
 
 # The database comes first, so that a revision not yet built stops here and names it.
@@ -59,8 +67,9 @@ views-$(1): $(2)/6_final.odb $(addprefix build/views/$(1)/,$(VIEW_NAMES)) tests/
 	$(PYTHON) tests/check_views.py $(addprefix build/views/$(1)/,$(VIEW_NAMES))
 endef
 
-$(foreach design,$(filter-out base,$(VIEW_DESIGNS)),$(eval $(call revision_abstract,$(VIEW_TOP_$(design)))))
-$(foreach design,$(VIEW_DESIGNS),$(eval $(call design_views,$(design),$(VIEW_TOP_$(design)))))
+# the grade's abstract reads its own constraints, in grade/grade.mk
+$(foreach design,$(filter-out base $(SPEED_GRADE),$(VIEW_DESIGNS)),$(eval $(call revision_abstract,$(VIEW_TOP_$(design)))))
+$(foreach design,$(VIEW_DESIGNS),$(eval $(call design_views,$(design),$(VIEW_TOP_$(design)),$(or $(VIEW_SLICE_$(design)),$(VIEW_SLICE)),$(VIEW_SDC_SUFFIX_$(design)))))
 
 .PHONY: views views-broken
 views: $(addprefix views-,$(VIEW_DESIGNS))

@@ -2,37 +2,37 @@
 # The grade's sources are the repository's rtl, tb, model and designs with both revisions' patches
 # and then the grade's own applied, in a copy under build/9600/src. Its layouts stand under
 # build/9600/<level>, built by the same stage scripts with the grade's constraints.
-GRADE := 9600
-GRADE_DIR := build/$(GRADE)
-REVISION_CHAIN_$(GRADE) := eco1 eco2 $(GRADE)
-PATCH_DIR_$(GRADE) := grade/$(GRADE)
+SPEED_GRADE := 9600
+GRADE_DIR := build/$(SPEED_GRADE)
+REVISION_CHAIN_$(SPEED_GRADE) := eco1 eco2 $(SPEED_GRADE)
+PATCH_DIR_$(SPEED_GRADE) := grade/$(SPEED_GRADE)
 GRADE_SOURCES := $(GRADE_DIR)/src/applied
 GRADE_SLICE_VIEWS := $(GRADE_DIR)/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),$(GRADE_DIR)/scw_slice/scw_slice_$(corner).lib)
 
 # files of a level in the grade's copy, read when the recipe runs
 grade_files = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DIR)/src/designs/$(1).json)
 
-.PHONY: grade-sources synth-slice-$(GRADE) synth-top-$(GRADE) place-slice-$(GRADE) place-top-$(GRADE)
+.PHONY: grade-sources synth-slice-$(SPEED_GRADE) synth-top-$(SPEED_GRADE) place-slice-$(SPEED_GRADE) place-top-$(SPEED_GRADE)
 grade-sources: $(GRADE_SOURCES)
 
 # synthesis
-synth-slice-$(GRADE): $(GRADE_DIR)/scw_slice/synth.v
-synth-top-$(GRADE): $(GRADE_DIR)/scw_top/synth.v
+synth-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/synth.v
+synth-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/synth.v
 
-$(GRADE_DIR)/scw_slice/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(GRADE).func.sdc tools/synth.tcl
-	$(call synthesize,scw_slice,constraints/scw_slice_$(GRADE).func.sdc,$(call grade_files,scw_slice),,,)
+$(GRADE_DIR)/scw_slice/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(SPEED_GRADE).func.sdc tools/synth.tcl
+	$(call synthesize,scw_slice,constraints/scw_slice_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_slice),,,)
 
 # the grade's slice at each accepted forwarding window, as in make build/9600/scw_slice_fwd2/synth.v
-$(GRADE_DIR)/scw_slice_fwd%/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(GRADE).func.sdc tools/synth.tcl
-	$(call synthesize,scw_slice,constraints/scw_slice_$(GRADE).func.sdc,$(call grade_files,scw_slice),,,SCW_FWD_DEPTH=$*)
+$(GRADE_DIR)/scw_slice_fwd%/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(SPEED_GRADE).func.sdc tools/synth.tcl
+	$(call synthesize,scw_slice,constraints/scw_slice_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_slice),,,SCW_FWD_DEPTH=$*)
 
-$(GRADE_DIR)/scw_top/synth.v: $(GRADE_SOURCES) constraints/scw_top_$(GRADE).func.sdc tools/synth.tcl $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
-	$(call synthesize,scw_top,constraints/scw_top_$(GRADE).func.sdc,$(call grade_files,scw_top),scw_slice,$(GRADE_DIR)/scw_slice/scw_slice_SS.lib,)
+$(GRADE_DIR)/scw_top/synth.v: $(GRADE_SOURCES) constraints/scw_top_$(SPEED_GRADE).func.sdc tools/synth.tcl $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
+	$(call synthesize,scw_top,constraints/scw_top_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_top),scw_slice,$(GRADE_DIR)/scw_slice/scw_slice_SS.lib,)
 
 # layout stages, as in flow/flow.mk, with the grade's folders and constraints
 define run_grade_stage
 	mkdir -p $(GRADE_DIR)/$(1)
-	env LEVEL=$(1) BUILD_DIR=$(GRADE_DIR)/$(1) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/$(1)_$(GRADE).func.sdc \
+	env LEVEL=$(1) BUILD_DIR=$(GRADE_DIR)/$(1) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/$(1)_$(SPEED_GRADE).func.sdc \
 	    PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(3) $(PNR) flow/$(2).tcl > $(GRADE_DIR)/$(1)/$(4).log 2>&1 \
 	    || { tail -30 $(GRADE_DIR)/$(1)/$(4).log; exit 1; }
 endef
@@ -40,8 +40,8 @@ endef
 .PRECIOUS: $(GRADE_DIR)/%/1_floorplan.odb $(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/4_route.odb \
 	$(GRADE_DIR)/%/5_power.odb $(GRADE_DIR)/%/6_final.odb
 
-place-slice-$(GRADE): $(GRADE_DIR)/scw_slice/2_place.def
-place-top-$(GRADE): $(GRADE_DIR)/scw_top/2_place.def
+place-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/2_place.def
+place-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/2_place.def
 
 $(GRADE_DIR)/scw_slice/1_floorplan.odb $(GRADE_DIR)/scw_slice/1_floorplan.def &: $(GRADE_DIR)/scw_slice/synth.v $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 	$(call run_grade_stage,scw_slice,floorplan,,1_floorplan)
@@ -49,25 +49,25 @@ $(GRADE_DIR)/scw_slice/1_floorplan.odb $(GRADE_DIR)/scw_slice/1_floorplan.def &:
 $(GRADE_DIR)/scw_top/1_floorplan.odb $(GRADE_DIR)/scw_top/1_floorplan.def &: $(GRADE_DIR)/scw_top/synth.v $(GRADE_SLICE_VIEWS) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 	$(call run_grade_stage,scw_top,floorplan,,1_floorplan)
 
-$(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/2_place.def $(GRADE_DIR)/%/2_place.v &: $(GRADE_DIR)/%/1_floorplan.odb constraints/%_$(GRADE).func.sdc $(FLOW_COMMON) $(PLACE_SCRIPTS)
+$(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/2_place.def $(GRADE_DIR)/%/2_place.v &: $(GRADE_DIR)/%/1_floorplan.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) $(PLACE_SCRIPTS)
 	$(call run_grade_stage,$*,place,,2_place)
 	grep -E '^(wns|tns|Design area|scan_stitch:|spares:|\[INFO GRT-90(10|11)\])' $(GRADE_DIR)/$*/2_place.log || true
 
-$(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/3_cts.def &: $(GRADE_DIR)/%/2_place.odb constraints/%_$(GRADE).func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl
+$(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/3_cts.def &: $(GRADE_DIR)/%/2_place.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl
 	$(call run_grade_stage,$*,cts,TIMING_CORNERS="$(REPAIR_CORNERS)",3_cts)
 	grep -E '^(cts:|wns|tns|worst slack)' $(GRADE_DIR)/$*/3_cts.log || true
 
-$(GRADE_DIR)/%/4_route.odb $(GRADE_DIR)/%/4_route.def &: $(GRADE_DIR)/%/3_cts.odb constraints/%_$(GRADE).func.sdc $(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl
+$(GRADE_DIR)/%/4_route.odb $(GRADE_DIR)/%/4_route.def &: $(GRADE_DIR)/%/3_cts.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl
 	$(call run_grade_stage,$*,route,TIMING_CORNERS="$(REPAIR_CORNERS)",4_route)
 	grep -E '^route:|GRT-90(10|11)' $(GRADE_DIR)/$*/4_route.log || true
 	grep -E 'DRT-0199' $(GRADE_DIR)/$*/4_route.log | tail -1
 
-$(GRADE_DIR)/%/5_power.odb: $(GRADE_DIR)/%/4_route.odb constraints/%_$(GRADE).func.sdc $(FLOW_COMMON) flow/power.tcl flow/clock_tree.tcl
+$(GRADE_DIR)/%/5_power.odb: $(GRADE_DIR)/%/4_route.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/power.tcl flow/clock_tree.tcl
 	$(call run_grade_stage,$*,power,TIMING_CORNERS="$(REPAIR_CORNERS)",5_power)
 	grep -E '^power: (swapped|before|after|register)' $(GRADE_DIR)/$*/5_power.log || true
 
 $(GRADE_DIR)/%/6_final.odb $(GRADE_DIR)/%/6_final.def $(GRADE_DIR)/%/6_final.v $(GRADE_DIR)/%/6_final_SS.spef $(GRADE_DIR)/%/6_final_TT.spef $(GRADE_DIR)/%/6_final_FF.spef &: \
-    $(GRADE_DIR)/%/5_power.odb constraints/%_$(GRADE).func.sdc $(FLOW_COMMON) flow/final.tcl
+    $(GRADE_DIR)/%/5_power.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/final.tcl
 	$(call run_grade_stage,$*,final,TIMING_CORNERS="$(REPAIR_CORNERS)",6_final)
 	grep -E '^final:' $(GRADE_DIR)/$*/6_final.log || true
 
@@ -76,12 +76,12 @@ GRADE_SLICE_VIEW_STAGE ?= 6_final
 GRADE_SLICE_VIEW_INPUTS = $(GRADE_DIR)/scw_slice/$(GRADE_SLICE_VIEW_STAGE).odb \
 	$(if $(filter 2_place,$(GRADE_SLICE_VIEW_STAGE)),,$(GRADE_DIR)/scw_slice/$(GRADE_SLICE_VIEW_STAGE)_$*.spef)
 
-$(GRADE_DIR)/scw_slice/scw_slice_%.lib: $$(GRADE_SLICE_VIEW_INPUTS) constraints/scw_slice_$(GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
+$(GRADE_DIR)/scw_slice/scw_slice_%.lib: $$(GRADE_SLICE_VIEW_INPUTS) constraints/scw_slice_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
 	$(call run_grade_stage,scw_slice,abstract,CORNER=$* STAGE=$(GRADE_SLICE_VIEW_STAGE),abstract_$*)
 
 $(GRADE_DIR)/scw_slice/scw_slice.lef: $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
 
-$(GRADE_DIR)/scw_top/scw_top_%.lib: $(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final_%.spef constraints/scw_top_$(GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
+$(GRADE_DIR)/scw_top/scw_top_%.lib: $(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final_%.spef constraints/scw_top_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
 	$(call run_grade_stage,scw_top,abstract,CORNER=$* STAGE=6_final,abstract_$*)
 
 $(GRADE_DIR)/scw_top/scw_top.lef: $(GRADE_DIR)/scw_top/scw_top_SS.lib
@@ -99,3 +99,108 @@ $(GRADE_DIR)/scw_top/6_final.gds: $(GRADE_DIR)/scw_top/6_final.def $(GRADE_DIR)/
 	    $(foreach gds,$(KIT_GDS) $(GRADE_DIR)/scw_slice/6_final.gds,--gds $(gds)) --out $@ > $(GRADE_DIR)/scw_top/gds.log 2>&1 \
 	    || { tail -20 $(GRADE_DIR)/scw_top/gds.log; exit 1; }
 	cat $(GRADE_DIR)/scw_top/gds.log
+
+# constraints and taps before routing, as make early-slice and early-top for the base
+.PHONY: early-slice-$(SPEED_GRADE) early-top-$(SPEED_GRADE) signoff-slice-$(SPEED_GRADE) signoff-top-$(SPEED_GRADE)
+early-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/2_place.def
+	$(SIGNOFF) run signoff/scw_slice_$(SPEED_GRADE).toml --early $< --out build/signoff/scw_slice_$(SPEED_GRADE).early
+
+early-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/synth.v $(GRADE_SLICE_VIEWS)
+	$(SIGNOFF) run signoff/scw_top_$(SPEED_GRADE).toml --early $< --out build/signoff/scw_top_$(SPEED_GRADE).early
+
+# sign-off of both levels, slice first
+signoff-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/6_final.def $(GRADE_DIR)/scw_slice/6_final.gds
+	$(SIGNOFF) run signoff/scw_slice_$(SPEED_GRADE).toml --out build/signoff/scw_slice_$(SPEED_GRADE)
+
+signoff-top-$(SPEED_GRADE): signoff-slice-$(SPEED_GRADE) $(GRADE_DIR)/scw_top/6_final.def $(GRADE_DIR)/scw_top/6_final.gds
+	$(SIGNOFF) run signoff/scw_top_$(SPEED_GRADE).toml --out build/signoff/scw_top_$(SPEED_GRADE)
+
+# final timing reports, as make timing-report for the base, one session a mode and corner
+# The functional mode reads the grade's constraints, and shift mode the base's.
+grade_report_inputs = constraints/$(1)_$(SPEED_GRADE).func.sdc constraints/$(1).shift.sdc \
+	$(if $(filter scw_top,$(1)),$(GRADE_DIR)/scw_slice/scw_slice.lef $(GRADE_DIR)/scw_slice/scw_slice_$(2).lib)
+
+define grade_report_rule
+$(GRADE_DIR)/%_report_$(1).txt: $(GRADE_DIR)/%.odb $(GRADE_DIR)/%_$(1).spef $$$$(call grade_report_inputs,$$$$(call report_level,$$$$*),$(1)) \
+    flow/report.tcl flow/report_summary.py $(FLOW_COMMON)
+	rm -f $$@
+	for mode in $(REPORT_MODES); do \
+	    env -u TIMING_CORNERS LEVEL=$$(call report_level,$$*) BUILD_DIR=$(GRADE_DIR)/$$(*D) SLICE_DIR=$(GRADE_DIR)/scw_slice \
+	        SDC=constraints/$$(call report_level,$$*)_$(SPEED_GRADE).func.sdc STAGE=$$(*F) CORNER=$(1) MODE=$$$$mode \
+	        FLOW_HOME=$(FLOW_HOME) $(PNR) flow/report.tcl > $(GRADE_DIR)/$$*_report_$(1)_$$$$mode.log 2>&1 \
+	        || { tail -30 $(GRADE_DIR)/$$*_report_$(1)_$$$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(REPORT_MODES),$(GRADE_DIR)/$$*_report_$(1)_$(mode).log) | { grep '^report:' || true; } > $$@.part
+	$(PYTHON) flow/report_summary.py $$@.part > /dev/null
+	mv $$@.part $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call grade_report_rule,$(corner))))
+
+.PHONY: timing-report-$(SPEED_GRADE)
+timing-report-$(SPEED_GRADE): $(foreach level,scw_slice scw_top,$(foreach corner,$(CORNERS),$(GRADE_DIR)/$(level)/$(REPORT_STAGE)_report_$(corner).txt))
+	$(foreach level,scw_slice scw_top,echo "$(level)"; $(PYTHON) flow/report_summary.py $(filter $(GRADE_DIR)/$(level)/%,$^) || exit 1;)
+
+# pictures of both levels, placed and routed
+.PHONY: pictures-$(SPEED_GRADE)
+pictures-$(SPEED_GRADE): $(foreach level,scw_slice scw_top,$(GRADE_DIR)/$(level)/2_place.png $(GRADE_DIR)/$(level)/6_final.png)
+
+define grade_picture_rule
+$(GRADE_DIR)/%/$(1).png: $(GRADE_DIR)/%/$(1).def flow/picture.tcl
+	env LEVEL=$$* STAGE=$(1) BUILD_DIR=$(GRADE_DIR)/$$* SLICE_DIR=$(GRADE_DIR)/scw_slice FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(GRADE_DIR)/$$*/picture_$(1).log 2>&1 < /dev/null \
+	    || { tail -20 $(GRADE_DIR)/$$*/picture_$(1).log; exit 1; }
+endef
+$(foreach stage,2_place 6_final,$(eval $(call grade_picture_rule,$(stage))))
+
+# floorplan and scan targets of a placed level, as make check-targets for the base
+# The grade keeps the base's outline, pins and macro places, so the check holds those to the base's
+# placed level and reports the utilization and the cell count, which the read data register raises.
+.PHONY: check-targets-$(SPEED_GRADE) check-targets-$(SPEED_GRADE)-broken
+check-targets-$(SPEED_GRADE): $(GRADE_DIR)/$(LEVEL)/2_place.def build/$(LEVEL)/2_place.def
+	$(PYTHON) tests/check_floorplan.py --level $(LEVEL) --build $(GRADE_DIR)/$(LEVEL) --slice-build $(GRADE_DIR)/scw_slice \
+	    --base-build build/$(LEVEL)
+
+# the same check on a copy of the placed slice with one pin moved, which must fail the three pin checks and no other
+GRADE_FLOORPLAN_BROKEN := $(CHECKS_DIR)/floorplan_$(SPEED_GRADE)_broken
+
+check-targets-$(SPEED_GRADE)-broken: $(GRADE_DIR)/scw_slice/2_place.def build/scw_slice/2_place.def tests/cases/def_pin_moved.awk
+	rm -rf $(GRADE_FLOORPLAN_BROKEN)
+	mkdir -p $(GRADE_FLOORPLAN_BROKEN)
+	cp $(GRADE_DIR)/scw_slice/1_floorplan.def $(GRADE_FLOORPLAN_BROKEN)/1_floorplan.def
+	awk -f tests/cases/def_pin_moved.awk $< > $(GRADE_FLOORPLAN_BROKEN)/2_place.def
+	! cmp -s $< $(GRADE_FLOORPLAN_BROKEN)/2_place.def
+	! $(PYTHON) tests/check_floorplan.py --level scw_slice --build $(GRADE_FLOORPLAN_BROKEN) --base-build build/scw_slice \
+	    > $(GRADE_FLOORPLAN_BROKEN).log
+	grep '^FAIL' $(GRADE_FLOORPLAN_BROKEN).log
+	diff <(grep '^FAIL' $(GRADE_FLOORPLAN_BROKEN).log | cut -d: -f1) <(printf 'FAIL %s\n' 'slice pin sides' 'slice pin order' 'pins at the placement')
+
+# pins of each level's abstract against the base's, name, direction, layer, shape and place
+# PIN_LEVELS=scw_slice with GRADE_SLICE_VIEW_STAGE=2_place compares a placed slice alone, as CI does.
+PIN_LEVELS ?= scw_slice scw_top
+PIN_DIR := $(CHECKS_DIR)/pins_$(SPEED_GRADE)
+
+.PHONY: check-pins-$(SPEED_GRADE) check-pins-$(SPEED_GRADE)-broken
+check-pins-$(SPEED_GRADE): $(foreach level,$(PIN_LEVELS),build/$(level)/$(level).lef $(GRADE_DIR)/$(level)/$(level).lef) tests/compare_pins.py
+	status=0; \
+	for level in $(PIN_LEVELS); do \
+	    $(PYTHON) tests/compare_pins.py build/$$level/$$level.lef $(GRADE_DIR)/$$level/$$level.lef || status=1; \
+	done; \
+	exit $$status
+
+# a copy of the slice's abstract with one pin moved must fail on that pin alone
+check-pins-$(SPEED_GRADE)-broken: build/scw_slice/scw_slice.lef $(GRADE_DIR)/scw_slice/scw_slice.lef tests/compare_pins.py tests/cases/pin_moved.awk
+	mkdir -p $(PIN_DIR)
+	awk -f tests/cases/pin_moved.awk $(GRADE_DIR)/scw_slice/scw_slice.lef > $(PIN_DIR)/scw_slice_moved.lef
+	! cmp -s $(GRADE_DIR)/scw_slice/scw_slice.lef $(PIN_DIR)/scw_slice_moved.lef
+	$(PYTHON) tests/compare_pins.py build/scw_slice/scw_slice.lef $(GRADE_DIR)/scw_slice/scw_slice.lef > $(PIN_DIR)/scw_slice.log || true
+	! $(PYTHON) tests/compare_pins.py build/scw_slice/scw_slice.lef $(PIN_DIR)/scw_slice_moved.lef > $(PIN_DIR)/scw_slice_moved.log
+	grep '^FAIL east_busy: place' $(PIN_DIR)/scw_slice_moved.log
+	diff <(grep '^FAIL' $(PIN_DIR)/scw_slice.log) <(grep '^FAIL' $(PIN_DIR)/scw_slice_moved.log | grep -v '^FAIL east_busy:')
+
+# bump sources from the grade's top floorplan, which must equal the base's that its configuration includes
+$(GRADE_DIR)/scw_top/scw_top.sources.toml: $(GRADE_DIR)/scw_top/1_floorplan.def flow/bumps.py flow/settings.tcl
+	$(PYTHON) flow/bumps.py --supply $(GRADE_DIR)/scw_top/supply_shapes.txt --def $< --out $@
+
+.PHONY: check-sources-$(SPEED_GRADE)
+check-sources-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/scw_top.sources.toml
+	cmp $< signoff/scw_top.sources.toml

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from check_targets import CELL_PLAN, logic_cells
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # targets of the specification and the floorplan plan
@@ -27,6 +29,9 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
+
+    def note(self, name, detail):
+        print(f"note: {name}: {detail}")
 
 
 def read_settings(path):
@@ -83,10 +88,12 @@ class Def:
                 name, master = statement.split()[1:3]
                 self.components[unescape(name)] = (master, "UNPLACED", 0.0, 0.0, "N")
         self.pins = {}
+        self.pin_statements = {}
         for statement in statements(section(text, "PINS")):
             if not statement.startswith("- "):
                 continue
             name = unescape(statement.split()[1])
+            self.pin_statements[name] = statement
             layer = re.search(r"\+ LAYER (\S+)", statement)
             place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
             use = re.search(r"\+ USE (\S+)", statement)
@@ -198,7 +205,7 @@ def trace_chains(design, sources, report, spare_prefix="spare_"):
     return lengths
 
 
-def check_slice(design, floorplan, settings, sizes, report):
+def check_slice(design, floorplan, settings, sizes, report, reference=None):
     width, height = design.die[2], design.die[3]
     expected_height = int(settings["slice_rows"]) * float(settings["row_height"])
     report.check("slice outline", abs(width - float(settings["slice_width"])) < 1e-3
@@ -261,15 +268,24 @@ def check_slice(design, floorplan, settings, sizes, report):
 
     masters = {acc, tag}
     planned = utilization(floorplan, sizes, masters, "scw_slice", settings)
-    report.check("slice utilization at the floorplan", abs(planned - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{planned:.3f} of the core, target {SLICE_UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    if reference is None:
+        report.check("slice utilization at the floorplan", abs(planned - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{planned:.3f} of the core, target {SLICE_UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    else:
+        base_planned = utilization(reference.floorplan, sizes, masters, "scw_slice", settings)
+        report.note("slice utilization at the floorplan",
+                    f"{planned:.3f} of the core, against the base's {base_planned:.3f} and the "
+                    f"{SLICE_UTILIZATION} that fixed the outline, reported and not held")
     placed = utilization(design, sizes, masters, "scw_slice", settings)
+    if reference is not None:
+        report.note("slice utilization after placement",
+                    f"{placed:.3f}, the base's {utilization(reference.design, sizes, masters, 'scw_slice', settings):.3f}")
     report.check("slice utilization after placement", placed <= PLACED_UTILIZATION_MAX["scw_slice"],
                  f"{placed:.3f} of the core, at most {PLACED_UTILIZATION_MAX['scw_slice']}")
     return masters
 
 
-def check_top(design, settings, sizes, report):
+def check_top(design, settings, sizes, report, reference=None):
     width, height = design.die[2], design.die[3]
     report.check("strip aspect", STRIP_ASPECT[0] <= width / height <= STRIP_ASPECT[1],
                  f"{width:.3f} x {height:.3f} um, {width / height:.2f}:1")
@@ -328,9 +344,52 @@ def check_top(design, settings, sizes, report):
 
     masters = {"scw_slice", settings["staging_master"]}
     placed = utilization(design, sizes, masters, "scw_top", settings)
+    if reference is not None:
+        report.note("top utilization after placement",
+                    f"{placed:.3f} of the rows, the base's {utilization(reference.design, sizes, masters, 'scw_top', settings):.3f}")
     report.check("top utilization after placement", placed <= PLACED_UTILIZATION_MAX["scw_top"],
                  f"{placed:.3f} of the rows, at most {PLACED_UTILIZATION_MAX['scw_top']}")
     return masters
+
+
+class Base:
+    """The base's floorplan and placement of a level, which a speed grade keeps."""
+
+    def __init__(self, build):
+        self.design = Def(os.path.join(build, "2_place.def"))
+        self.floorplan = Def(os.path.join(build, "1_floorplan.def"))
+
+
+def first(names):
+    return f", first {names[0]}" if names else ""
+
+
+def check_grade(design, floorplan, base, macro_masters, level, report):
+    for stage, grade, reference in (("floorplan", floorplan, base.floorplan), ("placement", design, base.design)):
+        width, height = grade.die[2] - grade.die[0], grade.die[3] - grade.die[1]
+        report.check(f"outline at the {stage}", grade.die == reference.die,
+                     f"{width:.3f} x {height:.3f} um at ({grade.die[0]:.3f}, {grade.die[1]:.3f}), "
+                     f"the base's {reference.die[2] - reference.die[0]:.3f} x {reference.die[3] - reference.die[1]:.3f} "
+                     f"at ({reference.die[0]:.3f}, {reference.die[1]:.3f})")
+        names = set(grade.pin_statements) | set(reference.pin_statements)
+        differing = sorted(n for n in names if grade.pin_statements.get(n) != reference.pin_statements.get(n))
+        report.check(f"pins at the {stage}", not differing,
+                     f"{len(grade.pin_statements)} pins against the base's {len(reference.pin_statements)}, "
+                     f"{len(differing)} differ in name, direction, layer, shape or place{first(differing)}")
+
+    macros = {n: c for n, c in design.components.items() if c[0] in macro_masters}
+    base_macros = {n: c for n, c in base.design.components.items() if c[0] in macro_masters}
+    moved = sorted(n for n in set(macros) | set(base_macros) if macros.get(n) != base_macros.get(n))
+    report.check("macro places", not moved,
+                 f"{len(macros)} macros against the base's {len(base_macros)}, "
+                 f"{len(moved)} differ in master, place or orientation{first(moved)}")
+
+    placed = sum(logic_cells(Counter(c[0] for c in design.components.values())).values())
+    base_placed = sum(logic_cells(Counter(c[0] for c in base.design.components.values())).values())
+    plan = CELL_PLAN[level]
+    report.note(f"placed cells {level}",
+                f"{placed:,} at placement, {(placed - base_placed) / base_placed:+.1%} on the base's {base_placed:,}, "
+                f"against the plan's {plan:,} for the final layout ({(placed - plan) / plan:+.1%}), reported and not held")
 
 
 def check_spares(design, settings, level, report):
@@ -387,6 +446,9 @@ def main():
     parser.add_argument("--slice-build", default="build/scw_slice")
     parser.add_argument("--settings", action="append",
                         help="settings files, later ones override; default the flow's")
+    parser.add_argument("--base-build",
+                        help="for a speed grade, the base's build folder of the level: the grade's outline, pins and "
+                             "macro places must equal the base's, and its utilization and cell count are reported")
     args = parser.parse_args()
 
     report = Report()
@@ -400,6 +462,7 @@ def main():
     sizes = read_lef_sizes(lefs)
     design = Def(os.path.join(args.build, "2_place.def"))
     floorplan = Def(os.path.join(args.build, "1_floorplan.def"))
+    base = Base(args.base_build) if args.base_build else None
 
     # routing layers of the settings and the pins
     signal = settings[f"{'slice' if args.level == 'scw_slice' else 'top'}_signal_layers"].split("-")[-1]
@@ -417,9 +480,11 @@ def main():
     report.check("placed", not unplaced, f"{len(unplaced)} unplaced instances")
 
     if args.level == "scw_slice":
-        macro_masters = check_slice(design, floorplan, settings, sizes, report)
+        macro_masters = check_slice(design, floorplan, settings, sizes, report, base)
     else:
-        macro_masters = check_top(design, settings, sizes, report)
+        macro_masters = check_top(design, settings, sizes, report, base)
+    if base is not None:
+        check_grade(design, floorplan, base, macro_masters, args.level, report)
 
     check_spares(design, settings, args.level, report)
 

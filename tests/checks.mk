@@ -1,25 +1,34 @@
 # own checks of the targets, the scan chains and flat timing
 # CHECK_STAGE=2_place runs them on the placed levels, the default on the final ones.
 # REVISION=eco1 runs them on that revision's top with the base's slice, which every revision shares.
+# GRADE=9600 runs them on that speed grade's slice and top, with its constraints and sources.
 CHECK_STAGE ?= 6_final
 REVISION ?=
+GRADE ?=
 CHECKS_DIR := build/checks
-CHECK_RUN = $(if $(REVISION),$(REVISION)_)$(CHECK_STAGE)
+CHECK_RUN = $(if $(REVISION),$(REVISION)_)$(if $(GRADE),$(GRADE)_)$(CHECK_STAGE)
 SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_RUN)
-FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_RUN)
+FLAT_DIR = $(if $(GRADE),$(CURDIR)/)$(CHECKS_DIR)/flat_$(CHECK_RUN)
 
-# revision inputs
-# A revision's layout and sources are not prerequisites here, so that a check never starts an ECO run
-# or repatches the sources. They are tested for in the recipe instead, and a missing one fails.
-TOP_BUILD = build/$(if $(REVISION),$(REVISION)/)scw_top
+# revision and grade inputs
+# A revision's or the grade's layout and sources are not prerequisites here, so that a check never
+# starts a layout run or repatches the sources. They are tested for in the recipe instead, and a
+# missing one fails. The grade carries both revisions, so it takes no REVISION.
+LEVELS_BUILD = build$(if $(GRADE),/$(GRADE))
+SLICE_BUILD = $(LEVELS_BUILD)/scw_slice
+TOP_BUILD = build/$(if $(GRADE),$(GRADE)/,$(if $(REVISION),$(REVISION)/))scw_top
 TOP_SIGNOFF = build/signoff/scw_top$(if $(REVISION),_$(REVISION))
-REVISION_SOURCES = $(if $(REVISION),build/$(REVISION)/src/)
-top_input = $(if $(REVISION),,build/scw_top/$(CHECK_STAGE).$(1))
+PATCHED_SOURCES = $(if $(GRADE),build/$(GRADE)/src/,$(if $(REVISION),build/$(REVISION)/src/))
+top_input = $(if $(REVISION)$(GRADE),,build/scw_top/$(CHECK_STAGE).$(1))
+slice_input = $(if $(GRADE),,build/scw_slice/$(CHECK_STAGE).$(1))
+grade_input = $(if $(GRADE),$(1))
 
-define revision_inputs
+define check_inputs
 	$(if $(filter-out $(REVISIONS),$(REVISION)),$(error REVISION=$(REVISION) is none of $(REVISIONS)))
+	$(if $(filter-out $(SPEED_GRADE),$(GRADE)),$(error GRADE=$(GRADE) is not $(SPEED_GRADE)))
+	$(if $(and $(REVISION),$(GRADE)),$(error grade $(GRADE) carries both revisions and takes no REVISION))
 	$(if $(and $(REVISION),$(filter-out 6_final,$(CHECK_STAGE))),$(error revision $(REVISION) has a final layout only, not $(CHECK_STAGE)))
-	$(if $(REVISION),for file in $(1); do [ -f $$file ] || { echo "$$file does not exist"; exit 1; }; done)
+	$(if $(REVISION)$(GRADE),for file in $(1); do [ -f $$file ] || { echo "$$file does not exist"; exit 1; }; done)
 endef
 
 .PHONY: check-targets-all check-targets-cases cell-breakdown scan-shift scan-shift-slice scan-shift-top scan-shift-broken flat-timing
@@ -28,15 +37,24 @@ endef
 # The floorplan check holds the outline, channels, utilization and each level's SLVT share at placement.
 # A revision has no placement stage of its own and keeps the base's floorplan and placement, so
 # the floorplan check reads the base's top there. The revision's final top gets the target check.
-check-targets-all: build/scw_slice/$(CHECK_STAGE).def $(call top_input,def)
-	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).def)
+# The grade's floorplan check holds its outline, pins and macro places to the base's and reports its
+# utilization. The target check finds each level's sign-off run under the level's name, so the
+# grade's runs are linked under those names.
+GRADE_SIGNOFF = $(CHECKS_DIR)/signoff_$(GRADE)
+
+check-targets-all: $(call slice_input,def) $(call top_input,def)
+	$(call check_inputs,$(TOP_BUILD)/$(CHECK_STAGE).def $(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).def))
 	$(if $(REVISION),@echo "note: the floorplan check reads build/scw_top and its placement that $(REVISION) keeps")
+	$(if $(GRADE),mkdir -p $(GRADE_SIGNOFF) && for level in scw_slice scw_top; do \
+	    ln -sfn ../../signoff/$${level}_$(GRADE) $(GRADE_SIGNOFF)/$$level || exit 1; done)
 	status=0; \
 	for level in scw_slice scw_top; do \
-	    $(PYTHON) tests/check_floorplan.py --level $$level --build build/$$level || status=1; \
+	    $(PYTHON) tests/check_floorplan.py --level $$level --build $(LEVELS_BUILD)/$$level \
+	        $(if $(GRADE),--slice-build $(SLICE_BUILD) --base-build build/$$level) || status=1; \
 	done; \
 	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) \
-	    $(if $(REVISION),--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) || status=1; \
+	    $(if $(REVISION),--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) \
+	    $(if $(GRADE),--build $(LEVELS_BUILD) --signoff $(GRADE_SIGNOFF)) || status=1; \
 	exit $$status
 
 # the target check on made-up levels in tests/cases/targets, which must fail exactly the listed items
@@ -116,29 +134,31 @@ endef
 scan-shift: scan-shift-slice scan-shift-top
 
 # netlists are copied first, so that a stage written meanwhile cannot change a run
-scan-shift-slice: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
+scan-shift-slice: $(CHECKS_DIR)/cells.f $(call slice_input,v)
+	$(call check_inputs,$(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v))
 	rm -rf $(SCAN_DIR)/scw_slice
 	mkdir -p $(SCAN_DIR)/scw_slice
-	cp build/scw_slice/$(CHECK_STAGE).v $(SCAN_DIR)/scw_slice/scw_slice.v
+	cp $(SLICE_BUILD)/$(CHECK_STAGE).v $(SCAN_DIR)/scw_slice/scw_slice.v
 	$(call shift_chains,$(SCAN_DIR)/scw_slice,scan_shift_slice_tb,$(SCAN_DIR)/scw_slice/scw_slice.v,$(call scan_flops,$(SCAN_DIR)/scw_slice/scw_slice.v))
 
 TOP_SCAN_DIR = $(SCAN_DIR)/scw_top
 TOP_SCAN_FLOPS = $$(( $(call scan_flops,$(TOP_SCAN_DIR)/scw_top.v) + 4 * $(call scan_flops,$(TOP_SCAN_DIR)/scw_slice.v) ))
 
-scan-shift-top: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v $(call top_input,v)
-	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v)
+scan-shift-top: $(CHECKS_DIR)/cells.f $(call slice_input,v) $(call top_input,v)
+	$(call check_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v $(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v))
 	rm -rf $(TOP_SCAN_DIR)
 	mkdir -p $(TOP_SCAN_DIR)
-	cp build/scw_slice/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_slice.v
+	cp $(SLICE_BUILD)/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_slice.v
 	cp $(TOP_BUILD)/$(CHECK_STAGE).v $(TOP_SCAN_DIR)/scw_top.v
 	$(call shift_chains,$(TOP_SCAN_DIR),scan_shift_top_tb,$(TOP_SCAN_DIR)/scw_slice.v $(TOP_SCAN_DIR)/scw_top.v,$(TOP_SCAN_FLOPS))
 
 # Chains broken on purpose must fail: one flop bypassed, which only the flop count shows, and one
 # scan input moved to the flop's functional data.
-scan-shift-broken: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
+scan-shift-broken: $(CHECKS_DIR)/cells.f $(call slice_input,v)
+	$(call check_inputs,$(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v))
 	for mode in skip cut; do \
 	    rm -rf $(SCAN_DIR)/broken_$$mode && mkdir -p $(SCAN_DIR)/broken_$$mode || exit 1; \
-	    $(PYTHON) tests/scan_shift/break_chain.py --netlist build/scw_slice/$(CHECK_STAGE).v --mode $$mode \
+	    $(PYTHON) tests/scan_shift/break_chain.py --netlist $(SLICE_BUILD)/$(CHECK_STAGE).v --mode $$mode \
 	        --out $(SCAN_DIR)/broken_$$mode/scw_slice.v || exit 1; \
 	    printf '%s\n' -f $(CHECKS_DIR)/cells.f $(SCAN_SOURCES) $(SCAN_DIR)/broken_$$mode/scw_slice.v \
 	        tests/scan_shift/scan_shift_slice_tb.sv > $(SCAN_DIR)/broken_$$mode/files.f; \
@@ -154,19 +174,38 @@ scan-shift-broken: $(CHECKS_DIR)/cells.f build/scw_slice/$(CHECK_STAGE).v
 # Both levels' netlists of the stage, the top linked with four slices, each with its own parasitics, in every
 # mode and corner, beside the top timed against the slice's view. Placed levels bring placement estimates.
 FLAT_RUNS := $(foreach view,flat abstract,$(foreach mode,func shift,$(foreach corner,SS FF,$(view)_$(mode)_$(corner))))
+flat_parasitics = $(if $(filter 2_place,$(CHECK_STAGE)),,$(foreach corner,SS FF,$(1)/$(CHECK_STAGE)_$(corner).spef))
+FLAT_INPUTS = $(TOP_BUILD)/$(CHECK_STAGE).v $(call flat_parasitics,$(TOP_BUILD)) $(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v \
+	$(call flat_parasitics,$(SLICE_BUILD)) $(SLICE_BUILD)/scw_slice.lef $(foreach corner,SS FF,$(SLICE_BUILD)/scw_slice_$(corner).lib))
 
-flat-timing: build/scw_slice/$(CHECK_STAGE).v $(call top_input,v) $(SLICE_VIEWS)
-	$(call revision_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v $(foreach corner,SS FF,$(TOP_BUILD)/$(CHECK_STAGE)_$(corner).spef))
+# The scripts read the base's levels and the base's top constraints by path. The grade's runs go in a
+# folder of links that puts its own levels and functional constraints at those paths, with its
+# results and logs written by their full names.
+FLAT_ROOT = $(CHECKS_DIR)/root_$(GRADE)
+FLAT_TOP_BUILD = $(if $(GRADE),build/scw_top,$(TOP_BUILD))
+
+define grade_root
+	rm -rf $(FLAT_ROOT)
+	mkdir -p $(FLAT_ROOT)/build $(FLAT_ROOT)/constraints
+	for folder in flow tools tests; do ln -s $(CURDIR)/$$folder $(FLAT_ROOT)/$$folder || exit 1; done
+	for level in scw_slice scw_top; do ln -s $(CURDIR)/$(LEVELS_BUILD)/$$level $(FLAT_ROOT)/build/$$level || exit 1; done
+	ln -s $(CURDIR)/constraints/scw_top_$(GRADE).func.sdc $(FLAT_ROOT)/constraints/scw_top.func.sdc
+	ln -s $(CURDIR)/constraints/scw_top.shift.sdc $(FLAT_ROOT)/constraints/scw_top.shift.sdc
+endef
+
+flat-timing: $(call slice_input,v) $(call top_input,v) $(if $(GRADE),,$(SLICE_VIEWS))
+	$(call check_inputs,$(FLAT_INPUTS))
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
-	$(if $(filter 2_place,$(CHECK_STAGE)),for level in scw_slice scw_top; do \
+	$(if $(GRADE),$(grade_root))
+	$(if $(filter 2_place,$(CHECK_STAGE)),$(if $(GRADE),cd $(FLAT_ROOT) &&) for level in scw_slice scw_top; do \
 	    env LEVEL=$$level OUT=$(FLAT_DIR) $(PNR) tests/estimate_parasitics.tcl > $(FLAT_DIR)/estimate_$$level.log 2>&1 \
 	        || { tail -20 $(FLAT_DIR)/estimate_$$level.log; exit 1; }; \
 	done)
-	status=0; \
+	$(if $(GRADE),cd $(FLAT_ROOT) || exit 1;) status=0; \
 	for run in $(FLAT_RUNS); do \
 	    set -- $$(echo $$run | tr _ ' '); \
-	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 TOP_BUILD=$(TOP_BUILD) OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
+	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 TOP_BUILD=$(FLAT_TOP_BUILD) OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
 	        > $(FLAT_DIR)/$$run.log 2>&1 || { tail -20 $(FLAT_DIR)/$$run.log; status=1; }; \
 	    grep '^flat_timing:' $(FLAT_DIR)/$$run.log; \
 	done; \
@@ -176,28 +215,28 @@ flat-timing: build/scw_slice/$(CHECK_STAGE).v $(call top_input,v) $(SLICE_VIEWS)
 # four-state reset check
 # The top's unit testbench runs in four states, and its smoke run fails when a control output is
 # still unknown ten cycles after both resets end. The broken run drops the reset of the contribution
-# skid buffers' control flops in a copy of the RTL, and must fail. A revision runs the same testbench
-# on its patched copy of rtl and tb.
-XCHECK_DIR = $(CHECKS_DIR)/xcheck$(if $(REVISION),_$(REVISION))
-XCHECK_FILES = $(if $(REVISION),$(XCHECK_DIR)/files.f,tests/unit/scw_top_unit.f)
-unit_files = sed -E 's\#^(rtl|tb)/\#$(REVISION_SOURCES)\1/\#' tests/unit/scw_top_unit.f
+# skid buffers' control flops in a copy of the RTL, and must fail. A revision or the grade runs the
+# same testbench on its patched copy of rtl and tb.
+XCHECK_DIR = $(CHECKS_DIR)/xcheck$(if $(REVISION),_$(REVISION))$(if $(GRADE),_$(GRADE))
+XCHECK_FILES = $(if $(REVISION)$(GRADE),$(XCHECK_DIR)/files.f,tests/unit/scw_top_unit.f)
+unit_files = sed -E 's\#^(rtl|tb)/\#$(PATCHED_SOURCES)\1/\#' tests/unit/scw_top_unit.f
 
 .PHONY: x-check x-check-broken
 
 x-check:
-	$(call revision_inputs,$(REVISION_SOURCES)applied)
+	$(call check_inputs,$(PATCHED_SOURCES)applied)
 	mkdir -p $(XCHECK_DIR)
-	$(if $(REVISION),$(unit_files) > $(XCHECK_FILES))
+	$(if $(REVISION)$(GRADE),$(unit_files) > $(XCHECK_FILES))
 	$(call simulate,scw_top_unit_tb,$(XCHECK_FILES),+test=smoke,$(XCHECK_DIR)/rtl.log)
 	tail -1 $(XCHECK_DIR)/rtl.log
 	grep -qx 'BENCH PASS' $(XCHECK_DIR)/rtl.log
 
 x-check-broken:
-	$(call revision_inputs,$(REVISION_SOURCES)applied)
+	$(call check_inputs,$(PATCHED_SOURCES)applied)
 	mkdir -p $(XCHECK_DIR)/broken
-	sed '/if (core_rst) begin/,/end else begin/{/<= 1.b0;/d}' $(REVISION_SOURCES)rtl/scw_skid.sv > $(XCHECK_DIR)/broken/scw_skid.sv
-	! cmp -s $(REVISION_SOURCES)rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
-	$(unit_files) | sed 's#^$(REVISION_SOURCES)rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' > $(XCHECK_DIR)/broken/files.f
+	sed '/if (core_rst) begin/,/end else begin/{/<= 1.b0;/d}' $(PATCHED_SOURCES)rtl/scw_skid.sv > $(XCHECK_DIR)/broken/scw_skid.sv
+	! cmp -s $(PATCHED_SOURCES)rtl/scw_skid.sv $(XCHECK_DIR)/broken/scw_skid.sv
+	$(unit_files) | sed 's#^$(PATCHED_SOURCES)rtl/scw_skid.sv$$#$(XCHECK_DIR)/broken/scw_skid.sv#' > $(XCHECK_DIR)/broken/files.f
 	grep -q broken/scw_skid.sv $(XCHECK_DIR)/broken/files.f
 	if ( $(call simulate,scw_top_unit_tb,$(XCHECK_DIR)/broken/files.f,+test=smoke,$(XCHECK_DIR)/broken/run.log) ) > /dev/null; then \
 	    echo "the skid buffers without reset were not found"; exit 1; \
@@ -208,8 +247,9 @@ x-check-broken:
 # A sub-cycle pulse must reset the top and every slice at the next edge, with the slices released
 # one edge after the top, and in scan mode every reset follows the pin. The broken runs leave the
 # slice reset registers alone to drive the slices in scan mode, and take the asynchronous clear out
-# of the synchronizer.
-RESET_DIR := $(CHECKS_DIR)/reset
+# of the synchronizer. The grade runs the same testbench on its patched copy of rtl and tb.
+RESET_SOURCES := $(if $(GRADE),build/$(GRADE)/src/)
+RESET_DIR := $(CHECKS_DIR)/reset$(if $(GRADE),_$(GRADE))
 RESET_FILES := $(RESET_DIR)/files.f
 
 .PHONY: reset-check reset-check-broken
@@ -217,23 +257,25 @@ RESET_FILES := $(RESET_DIR)/files.f
 # the unit testbench's file list, with the reset testbench in place of the unit's
 $(RESET_FILES): tests/unit/scw_top_unit.f
 	mkdir -p $(@D)
-	sed 's#^tests/unit/scw_top_unit_tb.sv$$#tests/reset/scw_reset_tb.sv#' $< > $@
+	sed $(if $(GRADE),-E -e 's#^(rtl|tb)/#$(RESET_SOURCES)\1/#' -e )'s#^tests/unit/scw_top_unit_tb.sv$$#tests/reset/scw_reset_tb.sv#' $< > $@
 	grep -qx tests/reset/scw_reset_tb.sv $@
 
 reset-check: $(RESET_FILES)
+	$(call check_inputs,$(call grade_input,$(RESET_SOURCES)applied))
 	$(call simulate,scw_reset_tb,$(RESET_FILES),,$(RESET_DIR)/rtl.log)
 	tail -1 $(RESET_DIR)/rtl.log
 	grep -qx 'RESET PASS' $(RESET_DIR)/rtl.log
 
 reset-check-broken: $(RESET_FILES)
+	$(call check_inputs,$(call grade_input,$(RESET_SOURCES)applied))
 	mkdir -p $(RESET_DIR)/bypass $(RESET_DIR)/clear
 	sed -e 's/\.A1(scan_mode),/.A1(1'"'"'b0),/' -e 's/\.B1(scan_mode_n),/.B1(1'"'"'b1),/' \
-	    rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
+	    $(RESET_SOURCES)rtl/scw_slice_reset.sv > $(RESET_DIR)/bypass/scw_slice_reset.sv
 	sed -e 's/\.RESETN(rst_n_async),/.RESETN(1'"'"'b1),/' -e 's/\.SETN  (rst_n_async),/.SETN  (1'"'"'b1),/' \
-	    rtl/scw_reset_sync.sv > $(RESET_DIR)/clear/scw_reset_sync.sv
+	    $(RESET_SOURCES)rtl/scw_reset_sync.sv > $(RESET_DIR)/clear/scw_reset_sync.sv
 	for broken in bypass/scw_slice_reset clear/scw_reset_sync; do \
-	    ! cmp -s rtl/$$(basename $$broken).sv $(RESET_DIR)/$$broken.sv || { echo "$$broken: the edit did not apply"; exit 1; }; \
-	    sed "s#^rtl/$$(basename $$broken).sv\$$#$(RESET_DIR)/$$broken.sv#" $(RESET_FILES) > $(RESET_DIR)/$$(dirname $$broken)/files.f; \
+	    ! cmp -s $(RESET_SOURCES)rtl/$$(basename $$broken).sv $(RESET_DIR)/$$broken.sv || { echo "$$broken: the edit did not apply"; exit 1; }; \
+	    sed "s#^$(RESET_SOURCES)rtl/$$(basename $$broken).sv\$$#$(RESET_DIR)/$$broken.sv#" $(RESET_FILES) > $(RESET_DIR)/$$(dirname $$broken)/files.f; \
 	    if ( $(call simulate,scw_reset_tb,$(RESET_DIR)/$$(dirname $$broken)/files.f,,$(RESET_DIR)/$$(dirname $$broken)/run.log) ) > /dev/null; then \
 	        grep -qx 'RESET FAIL' $(RESET_DIR)/$$(dirname $$broken)/run.log || { echo "$$broken was not found"; exit 1; }; \
 	    fi; \
