@@ -45,7 +45,7 @@ set eastward_inputs [get_ports -filter "direction == input" {west_lane0_* west_l
 set eastward_outputs [get_ports -filter "direction == output" {east_lane0_* east_lane1_* east_drain_req_* east_spill_hold}]
 set_input_delay {*}$core -max 620 $eastward_inputs
 set_input_delay {*}$core -min 53 $eastward_inputs
-set_output_delay {*}$core -max 205 $eastward_outputs
+set_output_delay {*}$core -max 225 $eastward_outputs
 set_output_delay {*}$core -min -65 $eastward_outputs
 
 # westward credits, busy and drain chain, registered at the west edge
@@ -54,7 +54,7 @@ set westward_inputs [get_ports -filter "direction == input" {east_credit east_bu
 set westward_outputs [get_ports -filter "direction == output" {west_credit west_busy west_drain_*}]
 set_input_delay {*}$core -max 200 $westward_inputs
 set_input_delay {*}$core -min -12 $westward_inputs
-set_output_delay {*}$core -max 625 $westward_outputs
+set_output_delay {*}$core -max 645 $westward_outputs
 set_output_delay {*}$core -min 0 $westward_outputs
 
 # scan chains, at 30% of the period as at the top

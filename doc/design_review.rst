@@ -481,3 +481,76 @@ The review also recomputed, and found sound, the scaled SRAM power, the port
 skew against the shorter period, the router and eastward hop margins at
 833 ps, the latency bound with the farthest write in cycle 10, and the cell
 ceilings.
+
+A second review of the grade started from the requirements, the grade's two
+limits files and the design specification with the grade's section, and from
+nothing else. It worked cases by hand and with small scripts of its own that
+step the pipeline as the specification states it, and it ran none of the
+design's tools. Its findings follow, numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - the slice port budgets share the 805 ps of a hop exactly, 600 ps in
+       the driver, 20 ps of channel and 185 ps in the receiver eastward, and
+       180, 20 and 605 ps westward. The five levels' clocks may stand 20 ps
+       apart (Clocking), which the hold budgets allow for and these do not, so
+       two neighbours that each meet their budgets with 0 ps miss the flat hop
+       by up to 20 ps, on a wire in a channel that no level can repair
+     - medium
+     - the 20 ps is kept out of the driver's share in both directions:
+       eastward outputs 225 ps and westward outputs 645 ps, with the
+       receivers' shares unchanged (Speed grade 9600, Slice port budgets at
+       833 ps)
+     - flat timing of the grade at SS in both modes, the check of the clock
+       across the five levels, and the sign-off port budgets of
+       ``scw_slice_9600``
+   * - G7
+     - the repeat stall has two cases, a matching unwritten entry in the
+       oldest position, or in the second oldest with the oldest written. The
+       listed repeats at distances ``FWD_DEPTH``\ +1 and +2 and case G2 reach
+       only the first, so a pipeline that stalls only on the oldest position
+       passes them. At depth 4, with A and B in bank 0 and X in bank 1, the
+       stream A A A B X X X A B loses B's first sum in that pipeline
+     - medium
+     - directed streams that reach the second case at depths 4 and 6 are part
+       of the grade's testbench, and the pipeline model has a variant that
+       stalls only on the oldest position, which must fail
+     - the grade's ``repeats`` run at depths 4 and 6, and the pipeline model's
+       run of that variant
+   * - G8
+     - the flush unit's address sum into ``u_flush.line_address_q`` had no
+       figure at 833 ps, although it was the top's latest path in the base's
+       first placement, and an added stage would move the 4 cycles from the
+       drain chain to ``axi_wvalid``
+     - low
+     - the trial placement gives its figure. The grade adds the tile base to
+       the column in the stage before, beside the products, so the sum keeps
+       its cycle
+     - the grade's trial placement (``runs/grade_trial.rst``) and the
+       ``tile_done`` and ``axi_backpressure`` runs
+   * - G9
+     - the specification did not say where the grade's padding compare
+       stands, and its only figure, 473 ps after the pin in the metal-only
+       revision, exceeds the 430 ps that the contribution ports leave
+     - low
+     - the grade's RTL keeps the revised design's compare at the port
+       registers, synthesized with the port logic, and the trial placement
+       gives its slack against the 375 ps budget
+     - the grade's trial placement and sign-off port budgets of
+       ``scw_top_9600``, and the revised testbench's padding runs
+   * - G10
+     - the ``bank_conflict`` run's contributions c0 to c(``FWD_DEPTH``\ +1)
+       never hold the read stage in the grade, since the window first fills
+       one contribution later there, at c(``FWD_DEPTH``\ +2)
+     - low
+     - the grade's section states that the run's 24 hits in a row to one bank
+       reach the window-full stall
+     - the ``bank_conflict`` run of the grade's testbench

@@ -1909,12 +1909,19 @@ Slice port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's budgets are derived as in the base (Slice port budgets), for
-805 ps and the same 20 ps of channel. Every eastward input is registered at the
+805 ps and the same 20 ps of channel. Unlike the base's, they also keep the
+20 ps by which two levels' clocks may stand apart (Clocking) out of every hop,
+so that two neighbours that each meet their budgets meet the hop between them
+too (Design review, case G6). The driver gives up those 20 ps, because its
+register stands at the edge that the output leaves from or its path crosses
+the whole slice with room to spare. Every eastward input is registered at the
 west edge and gets 620 ps for the router and its credit check, which leaves
-185 ps inside. An eastward output's budget is the next slice's 185 ps plus the
-channel, 205 ps. Westward chain outputs come from a register at the west edge
-and leave 180 ps inside, a budget of 625 ps, and westward inputs get the next
-slice's 180 ps plus the channel, 200 ps. The top then has about 440 ps from
+185 ps inside. An eastward output's budget is the next slice's 185 ps, the
+channel and the clock offset, 225 ps, so the lane registers have 580 ps to
+drive their lanes across the slice. Westward chain outputs come from a
+register at the west edge and keep 160 ps inside, a budget of 645 ps, and
+westward inputs get the next slice's 160 ps, the channel and the offset,
+200 ps, which leaves 605 ps to cross the slice. The top then has 460 ps from
 ``u_slice0``'s credit pins to its lane target pins, against 441 ps in the base.
 
 These are planning values. The grade's trial constraints
@@ -1938,12 +1945,12 @@ them are the base's, because hold does not depend on the period.
      - 650
    * - ``east_lane*``, ``east_drain_req_*``, ``east_spill_hold``
      - out
-     - 205
+     - 225
      - -65
      - 280
    * - ``west_credit``, ``west_busy``, ``west_drain_*``
      - out
-     - 625
+     - 645
      - 0
      - 700
    * - ``east_credit``, ``east_busy``, ``east_drain_*``
@@ -1963,13 +1970,11 @@ them are the base's, because hold does not depend on the period.
      - 0
      - 450
 
-The eastward hop between two slices has 600 ps in the driver, 20 ps of channel
-and 185 ps in the receiver, 805 ps in all, with nothing left for the offset
-between the two slices' clocks, so flat timing at SS carries the hop's setup
-as in the base. A westward input has 605 ps to cross the slice to its register
-at the west edge, against 679 ps in the base, and that crossing is part of the
-westward drain hop in the table above. ``core_rst`` keeps 450 ps, which leaves 355 ps
-to spread it inside the slice, against 459 ps in the base.
+The eastward hop between two slices has 580 ps in the driver, 20 ps of channel,
+20 ps for the clock offset and 185 ps in the receiver, 805 ps in all, and the
+westward hop 160, 20, 20 and 605 ps. Flat timing at SS carries both hops'
+setup as in the base. ``core_rst`` keeps 450 ps, which leaves 355 ps to spread
+it inside the slice, against 459 ps in the base.
 
 Floorplan and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
