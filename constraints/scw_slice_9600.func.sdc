@@ -52,9 +52,9 @@ set_output_delay {*}$core -min -65 $eastward_outputs
 # These outputs promise no more than the hold check itself, so the receiver allows for the clock offset below it.
 set westward_inputs [get_ports -filter "direction == input" {east_credit east_busy east_drain_*}]
 set westward_outputs [get_ports -filter "direction == output" {west_credit west_busy west_drain_*}]
-set_input_delay {*}$core -max 200 $westward_inputs
+set_input_delay {*}$core -max 230 $westward_inputs
 set_input_delay {*}$core -min -12 $westward_inputs
-set_output_delay {*}$core -max 645 $westward_outputs
+set_output_delay {*}$core -max 615 $westward_outputs
 set_output_delay {*}$core -min 0 $westward_outputs
 
 # scan chains, at 30% of the period as at the top

@@ -505,10 +505,10 @@ design's tools. Its findings follow, numbered on from the first review.
        two neighbours that each meet their budgets with 0 ps miss the flat hop
        by up to 20 ps, on a wire in a channel that no level can repair
      - medium
-     - the 20 ps is kept out of the driver's share in both directions:
-       eastward outputs 225 ps and westward outputs 645 ps, with the
-       receivers' shares unchanged (Speed grade 9600, Slice port budgets at
-       833 ps)
+     - the 20 ps is kept out of every hop: eastward outputs 225 ps, taken
+       from the driver, and westward inputs 230 ps, taken from the receiver,
+       whose crossing of the slice can be repaired (Speed grade 9600, Slice
+       port budgets at 833 ps)
      - flat timing of the grade at SS in both modes, the check of the clock
        across the five levels, and the sign-off port budgets of
        ``scw_slice_9600``

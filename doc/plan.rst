@@ -1814,8 +1814,12 @@ on the cells that each depth costs, on the worst slack at 833 ps of the add
 path and of the read-stage decision, whose window match and stall decision
 grow with the depth, and on the stalls in the table under Repeat stalls. One
 synthesis of the grade's slice at each depth (``make
-build/9600/scw_slice_fwdN/synth.v``) decides. Until then the base's 6 is the
-working assumption.
+build/9600/scw_slice_fwdN/synth.v``, four threads) gave the figures below. The
+slack is synthesis's own estimate of the layout, before any repair. The stall
+counts come from one random stream of 256 contributions at one a cycle into one
+slice (seed 1), run at each depth on the grade's RTL with its assertions on, in
+a copy of the slice's unit testbench adapted to the grade that is not kept in
+the repository, so they are an indication only.
 
 .. list-table::
    :header-rows: 1
@@ -1825,31 +1829,46 @@ working assumption.
      - registers
      - cell area (um2)
      - estimated worst slack (ps)
+     - window-full / repeat stalls
    * - 2
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
+     - 21,916
+     - 8,930
+     - 10,164.0
+     - +0.1 (tag stage to the queue's clock gate)
+     - 168 / 57
    * - 3
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
+     - 23,737
+     - 9,469
+     - 10,440.2
+     - +2.9 (tag SRAM output to the queue's clock gate)
+     - 136 / 2
    * - 4
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
+     - 24,565
+     - 10,006
+     - 10,662.4
+     - +0.2 (add)
+     - 126 / 4
    * - 5
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
+     - 25,817
+     - 10,544
+     - 10,897.1
+     - +4.1 (add)
+     - 119 / 2
    * - 6
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
-     - (synthesis pending)
+     - 26,203
+     - 11,081
+     - 11,088.0
+     - +0.5 (read stage to the tag stage's clock gate)
+     - 116 / 3
+
+Every depth closes in synthesis's estimate within 5 ps, so timing does not
+decide. The grade keeps ``FWD_DEPTH`` = 6, the base's. It stalls least, it is
+the depth at which the revised design was signed off and its runs were written,
+and its cost over depth 4, 1,638 cells or 2.4% of the slice's cell area, fits
+the outline (Floorplan and utilization). At depth 6 the read-stage decision is
+the slice's latest path in the estimate, because the repeat stall now feeds the
+tag stage's and the queue's clock gates. The trial placement closed it
+(``runs/grade_trial.rst``).
 
 Timing at 833 ps
 ~~~~~~~~~~~~~~~~
@@ -1912,16 +1931,22 @@ The slice's budgets are derived as in the base (Slice port budgets), for
 805 ps and the same 20 ps of channel. Unlike the base's, they also keep the
 20 ps by which two levels' clocks may stand apart (Clocking) out of every hop,
 so that two neighbours that each meet their budgets meet the hop between them
-too (Design review, case G6). The driver gives up those 20 ps, because its
-register stands at the edge that the output leaves from or its path crosses
-the whole slice with room to spare. Every eastward input is registered at the
-west edge and gets 620 ps for the router and its credit check, which leaves
-185 ps inside. An eastward output's budget is the next slice's 185 ps, the
-channel and the clock offset, 225 ps, so the lane registers have 580 ps to
-drive their lanes across the slice. Westward chain outputs come from a
-register at the west edge and keep 160 ps inside, a budget of 645 ps, and
-westward inputs get the next slice's 160 ps, the channel and the offset,
-200 ps, which leaves 605 ps to cross the slice. The top then has 460 ps from
+too (Design review, case G6). Eastward, the driver gives up those 20 ps,
+because its path crosses the whole slice with room to spare. Westward, the
+receiver's crossing gives them up. The register at the west edge drives its
+output pin straight away, so its path is its clock-to-output and the port
+buffer, about 141 ps at SS, and the port registers stand up to 25 ps after the
+mean arrival with 5% OCV on the tree on top of that. Trial layouts with 160 and
+170 ps inside missed the drain chain's outputs by up to 13 ps
+(``runs/grade_trial.rst``), while the crossing's repair has buffers and sizes
+to spend. Every eastward input is registered at the west edge and gets 620 ps
+for the router and its credit check, which leaves 185 ps inside. An eastward
+output's budget is the next slice's 185 ps, the channel and the clock offset,
+225 ps, so the lane registers have 580 ps to drive their lanes across the
+slice. Westward chain outputs come from a register at the west edge and keep
+190 ps inside, a budget of 615 ps, and westward inputs get the next slice's
+190 ps, the channel and the offset, 230 ps as in the base, which leaves 575 ps
+to cross the slice. The top then has 430 ps from
 ``u_slice0``'s credit pins to its lane target pins, against 441 ps in the base.
 
 These are planning values. The grade's trial constraints
@@ -1950,12 +1975,12 @@ them are the base's, because hold does not depend on the period.
      - 280
    * - ``west_credit``, ``west_busy``, ``west_drain_*``
      - out
-     - 645
+     - 615
      - 0
      - 700
    * - ``east_credit``, ``east_busy``, ``east_drain_*``
      - in
-     - 200
+     - 230
      - -12
      - 230
    * - ``west_scan_in``, ``east_scan_ret_in``, ``east_scan_out``,
@@ -1972,7 +1997,7 @@ them are the base's, because hold does not depend on the period.
 
 The eastward hop between two slices has 580 ps in the driver, 20 ps of channel,
 20 ps for the clock offset and 185 ps in the receiver, 805 ps in all, and the
-westward hop 160, 20, 20 and 605 ps. Flat timing at SS carries both hops'
+westward hop 190, 20, 20 and 575 ps. Flat timing at SS carries both hops'
 setup as in the base. ``core_rst`` keeps 450 ps, which leaves 355 ps to spread
 it inside the slice, against 459 ps in the base.
 

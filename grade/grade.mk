@@ -7,6 +7,8 @@ GRADE_DIR := build/$(SPEED_GRADE)
 REVISION_CHAIN_$(SPEED_GRADE) := eco1 eco2 $(SPEED_GRADE)
 PATCH_DIR_$(SPEED_GRADE) := grade/$(SPEED_GRADE)
 GRADE_SOURCES := $(GRADE_DIR)/src/applied
+GRADE_SETTINGS := grade/$(SPEED_GRADE)/settings.tcl
+GRADE_FLOW_COMMON := $(FLOW_COMMON) $(GRADE_SETTINGS)
 GRADE_SLICE_VIEWS := $(GRADE_DIR)/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),$(GRADE_DIR)/scw_slice/scw_slice_$(corner).lib)
 
 # files of a level in the grade's copy, read when the recipe runs
@@ -33,7 +35,7 @@ $(GRADE_DIR)/scw_top/synth.v: $(GRADE_SOURCES) constraints/scw_top_$(SPEED_GRADE
 define run_grade_stage
 	mkdir -p $(GRADE_DIR)/$(1)
 	env LEVEL=$(1) BUILD_DIR=$(GRADE_DIR)/$(1) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/$(1)_$(SPEED_GRADE).func.sdc \
-	    PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(3) $(PNR) flow/$(2).tcl > $(GRADE_DIR)/$(1)/$(4).log 2>&1 \
+	    GRADE_SETTINGS=$(GRADE_SETTINGS) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(3) $(PNR) flow/$(2).tcl > $(GRADE_DIR)/$(1)/$(4).log 2>&1 \
 	    || { tail -30 $(GRADE_DIR)/$(1)/$(4).log; exit 1; }
 endef
 
@@ -43,31 +45,31 @@ endef
 place-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/2_place.def
 place-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/2_place.def
 
-$(GRADE_DIR)/scw_slice/1_floorplan.odb $(GRADE_DIR)/scw_slice/1_floorplan.def &: $(GRADE_DIR)/scw_slice/synth.v $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+$(GRADE_DIR)/scw_slice/1_floorplan.odb $(GRADE_DIR)/scw_slice/1_floorplan.def &: $(GRADE_DIR)/scw_slice/synth.v $(GRADE_FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 	$(call run_grade_stage,scw_slice,floorplan,,1_floorplan)
 
-$(GRADE_DIR)/scw_top/1_floorplan.odb $(GRADE_DIR)/scw_top/1_floorplan.def &: $(GRADE_DIR)/scw_top/synth.v $(GRADE_SLICE_VIEWS) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+$(GRADE_DIR)/scw_top/1_floorplan.odb $(GRADE_DIR)/scw_top/1_floorplan.def &: $(GRADE_DIR)/scw_top/synth.v $(GRADE_SLICE_VIEWS) $(GRADE_FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 	$(call run_grade_stage,scw_top,floorplan,,1_floorplan)
 
-$(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/2_place.def $(GRADE_DIR)/%/2_place.v &: $(GRADE_DIR)/%/1_floorplan.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) $(PLACE_SCRIPTS)
+$(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/2_place.def $(GRADE_DIR)/%/2_place.v &: $(GRADE_DIR)/%/1_floorplan.odb constraints/%_$(SPEED_GRADE).func.sdc $(GRADE_FLOW_COMMON) $(PLACE_SCRIPTS)
 	$(call run_grade_stage,$*,place,,2_place)
 	grep -E '^(wns|tns|Design area|scan_stitch:|spares:|\[INFO GRT-90(10|11)\])' $(GRADE_DIR)/$*/2_place.log || true
 
-$(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/3_cts.def &: $(GRADE_DIR)/%/2_place.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl
+$(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/3_cts.def &: $(GRADE_DIR)/%/2_place.odb constraints/%_$(SPEED_GRADE).func.sdc $(GRADE_FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl
 	$(call run_grade_stage,$*,cts,TIMING_CORNERS="$(REPAIR_CORNERS)",3_cts)
 	grep -E '^(cts:|wns|tns|worst slack)' $(GRADE_DIR)/$*/3_cts.log || true
 
-$(GRADE_DIR)/%/4_route.odb $(GRADE_DIR)/%/4_route.def &: $(GRADE_DIR)/%/3_cts.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl
+$(GRADE_DIR)/%/4_route.odb $(GRADE_DIR)/%/4_route.def &: $(GRADE_DIR)/%/3_cts.odb constraints/%_$(SPEED_GRADE).func.sdc $(GRADE_FLOW_COMMON) flow/route.tcl flow/clock_tree.tcl
 	$(call run_grade_stage,$*,route,TIMING_CORNERS="$(REPAIR_CORNERS)",4_route)
 	grep -E '^route:|GRT-90(10|11)' $(GRADE_DIR)/$*/4_route.log || true
 	grep -E 'DRT-0199' $(GRADE_DIR)/$*/4_route.log | tail -1
 
-$(GRADE_DIR)/%/5_power.odb: $(GRADE_DIR)/%/4_route.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/power.tcl flow/clock_tree.tcl
+$(GRADE_DIR)/%/5_power.odb: $(GRADE_DIR)/%/4_route.odb constraints/%_$(SPEED_GRADE).func.sdc $(GRADE_FLOW_COMMON) flow/power.tcl flow/clock_tree.tcl
 	$(call run_grade_stage,$*,power,TIMING_CORNERS="$(REPAIR_CORNERS)",5_power)
 	grep -E '^power: (swapped|before|after|register)' $(GRADE_DIR)/$*/5_power.log || true
 
 $(GRADE_DIR)/%/6_final.odb $(GRADE_DIR)/%/6_final.def $(GRADE_DIR)/%/6_final.v $(GRADE_DIR)/%/6_final_SS.spef $(GRADE_DIR)/%/6_final_TT.spef $(GRADE_DIR)/%/6_final_FF.spef &: \
-    $(GRADE_DIR)/%/5_power.odb constraints/%_$(SPEED_GRADE).func.sdc $(FLOW_COMMON) flow/final.tcl
+    $(GRADE_DIR)/%/5_power.odb constraints/%_$(SPEED_GRADE).func.sdc $(GRADE_FLOW_COMMON) flow/final.tcl
 	$(call run_grade_stage,$*,final,TIMING_CORNERS="$(REPAIR_CORNERS)",6_final)
 	grep -E '^final:' $(GRADE_DIR)/$*/6_final.log || true
 
@@ -76,12 +78,12 @@ GRADE_SLICE_VIEW_STAGE ?= 6_final
 GRADE_SLICE_VIEW_INPUTS = $(GRADE_DIR)/scw_slice/$(GRADE_SLICE_VIEW_STAGE).odb \
 	$(if $(filter 2_place,$(GRADE_SLICE_VIEW_STAGE)),,$(GRADE_DIR)/scw_slice/$(GRADE_SLICE_VIEW_STAGE)_$*.spef)
 
-$(GRADE_DIR)/scw_slice/scw_slice_%.lib: $$(GRADE_SLICE_VIEW_INPUTS) constraints/scw_slice_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
+$(GRADE_DIR)/scw_slice/scw_slice_%.lib: $$(GRADE_SLICE_VIEW_INPUTS) constraints/scw_slice_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(GRADE_FLOW_COMMON)
 	$(call run_grade_stage,scw_slice,abstract,CORNER=$* STAGE=$(GRADE_SLICE_VIEW_STAGE),abstract_$*)
 
 $(GRADE_DIR)/scw_slice/scw_slice.lef: $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
 
-$(GRADE_DIR)/scw_top/scw_top_%.lib: $(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final_%.spef constraints/scw_top_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(FLOW_COMMON)
+$(GRADE_DIR)/scw_top/scw_top_%.lib: $(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final_%.spef constraints/scw_top_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(GRADE_FLOW_COMMON)
 	$(call run_grade_stage,scw_top,abstract,CORNER=$* STAGE=6_final,abstract_$*)
 
 $(GRADE_DIR)/scw_top/scw_top.lef: $(GRADE_DIR)/scw_top/scw_top_SS.lib
@@ -122,7 +124,7 @@ grade_report_inputs = constraints/$(1)_$(SPEED_GRADE).func.sdc constraints/$(1).
 
 define grade_report_rule
 $(GRADE_DIR)/%_report_$(1).txt: $(GRADE_DIR)/%.odb $(GRADE_DIR)/%_$(1).spef $$$$(call grade_report_inputs,$$$$(call report_level,$$$$*),$(1)) \
-    flow/report.tcl flow/report_summary.py $(FLOW_COMMON)
+    flow/report.tcl flow/report_summary.py $(GRADE_FLOW_COMMON)
 	rm -f $$@
 	for mode in $(REPORT_MODES); do \
 	    env -u TIMING_CORNERS LEVEL=$$(call report_level,$$*) BUILD_DIR=$(GRADE_DIR)/$$(*D) SLICE_DIR=$(GRADE_DIR)/scw_slice \
@@ -204,3 +206,16 @@ $(GRADE_DIR)/scw_top/scw_top.sources.toml: $(GRADE_DIR)/scw_top/1_floorplan.def 
 .PHONY: check-sources-$(SPEED_GRADE)
 check-sources-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/scw_top.sources.toml
 	cmp $< signoff/scw_top.sources.toml
+
+# pictures of the grade's routed levels for the run records
+runs/images/scw_slice_$(SPEED_GRADE)_final.png: $(GRADE_DIR)/scw_slice/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_slice STAGE=6_final BUILD_DIR=$(GRADE_DIR)/scw_slice SLICE_DIR=$(GRADE_DIR)/scw_slice WIDTH=500 IMAGE=$@ \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > $(GRADE_DIR)/scw_slice/picture_record.log 2>&1 < /dev/null || { tail -20 $(GRADE_DIR)/scw_slice/picture_record.log; exit 1; }
+
+runs/images/scw_top_$(SPEED_GRADE)_final.png: $(GRADE_DIR)/scw_top/6_final.def flow/picture.tcl
+	mkdir -p $(@D)
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=$(GRADE_DIR)/scw_top SLICE_DIR=$(GRADE_DIR)/scw_slice WIDTH=1600 IMAGE=$@ \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > $(GRADE_DIR)/scw_top/picture_record.log 2>&1 < /dev/null || { tail -20 $(GRADE_DIR)/scw_top/picture_record.log; exit 1; }

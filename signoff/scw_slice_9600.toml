@@ -34,12 +34,12 @@ output_ns = [0.0, 0.225]
 [[timing.port]]
 name = ["east_credit*", "east_busy", "east_drain_valid", "east_drain_spill", "east_drain_hit", "east_drain_origin*", "east_drain_tag*", "east_drain_set*", "east_drain_line*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.23]
 
 [[timing.port]]
 name = ["west_credit*", "west_busy", "west_drain_valid", "west_drain_spill", "west_drain_hit", "west_drain_origin*", "west_drain_tag*", "west_drain_set*", "west_drain_line*"]
 modes = ["func"]
-output_ns = [0.0, 0.645]
+output_ns = [0.0, 0.615]
 
 [[timing.port]]
 name = ["core_rst", "scan_en", "scan_mode"]

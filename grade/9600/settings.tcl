@@ -1,0 +1,7 @@
+# routing
+# The grade's RTL already holds both revisions, so its top keeps setup only for the sign-off
+# extraction, as the slice does, and not the 90 ps that ECO 1 needs on the base's router.
+set top_routed_setup_margin 20
+
+# threshold voltages after routing
+set top_power_setup_floor 25.0
