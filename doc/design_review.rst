@@ -517,8 +517,10 @@ design's tools. Its findings follow, numbered on from the first review.
        oldest position, or in the second oldest with the oldest written. The
        listed repeats at distances ``FWD_DEPTH``\ +1 and +2 and case G2 reach
        only the first, so a pipeline that stalls only on the oldest position
-       passes them. At depth 4, with A and B in bank 0 and X in bank 1, the
-       stream A A A B X X X A B loses B's first sum in that pipeline
+       passes them. At depth 4, with A and B in one set of bank 0 and C in
+       bank 1, the stream A B B B B A C C C B A from an empty table loses the
+       second A's sum in that pipeline (Protocol models, Speed grade 9600 pipeline
+       model)
      - medium
      - directed streams that reach the second case at depths 4 and 6 are part
        of the grade's testbench, and the pipeline model has a variant that

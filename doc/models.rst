@@ -4,7 +4,8 @@ Protocol models
 Two explicit-state models in Murphi check the accumulate protocol at the
 smallest sizes at which requests collide. The pipeline model steps one slice
 cycle by cycle with all of its tables. The message model covers the messages
-between the router, the slices and the flush unit. Both are run by
+between the router, the slices and the flush unit. The speed grade 9600 has a
+pipeline model of its own for its read data register. All are run by
 ``make model`` with the Rumur checker, outside CI, and every configuration must
 finish within 300 s or the target fails. ``make model-bad`` runs the known bad
 variants, each of which must fail with its own error message.
@@ -482,13 +483,314 @@ them: the first tie at a slice after reset goes to port 0. After a tie won by
 port 0 and a later send of port 1 alone, the next tie at that slice goes to
 port 1. Ties at slices j, k and j in turn go to port 0, port 0 and port 1.
 
+Speed grade 9600 pipeline model
+-------------------------------
+
+``model/murphi/slice_pipeline_9600.m`` is the slice pipeline model with the
+grade's data stage and read data register, its old-value choice and its stall
+rules (design specification, Speed grade 9600). It fires one rule per
+``core_clk`` cycle with the same inputs as the base pipeline model, ends tiles
+with the same drain rule and carries values in the same way, as key identities
+or a stale mark. The elements that differ from the base pipeline model are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - element
+     - as modeled
+   * - read stage
+     - in the cycle n in which it advances, it chooses the old value for the
+       add in cycle n+2: zero for a new slot, else the newest entry for the
+       slot in the window as it will stand in cycle n+2, whose two newest
+       entries are the data and add stages' updates, else the SRAM, read in
+       cycle n. A slot that matches an unwritten entry of the present window
+       and has no entry in that future window takes the repeat stall instead
+   * - data stage
+     - never stalls. At the end of the cycle after a read it loads the
+       macro output into the read data register. The word that the register
+       keeps through its clock gate is undefined in the model, so an add that
+       used a word not loaded for it would fail
+   * - add stage
+     - never stalls. It takes the read data register, the window position
+       chosen two cycles earlier, or zero, and its result enters the window
+   * - forwarding window
+     - as in the base model. A written entry behind a newer entry of its slot,
+       and every entry at a tile end, keeps its place but drops its slot and
+       value, because the choice can never take it again
+   * - stalls
+     - the window-full stall and the spill stall as in the base model, and the
+       repeat stall. Both read-stage stalls issue no read, so the oldest
+       unwritten entry is written in that cycle
+   * - coordinate table
+     - 2 sets of 2 ways, set 0 in bank 0 and set 1 in bank 1. ``SET0_KEYS``
+       of the ``NUM_KEYS`` keys use set 0, three of four (set 0 spills) or two
+       of three (no spill), and one key uses set 1
+   * - spill buffer
+     - as in the base model. Its answer is a choice only in a cycle in which
+       the tag stage holds a spill, which leaves the reachable states
+       unchanged and fires fewer rules
+
+The checks are those of the base pipeline model, with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - how
+   * - data
+     - every add finds the latest sum of its key in the read data register, the
+       window or zero. In every state the latest sum of every key that has one
+       stands in the window or in its slot, so no update is lost
+   * - stalls
+     - the base model's error for a read of an update that is neither written
+       nor held is now the repeat stall. A repeat stall never lasts two cycles
+       in a row, and the read stage never waits more than two cycles in a row
+   * - deadlock
+     - from every reachable state an idle slice can be reached (liveness, in
+       the runs that check it), and the bounded waits above hold in every run
+   * - reach
+     - every run must reach both cases of the repeat stall (the match in the
+       oldest position, and in the second oldest with the oldest written or
+       empty), the window-full stall, forwarding from the data stage, the add
+       stage and the oldest position, an SRAM read for a written match that
+       leaves, a write-back held by a read, both tag bypass cases and a full
+       input queue
+
+The model leaves out what the base pipeline model leaves out, and also the
+drain read and its conflict with the write-back, since the tile end is one
+step of an idle slice. The bank select of the read data register follows the
+slot. The input queue has ``IN_DEPTH`` = 2 entries, against 8 in the design,
+and the router sends while the lane register and the queue together hold
+fewer than 2. Bank 0 has two live slots at most and bank 1 one, so a stream
+that needs more live slots of one bank cannot be formed. The design review's
+case G2 at depths 4 and 6, with ``FWD_DEPTH`` distinct other slots of A's
+bank, is such a stream. The model finds the same loss with two slots of A's
+bank and one of the other bank. Depths 3 and 5 were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 12 14
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - time
+   * - ``pipeline_9600_fwd2``
+     - ``FWD_DEPTH`` = 2, four keys, tile ends, spill backpressure
+     - 552,329
+     - 2,859,411
+     - 42 s
+   * - ``pipeline_9600_fwd4``
+     - ``FWD_DEPTH`` = 4, four keys, tile ends, spill backpressure, safety
+       only
+     - 3,283,745
+     - 17,473,463
+     - 70 s
+   * - ``pipeline_9600_fwd4_liveness``
+     - ``FWD_DEPTH`` = 4, three keys (no spill), tile ends
+     - 570,688
+     - 2,231,384
+     - 48 s
+   * - ``pipeline_9600_fwd6``
+     - ``FWD_DEPTH`` = 6, three keys (no spill), tile ends, safety only
+     - 2,672,288
+     - 10,498,082
+     - 51 s
+
+The figures come from one run of ``make model MURPHI_RUNS="pipeline_9600_fwd2
+pipeline_9600_fwd4 pipeline_9600_fwd4_liveness pipeline_9600_fwd6"`` on four
+checker threads, and all four configurations found no error. The liveness
+pass is the slow part, so the cuts follow it. Development runs of earlier
+states of the model on the shared machine took these times. With four keys,
+liveness at ``FWD_DEPTH`` = 4 and one tile took 339 s, and 259 s without spill
+backpressure. At ``FWD_DEPTH`` = 6, four keys with tile ends took 391 s for
+safety alone (15,534,623 states) and 278 s without spill backpressure, and
+three keys took 285 s with liveness. These are over or too close to the limit,
+so liveness at depth 6 and spills at depth 6 are not checked. At depth 4
+liveness is checked without spills and safety with them.
+
+Bad variants and counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BAD_BASE_OLD_VALUE`` applies the base's old-value rule to the grade's
+pipeline. The read stage forwards a match only if the match is held when the
+add reads it, counting both pushes, and otherwise reads the SRAM. The
+window-full stall stays and the repeat stall is dropped.
+``BAD_REPEAT_STALL_OLDEST_ONLY`` keeps the repeat stall for a match in the
+oldest position only, and ``BAD_DATA_STALL`` holds the data stage during the
+window-full stall. Each is a ``make model-bad`` target and must fail with its
+own error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 24 20
+
+   * - target
+     - constant and sizes
+     - error
+     - counterexample
+   * - ``pipeline_9600_bad_old_value``
+     - ``BAD_BASE_OLD_VALUE``, sizes of ``pipeline_9600_fwd2``
+     - add from the read data register misses a younger update
+     - stream 1
+   * - ``pipeline_9600_bad_old_value_fwd4``
+     - ``BAD_BASE_OLD_VALUE``, sizes of ``pipeline_9600_fwd4``
+     - the same
+     - stream 2
+   * - ``pipeline_9600_bad_old_value_fwd6``
+     - ``BAD_BASE_OLD_VALUE``, sizes of ``pipeline_9600_fwd6``
+     - the same
+     - stream 3
+   * - ``pipeline_9600_bad_repeat_oldest_fwd4``
+     - ``BAD_REPEAT_STALL_OLDEST_ONLY``, sizes of ``pipeline_9600_fwd4``
+     - the same
+     - stream 2
+   * - ``pipeline_9600_bad_repeat_oldest_fwd6``
+     - ``BAD_REPEAT_STALL_OLDEST_ONLY``, sizes of ``pipeline_9600_fwd6``
+     - the same
+     - stream 3
+   * - ``pipeline_9600_bad_data_stall``
+     - ``BAD_DATA_STALL``, sizes of ``pipeline_9600_fwd2``
+     - read data register loads an SRAM output that is not valid
+     - stream 4
+
+All six failed as expected in one run of ``make model-bad`` with the six
+targets in ``MURPHI_BAD``. The streams are the traces of a second run with
+``MURPHI_THREADS=1``, in which the search is strictly breadth-first, so each
+trace is a shortest one. That run takes up to 194 s a target.
+
+In each stream, A and B are two voxels that the router sends to one slice k
+and that share one set of bank 0, with A allocated first (way 0). C is a voxel
+of the same slice in a set of bank 1. The table is empty at the start, after
+reset or a flush. The contributions are transferred on one port, one a cycle
+from cycle 0 with no other traffic, so each is read in cycle 4+k after its
+transfer. Cycles below count as in the design specification's pipeline table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - stream
+     - ``FWD_DEPTH``
+     - transfers in cycles 0, 1, 2, ...
+     - lost update
+   * - 1
+     - 2
+     - A B B A
+     - the first A, added in cycle 6+k
+   * - 2
+     - 4
+     - A B B B B A C C C B A
+     - the A of cycle 5, added in cycle 11+k
+   * - 3
+     - 6
+     - A B B B B C C A A A C B B B B B A C C C C C B A
+     - the A of cycle 16, added in cycle 22+k
+   * - 4
+     - 2
+     - A B B B A
+     - none. The add of the last A finds no valid read data
+
+Stream 1 is case G2 at depth 2. The first A's update enters the window at the
+end of cycle 6+k, and the second A decides in cycle 7+k, when that entry is
+unwritten and two pushes from leaving. With the base's rule it reads the SRAM,
+which takes bank 0, so the entry is not written. In cycle 8+k the window-full
+stall writes it, and the register takes the word read before that write. The
+add in cycle 9+k therefore misses the first A. With the grade's rules the
+second A takes a repeat stall in cycle 7+k, in which the first A is written,
+and reads in cycle 8+k.
+
+Streams 2 and 3 are case G2 at depths 4 and 6 in the form that the model's
+table allows. They end in A, then ``FWD_DEPTH`` other contributions, then A.
+The contributions before allocate the slots and leave older updates of B
+unwritten in the window. In stream 2 the A of cycle 5 enters the window at the
+end of cycle 11+k, the window writes an older update of B in cycle 12+k, the B
+of cycle 9 reads bank 0 in cycle 13+k, and the last A decides in cycle 14+k.
+In stream 3 the A of cycle 16 enters at the end of cycle 22+k, older updates
+of B are written in cycles 23+k to 25+k, the B of cycle 22 reads bank 0 in
+cycle 26+k, and the last A decides in cycle 27+k. In both, A's entry is then unwritten in the
+second oldest position, with the oldest written, and leaves before the add.
+The base's rule and the oldest-only stall both read the SRAM there, and the
+window-full stall in the next cycle writes A after the read.
+
+Stream 4 needs no lost update. The last A reads the SRAM in cycle 8+k. In the
+variant the window-full stall of cycle 9+k holds it in the data stage, and in
+cycle 10+k the register would load a macro output that is no longer valid,
+since cycle 9+k issued no read. With the grade's rules the data stage moves on
+in cycle 9+k and the add uses the register in cycle 10+k.
+
+Stream 2 also answers the design review's case G7, a stream that reaches the
+repeat stall in the second oldest position. The review's own stream for G7 at
+depth 4, A A A B C C C A B (its X is C here), was run in a development copy of
+the model that takes a fixed stream, with the oldest-only stall. From an empty
+table it loses nothing. A, B and C are then new slots, no read is issued in
+the cycle after B's first update enters, and the window writes it then. With
+the three slots allocated beforehand and out of the window (transfers
+A B C C C C C first), the same stream loses B's first sum, and the grade's
+rules keep it. The testbench must therefore start that stream with the slots
+already allocated.
+
+The model shows the following about the grade's rules (design specification,
+Speed grade 9600, Old-value choice and Stall rules):
+
+* The repeat stall is required at depths 2, 4 and 6, in both of its cases.
+  Without it, or with the oldest position only, a sum is lost.
+* A repeat stall lasts exactly one cycle. The matching entry is always the
+  oldest unwritten one, and a cycle without a read writes it. The read stage
+  waits at most two cycles in a row, when the window-full stall holds it while
+  the data and add stages' updates enter. An error checks each bound, and both
+  hold in every run.
+* The data stage must not stall. Its register would load a macro output that
+  is no longer valid.
+* At ``FWD_DEPTH`` = 2 a repeat at distance 3 always takes a repeat stall when
+  the contributions are back to back, as in stream 1. The first update enters
+  the window at the end of the cycle before the repeat's read and has had no
+  cycle in which to be written.
+* A repeat at a larger distance can find its first update unwritten although
+  reads of its bank took only some of the cycles in between. Updates are
+  written in age order, so older unwritten updates are written first. In
+  stream 2 the window writes an older update of B in cycle 12+k, in which no
+  read is issued, and in stream 3 three of them in cycles 23+k to 25+k. The
+  outcomes under Repeat stalls in the design specification assume a window
+  without older unwritten updates at the first read.
+
+The model rests on these points:
+
+* Values are key identities, as in the base pipeline model, so a lost or
+  stale update fails at the first add that uses it, whatever the arithmetic.
+* The base's rule is read as the choice of a match that is held when the add
+  uses it. A literal reading, a match held one cycle after the read, would
+  hand the add a position that no longer holds the slot, and was not modeled.
+* The word that the read data register keeps without a load is undefined, and
+  so are the tags of invalid ways, which the tag compare never uses. Window
+  entries that the choice can never take again drop their slot and value.
+  None of these changes what the slice does.
+* Deadlock is checked by liveness where the run fits the time limit, and by
+  the bounded waits in every run.
+
+Each check that this model adds was seen to fail once. The three constants
+fail with the errors in the table, and development copies of the model failed
+the others. Without the window-full stall and the check of an unwritten entry
+pushed out, the repeat stall came in two cycles in a row. Without that check
+and the wait bound as well, the invariant that no update is lost failed. A wait
+bound of one cycle failed, a data stage that never loaded the register failed
+the add's check of the register, and a window position that ignored the
+pushes forwarded from another slot. A read stage that held for good on a
+written match in the oldest position failed the liveness property, in a run
+with the checker's deadlock detection off.
+
 Bad variants
 ------------
 
 Each model keeps its known bad variants as constants, all false in the design
 as planned. ``make model-bad`` sets one at a time, and each run must end with
 its own error. The counterexample column gives the scenario of a directed
-testbench case for each variant.
+testbench case for each variant. The variants of the speed grade 9600
+pipeline model are listed with that model.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,8 @@ MURPHI_CC ?= cc
 
 # configurations: model file and constant overrides
 MURPHI_RUNS := pipeline_fwd2 pipeline_fwd4 pipeline_fwd4_tiles messages messages_deadlock \
-  messages_storm messages_rr messages_rr_deadlock messages_padding messages_padding_deadlock
+  messages_storm messages_rr messages_rr_deadlock messages_padding messages_padding_deadlock \
+  pipeline_9600_fwd2 pipeline_9600_fwd4 pipeline_9600_fwd4_liveness pipeline_9600_fwd6
 
 pipeline_fwd2_MODEL := slice_pipeline
 pipeline_fwd2_SET :=
@@ -38,12 +39,27 @@ messages_padding_SET := $(MESSAGES_RR) $(MESSAGES_SMALL) PADDING=true
 messages_padding_deadlock_MODEL := messages
 messages_padding_deadlock_SET := $(messages_padding_SET) CHECK_LIVENESS=true IN_DEPTH=1
 
+# speed grade 9600, read data register. the liveness run at depth 4 and the
+# depth 6 run take two keys in set 0, so nothing spills, to stay within the
+# time limit
+PIPELINE_9600_SMALL := NUM_KEYS=3 SET0_KEYS=2
+pipeline_9600_fwd2_MODEL := slice_pipeline_9600
+pipeline_9600_fwd2_SET :=
+pipeline_9600_fwd4_MODEL := slice_pipeline_9600
+pipeline_9600_fwd4_SET := FWD_DEPTH=4 CHECK_LIVENESS=false
+pipeline_9600_fwd4_liveness_MODEL := slice_pipeline_9600
+pipeline_9600_fwd4_liveness_SET := FWD_DEPTH=4 $(PIPELINE_9600_SMALL)
+pipeline_9600_fwd6_MODEL := slice_pipeline_9600
+pipeline_9600_fwd6_SET := FWD_DEPTH=6 $(PIPELINE_9600_SMALL) CHECK_LIVENESS=false
+
 # known bad variants, each must fail with its own error
 MURPHI_BAD := pipeline_bad_window pipeline_bad_window_fwd4 pipeline_bad_add_stall \
   pipeline_bad_tag_bypass pipeline_bad_new_slot messages_bad_barrier \
   messages_bad_drain_order messages_bad_spill_hold messages_bad_fixed_priority \
   messages_bad_turn_stuck messages_bad_tie_without_credit messages_bad_lane_order \
-  messages_bad_padding_sent messages_bad_padding_tie messages_bad_padding_credit
+  messages_bad_padding_sent messages_bad_padding_tie messages_bad_padding_credit \
+  pipeline_9600_bad_old_value pipeline_9600_bad_old_value_fwd4 pipeline_9600_bad_old_value_fwd6 \
+  pipeline_9600_bad_repeat_oldest_fwd4 pipeline_9600_bad_repeat_oldest_fwd6 pipeline_9600_bad_data_stall
 
 pipeline_bad_window_MODEL := slice_pipeline
 pipeline_bad_window_SET := BAD_WINDOW_OFF_BY_ONE=true
@@ -90,6 +106,24 @@ messages_bad_padding_tie_EXPECT := contribution waits behind a padding key
 messages_bad_padding_credit_MODEL := messages
 messages_bad_padding_credit_SET := $(messages_padding_SET) BAD_PADDING_NEEDS_CREDIT=true
 messages_bad_padding_credit_EXPECT := padding key waits at the router
+pipeline_9600_bad_old_value_MODEL := slice_pipeline_9600
+pipeline_9600_bad_old_value_SET := BAD_BASE_OLD_VALUE=true
+pipeline_9600_bad_old_value_EXPECT := add from the read data register misses a younger update
+pipeline_9600_bad_old_value_fwd4_MODEL := slice_pipeline_9600
+pipeline_9600_bad_old_value_fwd4_SET := $(pipeline_9600_fwd4_SET) BAD_BASE_OLD_VALUE=true
+pipeline_9600_bad_old_value_fwd4_EXPECT := add from the read data register misses a younger update
+pipeline_9600_bad_old_value_fwd6_MODEL := slice_pipeline_9600
+pipeline_9600_bad_old_value_fwd6_SET := $(pipeline_9600_fwd6_SET) BAD_BASE_OLD_VALUE=true
+pipeline_9600_bad_old_value_fwd6_EXPECT := add from the read data register misses a younger update
+pipeline_9600_bad_repeat_oldest_fwd4_MODEL := slice_pipeline_9600
+pipeline_9600_bad_repeat_oldest_fwd4_SET := $(pipeline_9600_fwd4_SET) BAD_REPEAT_STALL_OLDEST_ONLY=true
+pipeline_9600_bad_repeat_oldest_fwd4_EXPECT := add from the read data register misses a younger update
+pipeline_9600_bad_repeat_oldest_fwd6_MODEL := slice_pipeline_9600
+pipeline_9600_bad_repeat_oldest_fwd6_SET := $(pipeline_9600_fwd6_SET) BAD_REPEAT_STALL_OLDEST_ONLY=true
+pipeline_9600_bad_repeat_oldest_fwd6_EXPECT := add from the read data register misses a younger update
+pipeline_9600_bad_data_stall_MODEL := slice_pipeline_9600
+pipeline_9600_bad_data_stall_SET := BAD_DATA_STALL=true
+pipeline_9600_bad_data_stall_EXPECT := read data register loads an SRAM output that is not valid
 
 .PHONY: model model-bad
 
