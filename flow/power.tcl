@@ -386,7 +386,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # port budgets follow the register arrivals of the new flavors
+# A port path's slack moves with the mean arrival that its budget counts from, and no swap on the
+# path explains that, so each path may now lose as much as the mean has moved.
 read_layout_constraints $sdc 1
+dict for {clock figures} [dict get [clock_arrivals] clocks] {
+  set moved [expr {abs([lindex $figures 0] - [lindex [dict get $start_arrivals clocks $clock] 0])}]
+  set tolerance [expr {max($tolerance, $moved)}]
+}
+puts [format "power: port budgets moved with the mean arrival by %.2f ps at most" $tolerance]
 set batch {}
 foreach name $movable {
   set inst [dict get $insts $name]

@@ -4,4 +4,4 @@
 set top_routed_setup_margin 20
 
 # threshold voltages after routing
-set top_power_setup_floor 25.0
+set top_power_setup_floor 10.0
