@@ -54,11 +54,11 @@ Runs
      - not kept
      - stopped in the power stage
    * - 6
-     - the grade's top keeps 20 ps after routing and 25 ps in the power stage
+     - the grade's top keeps 20 ps after routing and in the power stage
      - as run 5
      - as run 5
-     - see below
-     - see below
+     - as run 5
+     - +20.1 / +5.0
 
 Placed timing is with ideal clocks. The final columns give setup at SS and then hold at FF.
 
@@ -126,9 +126,29 @@ and the power stage then stopped::
 
 The base top keeps 90 ps after routing and 95 ps in the power stage because ECO 1 adds up to
 83 ps on the router's send paths (Timing budget). The grade's RTL already holds both revisions,
-so its top keeps margins for the sign-off extraction only: 20 ps after routing and 25 ps in the
-power stage, in the grade's own settings (``grade/9600/settings.tcl``), which the flow reads
-after its own when ``GRADE_SETTINGS`` names them.
+so its top needs margin for the sign-off extraction and for flat timing only, and keeps it in
+the grade's own settings (``grade/9600/settings.tcl``), which the flow reads after its own when
+``GRADE_SETTINGS`` names them.
+
+With 20 ps after routing and a floor of 25 ps, and again with a floor of 10 ps, the power stage
+stopped with 6 paths below their floors. They were hold paths from the contribution inputs into
+the skid registers at FF, for example ``contrib0_psum[208]`` to ``u_skid0.skid_data[208]`` at
+5.02 ps against a start of 5.1 ps. Once the stage reads the constraints again, so that the port
+budgets follow the mean register arrival of the new flavors, every port path moves with that
+mean, and no swap on the path explains the move. The stage then sent back every swap, 5,490 of
+them, and still failed. It now lets each path lose as much as the mean arrival moved
+(``flow/power.tcl``). The base's power stages found no failing path at that point, so their
+layouts are unchanged. With a floor of 10 ps the top ended at +10.2 ps, but flat timing across
+the five levels then read -1.0 ps at SS on ``axi_bready``, whose reference register there is
+a slice's, about 11 ps earlier than the top's own::
+
+    Startpoint: u_core_reset_sync.u_stage2 ... Endpoint: axi_bready (output port clocked by core_clk)
+       1156.1 ^ u_slice3/u_accumulate.u_window.g_entry[1].entry_line_q[365]$_DFF_P_/CLK
+     -470.0  686.1   output external delay
+         -1.0   slack (VIOLATED)
+
+The floor is therefore 20 ps, as the routed margin, and run 6 ended at +20.1 ps with 126.6 uW of
+standard-cell leakage at SS, against 113.4 uW at a floor of 10 ps and 289.3 uW before the stage.
 
 Utilization
 -----------
@@ -137,6 +157,18 @@ The grade's slice has 26,203 cells and 11,081 registers after synthesis, 1,009 c
 registers more than the revised RTL at 833 ps. In the base's outline it stands at 47.3% at the
 floorplan and 49.4% placed (``make check-targets-9600``), against the base's 46%, with no padding
 and no cut.
+
+The base and both revisions
+---------------------------
+
+The grade changed shared files: the rule that builds a revision's sources (``eco/eco.mk``), the
+flow's settings, which now read a grade's own after them, the power stage's port check and the
+timing report's constraints. The base's two levels and both revisions were built again from
+synthesis with the flow of ``d11140e`` (``make build/eco2/scw_top/6_final.gds
+build/eco1/scw_top/6_final.gds build/scw_top/6_final.gds build/scw_slice/6_final.gds
+build/eco1/scw_top/synth.v build/eco2/scw_top/synth.v``, 11 min 28 s at six threads). Each of
+the 16 DEF, GDS, final and synthesized netlists came out byte for byte the same as the file of
+release 1.2's release run of ``25ac753``.
 
 What was not run
 ----------------

@@ -359,3 +359,113 @@ revisions.
      - 0
      - not kept
      - not run
+   * - grade trial 1: revised RTL at 833 ps (grade_trial)
+     - 9a62668
+     - slice
+     - final
+     - -1.9
+     - not kept
+     - +5.2
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 1: revised RTL at 833 ps (grade_trial)
+     - 9a62668
+     - top
+     - final
+     - +4.7
+     - not kept
+     - +5.1
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 2: read data register (grade_trial)
+     - 9a62668+
+     - slice
+     - final
+     - -1.4
+     - not kept
+     - +5.4
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 2: read data register (grade_trial)
+     - 9a62668+
+     - top
+     - final
+     - -13.5
+     - not kept
+     - +5.1
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 3: W ring, tile base moved (grade_trial)
+     - 1259e7c+
+     - slice
+     - final
+     - -9.7
+     - not kept
+     - +5.8
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 3: W ring, tile base moved (grade_trial)
+     - 1259e7c+
+     - top
+     - final
+     - +17.9
+     - not kept
+     - +5.1
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 4: westward outputs 635 ps (grade_trial)
+     - 1259e7c+
+     - slice
+     - final
+     - -13.1
+     - not kept
+     - +5.4
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 5: westward outputs 615 ps (grade_trial)
+     - 1259e7c+
+     - slice
+     - final
+     - +10.0
+     - not kept
+     - +5.6
+     - not kept
+     - 0
+     - not kept
+     - sign-off +9.2 / +3.8, design failed on 15 bench runs
+   * - grade trial 5 (grade_trial)
+     - 1259e7c+
+     - top
+     - power stage stopped
+     - +57.8 (routed)
+     - not kept
+     - +2.0 (routed)
+     - not kept
+     - 0
+     - not kept
+     - not run
+   * - grade trial 6: top margins 20 / 20 ps (grade_trial)
+     - d11140e+
+     - top
+     - final
+     - +20.1
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - not kept
+     - see grade_signoff

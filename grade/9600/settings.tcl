@@ -4,4 +4,6 @@
 set top_routed_setup_margin 20
 
 # threshold voltages after routing
-set top_power_setup_floor 10.0
+# Flat timing reads the top's outputs against a reference register of all five levels, about
+# 11 ps earlier at SS than the top's own, so the top keeps more than the slice's 10 ps.
+set top_power_setup_floor 20.0
