@@ -203,6 +203,49 @@ The placement flow's own grid analysis of the placed slice, with a guessed
 input activity of 0.2 and the typical SRAM Liberty (38 mW), gave a static drop
 of 0.50% at a 2.16 um M5 pitch against the slice's 1%. It is not the sign-off
 figure, and the top's drop has not been estimated.
+Speed grade 9600
+----------------
+
+The speed grade 9600 is the revised design (ECO 1 and ECO 2) built for a
+``core_clk`` of 833 ps (1,200 MHz), the CK of an LPDDR5X-9600 controller, so
+that flushed lines still need no crossing (design specification, Speed grade
+9600). It is pin- and footprint-compatible with the base design: the same
+outline of 827.712 x 167.94 um, the same ports, pin places, pin layers and
+macro places, and the same grid and bump plan, so a chip floorplan made for
+the base design takes the grade unchanged. ``make check-pins-9600`` compares
+the grade's LEF with the base's pin by pin at both levels, and found no
+difference in the layouts of the grade's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - grade 9600 against the base design
+   * - ``core_clk``
+     - 833 ps. ``fabric_clk`` stays 2.5 ns and the shift clocks 10 ns
+   * - port budgets
+     - the base's: 375 ps at ``contrib0_*`` and ``contrib1_*``, 470 ps at
+       ``axi_*``, 515 ps at ``seq_*`` and 1.1 ns at ``ahb_*``, because the
+       neighbours do not speed up with this block's clock, and the output
+       promises of the Timing budget section
+   * - latency
+     - one cycle more in every slice: a lone contribution to slice k is
+       written in cycle 7+k after its transfer, ``u_slice3`` in cycle 10, and
+       ``seq_idle`` is high again from cycle 10+2k. Throughput, ordering and
+       every other cycle figure of the interface specification are the
+       revised design's
+   * - function
+     - the revised design's, with both differences from the base listed under
+       Revised design
+   * - drop analysis
+     - 6.75 mW for each 64x256 macro and 3.38 mW for each 64x64 macro, the
+       base's figures scaled with the clock; the same 1% and 2% shares
+   * - views
+     - ``make views-9600`` builds the same 17 views under ``build/views/9600``,
+       timed with the grade's functional constraints
+       (``constraints/scw_*_9600.func.sdc``) and the base's shift constraints
+
 Hand-off views
 --------------
 

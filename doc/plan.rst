@@ -2056,13 +2056,21 @@ directed cases for the stall that the read data register brings:
   pipeline model (``model/murphi/slice_pipeline_9600.m``)
 
 The grade's pipeline model steps the pipeline of this section cycle by cycle,
-with its tables and only the stalls and bypasses stated here. Neither the
-model nor the grade's testbench has run yet. The stall table under Repeat
-stalls is to be confirmed by the model.
+with its tables and only the stalls and bypasses stated here (Protocol models,
+Speed grade 9600 pipeline model). It passes at depths 2, 4 and 6, and it shows
+that the repeat stall lasts one cycle and that the read stage waits at most two
+cycles in a row. The stall table under Repeat stalls assumes a window with no
+older unwritten update, and the model's streams show that older updates, which
+are written first, can delay the first update of a repeat further. Those
+streams are directed cases of the grade's testbench.
 
 RTL freeze of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's RTL freeze is declared in this section once placed timing at both
-levels misses the period by no more than about 5% (42 ps). It is not yet
-declared.
+The grade's RTL froze with commit ``1259e7c``, whose RTL patch gave placed
+timing at SS, with scan flops, clock gates, OCV and uncertainty in and ideal
+clocks, of +21.9 ps in the slice and +41.6 ps at the top, within the 5% of the
+period (42 ps) that the freeze asks (``runs/grade_trial.rst``, run 3). The
+outline, pins and macro places are the base's and do not freeze with it. A
+later change of the grade's RTL needs a reason from a report, a review or a
+failing test.

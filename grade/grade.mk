@@ -40,7 +40,8 @@ define run_grade_stage
 endef
 
 .PRECIOUS: $(GRADE_DIR)/%/1_floorplan.odb $(GRADE_DIR)/%/2_place.odb $(GRADE_DIR)/%/3_cts.odb $(GRADE_DIR)/%/4_route.odb \
-	$(GRADE_DIR)/%/5_power.odb $(GRADE_DIR)/%/6_final.odb
+	$(GRADE_DIR)/%/5_power.odb $(GRADE_DIR)/%/6_final.odb $(GRADE_DIR)/%/6_final.def $(GRADE_DIR)/%/6_final.v \
+	$(GRADE_DIR)/%/6_final_SS.spef $(GRADE_DIR)/%/6_final_TT.spef $(GRADE_DIR)/%/6_final_FF.spef
 
 place-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/2_place.def
 place-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/2_place.def

@@ -15,6 +15,22 @@ scw_slice,setup_slack_ns,0.009865
 scw_slice,synth_cells,24900
 scw_slice,timed_endpoints,45934
 scw_slice,wire_length_um,579626
+scw_slice_9600,bench_flush_cycles,536
+scw_slice_9600,bench_flush_cycles_stalled,1626
+scw_slice_9600,bench_sustained_rate,1.778
+scw_slice_9600,bench_write_latency_cycles,10
+scw_slice_9600,cell_area_um2,6316.16
+scw_slice_9600,core_area_um2,25686.9
+scw_slice_9600,die_area_um2,25686.9
+scw_slice_9600,excepted_endpoints,0
+scw_slice_9600,exceptions,4
+scw_slice_9600,hold_slack_ns,0.003821
+scw_slice_9600,period_ns,0.833
+scw_slice_9600,power_mw,64.8186
+scw_slice_9600,setup_slack_ns,0.009157
+scw_slice_9600,synth_cells,26788
+scw_slice_9600,timed_endpoints,49522
+scw_slice_9600,wire_length_um,588531
 scw_top,bench_flush_cycles,536
 scw_top,bench_flush_cycles_stalled,1648
 scw_top,bench_sustained_rate,1.581
