@@ -415,9 +415,10 @@ The plan of the speed grade 9600 (Design specification, section Speed grade
 9600) was reviewed in the same way, from the requirements, the plan with the
 grade's section and the grade's limits, against its budgets, at limits and at
 mode changes. Nothing was simulated or placed for the review. Each fix is part
-of the grade's section of the design specification. None of the runs that
-cover these cases has been made yet, so all five stay open until their runs
-are recorded.
+of the grade's section of the design specification. The runs that cover these
+cases are recorded in ``runs/grade_trial.rst`` and ``runs/grade_bench.rst``,
+and the grade's sign-off runs of ``scw_slice_9600`` and ``scw_top_9600``
+checked the port budgets (G1) and the drop (G5).
 
 .. list-table::
    :header-rows: 1

@@ -126,3 +126,66 @@ Not checked
 
 The top's gate-level simulation with the longer run was left to the whole sign-off run of the top.
 The proofs hold the constraints above and do not prove that the slice keeps them.
+
+Speed grade 9600
+----------------
+
+The sign-off of the grade 9600 left four survivors within its bars. ``make mutant-proofs-9600``
+proves them in the same way on the grade's sources (``build/9600/src``, the base with both revisions
+and the grade's patches), built from the commit that adds this section. Each sed script was checked
+to change exactly one line of the grade's file, and the target checks this again on every run.
+
+================================================  ============  ==========================================
+mutant                                            draw          outcome
+================================================  ============  ==========================================
+``scw_window.sv:79``, entry 2 reads the valid     slice, all    proved equivalent under the constraints,
+bit of entry 0                                                  by reachability
+``scw_window.sv:124``, the reset sets the valid   top           proved equivalent under the constraints,
+bit of the oldest entry                                         by induction over 2 steps
+``scw_axi_writer.sv:91``, head copy 15 of the W   top           differs, asserted in frame 5, so it stays
+ring left out of the reset                                      a survivor
+``scw_tag_table.sv:82``, tag read enabled in      slice,        the file and its proof's sources equal the
+every cycle                                       control       base's, proved by ``make mutant-proofs``
+================================================  ============  ==========================================
+
+The grade's window adds the data stage's contribution (``pending``, ``pending_slot``) and the
+``unwritten_match`` output. Its harness keeps the base's constraint and invariants, with the held
+match (``held_select``, ``held_any``) compared also for a query slot that is pending in that cycle,
+because the data stage holds only contributions whose slot was allocated in the read stage.
+``unwritten_match``, ``lost_update`` and every other output are compared in every cycle.
+
+The W ring's harness holds every reset for at least two cycles, drives ``core_rst_n_sync`` as the
+inverse of the core reset, as the top does, and pushes only into room that the writer shows. The write
+data is compared only with ``axi_wvalid``, as a slave reads it. Every other output is compared in
+every cycle. The mutant differs under these constraints. After a reset of two cycles one beat is
+pushed, and in the next cycle lane 15 of ``axi_wdata`` reads 0 in the mutant, whose copy 15 keeps the
+head it held before the reset (000 from power-up in the proof). The copy rotates with every pop, so
+it never rejoins the other copies, and the reasoning that it differs only until the first pop does
+not hold. The mutant needs a test that checks lane 15 of the W data after a reset that follows
+traffic. Why the bench does not catch it was not examined.
+
+``make mutant-proofs-9600`` (3 min 36 s) therefore fails::
+
+    tag_read_enable: the grade's tag table and the files of its proof equal the base's, proved by mutant-proofs
+    window_9600_valid_index: proved by reachability
+    window_9600_reset_valid: proved by induction over 2 steps
+    w_head_reset: differs, asserted in frame 5
+
+In an earlier run of the single targets, four at a time, the two window proofs took 107 s and
+105 s and the W ring proof 5 s. ``make mutant-proof-tag_read_enable`` on the base's sources, run beside
+the two targets, gave ``proved by induction over 2 steps`` in 223 s.
+
+``make mutant-proofs-9600-broken`` (1 min 45 s) runs the proofs on entry 0 reading the valid bit of
+entry 2 and on head copy 15 reset to the second entry. Both fail, as they must::
+
+    window_9600_valid_index_observable: differs, asserted in frame 3
+    w_head_reset_observable: differs, asserted in frame 5
+
+Neither target runs in CI or in ``make signoff``. The proofs hold the constraints above and do not
+prove that the slice and the top keep them.
+
+A fifth survivor of the top's draw, ``scw_cfg_crossing.sv:101`` (``acknowledge_seen`` stuck at 1,
+so an AHB access ends before the acknowledge), has no proof and no test: the ``ahb`` run catches it
+with ``core_clk`` at 1.0 ns, where the core end takes the read data after the next fabric edge,
+but passes at 0.937 and 0.833 ns, and the grade's bench runs at 0.833 ns only. It is listed in the
+README as open, with the W ring's copy.

@@ -469,3 +469,25 @@ revisions.
      - 0
      - not kept
      - see grade_signoff
+   * - grade sign-off, --record (grade_signoff)
+     - f80c729
+     - slice
+     - signed off
+     - +9.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6316
+     - sign-off PASS, 28 checks
+   * - grade sign-off, --record (grade_signoff)
+     - f80c729
+     - top
+     - signed off
+     - +21.1
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 5009
+     - sign-off PASS, 29 checks

@@ -48,6 +48,23 @@ scw_top,setup_slack_ns,0.07103
 scw_top,synth_cells,24410
 scw_top,timed_endpoints,44314
 scw_top,wire_length_um,371064
+scw_top_9600,bench_flush_cycles,536
+scw_top_9600,bench_flush_cycles_stalled,1626
+scw_top_9600,bench_sustained_rate,1.778
+scw_top_9600,bench_write_latency_cycles,10
+scw_top_9600,cell_area_um2,5008.49
+scw_top_9600,core_area_um2,139006
+scw_top_9600,die_area_um2,139006
+scw_top_9600,excepted_endpoints,1768
+scw_top_9600,exceptions,26
+scw_top_9600,hold_slack_ns,0.003182
+scw_top_9600,max_delays_ns,13.333
+scw_top_9600,period_ns,0.833
+scw_top_9600,power_mw,293.217
+scw_top_9600,setup_slack_ns,0.02108
+scw_top_9600,synth_cells,23066
+scw_top_9600,timed_endpoints,44634
+scw_top_9600,wire_length_um,375281
 scw_top_eco1,bench_flush_cycles,536
 scw_top_eco1,bench_flush_cycles_stalled,1648
 scw_top_eco1,bench_sustained_rate,1.778
