@@ -8,7 +8,7 @@ GRADE ?=
 CHECKS_DIR := build/checks
 CHECK_RUN = $(if $(REVISION),$(REVISION)_)$(if $(GRADE),$(GRADE)_)$(CHECK_STAGE)
 SCAN_DIR = $(CHECKS_DIR)/scan_$(CHECK_RUN)
-FLAT_DIR = $(if $(GRADE),$(CURDIR)/)$(CHECKS_DIR)/flat_$(CHECK_RUN)
+FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_RUN)
 
 # revision and grade inputs
 # A revision's or the grade's layout and sources are not prerequisites here, so that a check never
@@ -178,34 +178,21 @@ flat_parasitics = $(if $(filter 2_place,$(CHECK_STAGE)),,$(foreach corner,SS FF,
 FLAT_INPUTS = $(TOP_BUILD)/$(CHECK_STAGE).v $(call flat_parasitics,$(TOP_BUILD)) $(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v \
 	$(call flat_parasitics,$(SLICE_BUILD)) $(SLICE_BUILD)/scw_slice.lef $(foreach corner,SS FF,$(SLICE_BUILD)/scw_slice_$(corner).lib))
 
-# The scripts read the base's levels and the base's top constraints by path. The grade's runs go in a
-# folder of links that puts its own levels and functional constraints at those paths, with its
-# results and logs written by their full names.
-FLAT_ROOT = $(CHECKS_DIR)/root_$(GRADE)
-FLAT_TOP_BUILD = $(if $(GRADE),build/scw_top,$(TOP_BUILD))
-
-define grade_root
-	rm -rf $(FLAT_ROOT)
-	mkdir -p $(FLAT_ROOT)/build $(FLAT_ROOT)/constraints
-	for folder in flow tools tests; do ln -s $(CURDIR)/$$folder $(FLAT_ROOT)/$$folder || exit 1; done
-	for level in scw_slice scw_top; do ln -s $(CURDIR)/$(LEVELS_BUILD)/$$level $(FLAT_ROOT)/build/$$level || exit 1; done
-	ln -s $(CURDIR)/constraints/scw_top_$(GRADE).func.sdc $(FLAT_ROOT)/constraints/scw_top.func.sdc
-	ln -s $(CURDIR)/constraints/scw_top.shift.sdc $(FLAT_ROOT)/constraints/scw_top.shift.sdc
-endef
+# A grade's levels and functional constraints reach the scripts by their environment.
+FLAT_ENV = $(if $(GRADE),SLICE_BUILD=$(SLICE_BUILD) SDC=constraints/scw_top_$(GRADE).func.sdc)
 
 flat-timing: $(call slice_input,v) $(call top_input,v) $(if $(GRADE),,$(SLICE_VIEWS))
 	$(call check_inputs,$(FLAT_INPUTS))
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
-	$(if $(GRADE),$(grade_root))
-	$(if $(filter 2_place,$(CHECK_STAGE)),$(if $(GRADE),cd $(FLAT_ROOT) &&) for level in scw_slice scw_top; do \
-	    env LEVEL=$$level OUT=$(FLAT_DIR) $(PNR) tests/estimate_parasitics.tcl > $(FLAT_DIR)/estimate_$$level.log 2>&1 \
+	$(if $(filter 2_place,$(CHECK_STAGE)),for level in scw_slice scw_top; do \
+	    env LEVEL=$$level BUILD_DIR=$(LEVELS_BUILD)/$$level SLICE_BUILD=$(SLICE_BUILD) OUT=$(FLAT_DIR) $(PNR) tests/estimate_parasitics.tcl > $(FLAT_DIR)/estimate_$$level.log 2>&1 \
 	        || { tail -20 $(FLAT_DIR)/estimate_$$level.log; exit 1; }; \
 	done)
-	$(if $(GRADE),cd $(FLAT_ROOT) || exit 1;) status=0; \
+	status=0; \
 	for run in $(FLAT_RUNS); do \
 	    set -- $$(echo $$run | tr _ ' '); \
-	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 TOP_BUILD=$(FLAT_TOP_BUILD) OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
+	    env STAGE=$(CHECK_STAGE) VIEW=$$1 MODE=$$2 CORNER=$$3 TOP_BUILD=$(TOP_BUILD) $(FLAT_ENV) OUT=$(FLAT_DIR) $(PNR) tests/flat_timing.tcl \
 	        > $(FLAT_DIR)/$$run.log 2>&1 || { tail -20 $(FLAT_DIR)/$$run.log; status=1; }; \
 	    grep '^flat_timing:' $(FLAT_DIR)/$$run.log; \
 	done; \

@@ -3,7 +3,9 @@ set level $::env(LEVEL)
 set out $::env(OUT)
 file mkdir $out
 
-read_db build/$level/2_place.odb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set slice_build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/scw_slice"}]
+read_db $build_dir/2_place.odb
 foreach vt $lib_vts {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
     foreach lib [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_SS_nldm_*] {
@@ -13,7 +15,7 @@ foreach vt $lib_vts {
 }
 foreach lib $macro_libs { read_liberty $lib }
 if {$level eq "scw_top"} {
-  read_liberty build/scw_slice/scw_slice_SS.lib
+  read_liberty $slice_build/scw_slice_SS.lib
 }
 
 # wire estimate of the placement stage

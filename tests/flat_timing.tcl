@@ -6,10 +6,19 @@ set view $::env(VIEW)
 set out $::env(OUT)
 file mkdir $out
 
-# a revision's top replaces the base's, the slice is shared
+# a revision's top replaces the base's, the slice is shared; a speed grade brings both levels and
+# its own functional constraints
 set top_build build/scw_top
 if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} {
   set top_build $::env(TOP_BUILD)
+}
+set slice_build build/scw_slice
+if {[info exists ::env(SLICE_BUILD)] && $::env(SLICE_BUILD) ne ""} {
+  set slice_build $::env(SLICE_BUILD)
+}
+set sdc constraints/scw_top.$mode.sdc
+if {$mode eq "func" && [info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
 }
 
 # libraries of one corner
@@ -28,10 +37,10 @@ foreach lib $macro_libs { read_liberty $lib }
 # netlists
 # The flat view links the four slices as netlists, the abstract view takes the slice's timing view.
 if {$view eq "flat"} {
-  read_verilog build/scw_slice/$stage.v
+  read_verilog $slice_build/$stage.v
 } else {
-  read_lef build/scw_slice/scw_slice.lef
-  read_liberty build/scw_slice/scw_slice_${corner}.lib
+  read_lef $slice_build/scw_slice.lef
+  read_liberty $slice_build/scw_slice_${corner}.lib
 }
 read_verilog $top_build/$stage.v
 link_design -hier scw_top
@@ -42,7 +51,7 @@ proc parasitics_of {level} {
   if {$::stage eq "2_place"} {
     return $::out/${level}_estimate.spef
   }
-  set folder [expr {$level eq "scw_top" ? $::top_build : "build/$level"}]
+  set folder [expr {$level eq "scw_top" ? $::top_build : $::slice_build}]
   return $folder/${::stage}_$::corner.spef
 }
 read_spef [parasitics_of scw_top]
@@ -57,7 +66,7 @@ report_parasitic_annotation
 # Before the tree the clocks are ideal, so arrivals are left out.
 set built [expr {$stage ne "2_place"}]
 set ::clock_tree_built $built
-read_sdc constraints/scw_top.$mode.sdc
+read_sdc $sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }
