@@ -26,7 +26,7 @@ SIGNOFF_FLAGS ?=
 
 # synthesis
 synth-slice: build/scw_slice/synth.v
-synth-top: build/scw_top/synth.v
+synth-top: build/scw_top/synth.v $(BASE_TOP)/synth.v
 
 # other forwarding window sizes, as in make build/scw_slice_fwd2/synth.v
 
@@ -42,7 +42,7 @@ equiv: build/$(LEVEL)/synth.v $(EQUIV_NETLIST)
 early-slice: build/scw_slice/2_place.def
 	$(SIGNOFF) run signoff/scw_slice.toml --early $< --out build/signoff/scw_slice.early
 
-early-top: build/scw_top/synth.v $(SLICE_VIEWS)
+early-top: $(BASE_TOP)/synth.v $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/scw_top.toml --early $< --out build/signoff/scw_top.early
 
 # continuous integration, without the installs of a fresh machine
@@ -52,7 +52,8 @@ ci:
 # sign-off of both levels, both revisions and the speed grade, each slice before its top, then the
 # project's own checks, outside CI
 # Every step runs even when one before it fails, and the run fails if any did.
-SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds build/scw_top/6_final.def build/scw_top/6_final.gds \
+SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds $(BASE_TOP)/6_final.def $(BASE_TOP)/6_final.gds \
+	$(BASE_TOP)/synth.v build/$(BASE_ECO)/src/applied \
 	$(foreach revision,$(REVISIONS),build/$(revision)/scw_top/6_final.def build/$(revision)/scw_top/6_final.gds \
 	build/$(revision)/scw_top/synth.v build/$(revision)/src/applied) \
 	$(foreach level,scw_slice scw_top,$(GRADE_DIR)/$(level)/6_final.def $(GRADE_DIR)/$(level)/6_final.gds) $(GRADE_SOURCES)
@@ -91,16 +92,16 @@ signoff: $(SIGNOFF_LAYOUTS)
 signoff-slice: build/scw_slice/6_final.def build/scw_slice/6_final.gds
 	$(SIGNOFF) run signoff/scw_slice.toml --out build/signoff/scw_slice
 
-signoff-top: signoff-slice build/scw_top/6_final.def build/scw_top/6_final.gds
+signoff-top: signoff-slice $(BASE_TOP)/6_final.def $(BASE_TOP)/6_final.gds $(BASE_TOP)/synth.v build/$(BASE_ECO)/src/applied
 	$(SIGNOFF) run signoff/scw_top.toml --out build/signoff/scw_top
 
 # hand-off views for chip integration, as in make views-base
 include flow/views.mk
 
-# crossings of the synthesized top, before its layout
-build/scw_top/linked.def: build/scw_top/synth.v $(SLICE_VIEWS) tests/link_netlist.tcl flow/settings.tcl flow/read.tcl
-	env LEVEL=scw_top $(PNR) tests/link_netlist.tcl > build/scw_top/linked.log 2>&1 || { tail -20 build/scw_top/linked.log; exit 1; }
+# crossings of the base's synthesized top, with the reset fix, before its layout
+$(BASE_TOP)/linked.def: $(BASE_TOP)/synth.v $(SLICE_VIEWS) tests/link_netlist.tcl flow/settings.tcl flow/read.tcl
+	env LEVEL=scw_top BUILD_DIR=$(BASE_TOP) $(PNR) tests/link_netlist.tcl > $(BASE_TOP)/linked.log 2>&1 || { tail -20 $(BASE_TOP)/linked.log; exit 1; }
 
 .PHONY: crossings-top
-crossings-top: build/scw_top/linked.def
+crossings-top: $(BASE_TOP)/linked.def
 	$(SIGNOFF) run signoff/scw_top.toml -D stage=linked --only crossings --out build/signoff/scw_top.crossings

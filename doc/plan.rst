@@ -374,11 +374,24 @@ a new slot starts from zero without a read.
 ``fabric_rst_n`` alone clears the AHB slave and both ends of the crossing. The
 core domain, its tile and its traffic continue. A core-side write in the
 crossing when the reset is asserted is applied once or not at all, never with
-other data. While ``fabric_rst_n`` is asserted the slave performs no
-transfer. The slave's synchronized reset is held off in any cycle with a valid
-address phase, so a transfer in the first cycle after ``fabric_rst_n`` rises is
-served, although the synchronizer has not yet released.
-Every port therefore accepts nothing while the logic behind it is in reset.
+other data. The AHB master drives IDLE while ``fabric_rst_n`` is low and may
+start a transfer in the first cycle after it rises, two edges before the
+synchronizer releases the slave, and that transfer is served. So the slave's
+synchronized reset is held off at an edge with a valid address phase, and at the
+edge after one that it took under the reset, so that the response runs on. That
+edge is marked by ``window_idle_q``, which loads ``!(fabric_rst && transfer)``
+at every edge and has no reset. The slave's reset therefore depends on the bus
+and that register alone, never on the state that it clears: from the first
+rising edge after ``fabric_rst_n`` falls until it rises the slave is reset at
+every edge, whatever its state, and from an unknown start it is reset from the
+second edge. The synchronized reset cannot tell an edge with the pin low from
+the two edges after its rise, so a transfer that broke the IDLE rule while the
+pin is low would be served, and a reset that falls in the cycle after a
+transfer that the slave took under the previous one acts from its second edge.
+The two synchronizer stages feed nothing but each other, which the sign-off
+crossing check requires of every reset synchronizer, so no faster view of the
+pin is at hand. Every port therefore accepts nothing while the logic behind it
+is in reset, given the bus's IDLE rule.
 
 With ``scan_mode`` = 1 the reset pins bypass the synchronizers and the slice
 reset registers, so a low level on a pin clears its domain as a functional

@@ -1,8 +1,18 @@
 # revisions of the frozen design
 # Each revision's sources are the repository's rtl, tb, model and designs with the patches of
-# every revision up to it applied, in a copy under build/<revision>/src. The frozen files stay
-# as they are, so that make still rebuilds the base databases.
+# every revision up to it applied, in a copy under build/<revision>/src.
+#
+# The base's layout is release 1.2's, a frozen routed database, and the slave's reset fix goes
+# onto it as a metal-only ECO, eco_reset, like the revisions after it. The repository's rtl holds
+# the fix. The frozen layout is synthesized from release 1.2's sources, the repository's with the
+# fix's patch reversed, in build/frozen/src, so that make still rebuilds it byte for byte; its
+# stages stay in build/scw_top. The base that sign-off, the checks and the views take is the
+# patched layout in build/eco_reset/scw_top.
 REVISIONS := eco1 eco2
+BASE_ECO := eco_reset
+LAYOUT_ECOS := $(BASE_ECO) $(REVISIONS)
+BASE_TOP := build/$(BASE_ECO)/scw_top
+REVISION_CHAIN_eco_reset :=
 REVISION_CHAIN_eco1 := eco1
 REVISION_CHAIN_eco2 := eco1 eco2
 REVISION_INPUTS := $(shell find rtl tb model designs -type f -not -name '*.pyc')
@@ -24,7 +34,17 @@ build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$
 	touch $@
 
 .PHONY: revision-sources
-revision-sources: $(foreach revision,$(REVISIONS),build/$(revision)/src/applied)
+revision-sources: $(foreach revision,$(LAYOUT_ECOS),build/$(revision)/src/applied) build/frozen/src/applied
+
+# release 1.2's sources, for the frozen layout's synthesis
+build/frozen/src/applied: $(REVISION_INPUTS) eco/$(BASE_ECO)/rtl.patch eco/revision_paths.py
+	rm -rf build/frozen/src
+	mkdir -p build/frozen/src
+	cp -r rtl tb model designs build/frozen/src/
+	find build/frozen/src -name '__pycache__' -prune -exec rm -rf {} +
+	patch -R -d build/frozen/src -p1 --no-backup-if-mismatch -s < eco/$(BASE_ECO)/rtl.patch
+	$(PYTHON) eco/revision_paths.py build/frozen/src
+	touch $@
 
 # testbench of a revision, as the sign-off command runs it
 .PHONY: revision-bench
@@ -37,7 +57,8 @@ revision-bench: build/$(REVISION)/src/applied
 ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz))) \
 	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
 ECO_LEFS := build/scw_slice/scw_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-ECO_START_eco1 := build/scw_top
+ECO_START_eco_reset := build/scw_top
+ECO_START_eco1 := $(BASE_TOP)
 ECO_START_eco2 := build/eco1/scw_top
 ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.py $(FLOW_COMMON)
 .PRECIOUS: build/eco%/scw_top/6_final.odb build/eco%/scw_top/6_final.def build/eco%/scw_top/6_final.v \
@@ -80,8 +101,10 @@ runs/images/%_cells.png: build/%/scw_top/6_final.def flow/picture.tcl
 	    > build/$*/scw_top/picture.log 2>&1 < /dev/null || { tail -20 build/$*/scw_top/picture.log; exit 1; }
 	grep '^picture:' build/$*/scw_top/picture.log
 
-# layers whose masks a revision changes, from the base's GDS and the revision's, layer by layer
+# layers whose masks a revision changes, from the base's GDS and the revision's, layer by layer;
+# REVISION=eco_reset compares the base's patched layout with the frozen one
+MASK_BASE = $(if $(filter $(BASE_ECO),$(REVISION)),build/scw_top,$(BASE_TOP))
 .PHONY: mask-layers
-mask-layers: build/scw_top/6_final.gds build/$(REVISION)/scw_top/6_final.gds flow/mask_layers.py
-	$(PYTHON) flow/mask_layers.py --base build/scw_top/6_final.gds --revision build/$(REVISION)/scw_top/6_final.gds \
+mask-layers: $(MASK_BASE)/6_final.gds build/$(REVISION)/scw_top/6_final.gds flow/mask_layers.py
+	$(PYTHON) flow/mask_layers.py --base $(MASK_BASE)/6_final.gds --revision build/$(REVISION)/scw_top/6_final.gds \
 	    --top scw_top --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

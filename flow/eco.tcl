@@ -8,6 +8,8 @@ set ::eco_gates {}
 set ::eco_touched_nets {}
 set ::eco_scan_previous ""
 set ::eco_used_spares {}
+# rounds of the hold repair, each one more spare delay cell in front of every end still short
+set ::eco_hold_rounds 4
 
 proc touch_net {net} {
   if {[lsearch -exact $::eco_touched_nets $net] < 0} {
@@ -268,38 +270,82 @@ proc spare_flops {count clock x y} {
   return $best
 }
 
+# the chain's link after a flop's output: the next flop's SI pin on the net, or, with buffered=1,
+# the SI pin at the end of a string of buffers from it (the shift paths' hold buffers); gives the
+# net that the new flops take first, the SI pin that then takes their last output, and the next
+# flop, or nothing
+proc scan_successor {out buffered} {
+  foreach iterm [$out getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list $out $iterm [$iterm getInst]]
+    }
+  }
+  if {!$buffered} {
+    return {}
+  }
+  foreach iterm [$out getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [lindex $loads 0]
+      if {[[$load getMTerm] getName] eq "SI"} {
+        return [list $net $load [$load getInst]]
+      }
+      if {[[$load getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+  return {}
+}
+
+# The anchor is the flop whose successor's SI pin is on its own net. On a leaf where every link
+# passes through hold buffers, the new flops go after the buffers, which keep the link into them,
+# and the hold repair then mends the link out of them.
 proc scan_anchor {block flops} {
   set leaf [[[lindex $flops 0] findITerm CLK] getNet]
   lassign [[lindex $flops 0] getLocation] x y
   set best ""
-  set best_distance 1e18
-  foreach term [$leaf getITerms] {
-    set inst [$term getInst]
-    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
-      continue
-    }
-    set out [[$inst findITerm QN] getNet]
-    set successor ""
-    foreach iterm [$out getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set successor $iterm
+  foreach buffered {0 1} {
+    set best_distance 1e18
+    foreach term [$leaf getITerms] {
+      set inst [$term getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
+        continue
+      }
+      lassign [scan_successor [[$inst findITerm QN] getNet] $buffered] previous successor next
+      if {$successor eq "" || [[$next findITerm CLK] getNet] ne $leaf} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $previous $successor $leaf [[$inst findITerm SE] getNet] [$inst getName]]
+        set best_distance $distance
       }
     }
-    if {$successor eq "" || [[[$successor getInst] findITerm CLK] getNet] ne $leaf} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$distance < $best_distance} {
-      set best [list $out $successor $leaf [[$inst findITerm SE] getNet] [$inst getName]]
-      set best_distance $distance
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
     error "$::eco_prefix: no scan flop on [$leaf getName] with a successor on that leaf"
   }
   set ::eco_scan_previous [lindex $best 0]
-  puts "$::eco_prefix: new flops join the chain after [lindex $best 4] on [$leaf getName]"
+  puts "$::eco_prefix: new flops join the chain after [lindex $best 4] on [$leaf getName][expr {$buffered ? ", after its hold buffers" : ""}]"
   return $best
 }
 
@@ -432,37 +478,50 @@ proc eco_hold {block} {
   }
 
   # A delay cell and its wire cost one end 63 ps of setup, and a buffer 18 um away cost another 74 ps,
-  # so only an end with the setup to spare takes a delay cell.
-  global_route -start_incremental
+  # so only an end with the setup to spare takes a delay cell. An end that a new flop of the
+  # fabric clock reaches may need more than one, since that clock's hold uncertainty is 75 ps:
+  # each round puts one more in front of every end still under the target.
   set index 0
-  foreach end $ends {
-    set setup [get_property [get_pins $end] slack_max]
-    if {$setup <= $::eco_delay_setup_min} {
-      puts "$::eco_prefix: $end left as it is, setup [format %.1f $setup] ps"
-      continue
+  for {set round 1} {[llength $ends] && $round <= $::eco_hold_rounds} {incr round} {
+    global_route -start_incremental
+    set delayed_ends 0
+    foreach end $ends {
+      set setup [get_property [get_pins $end] slack_max]
+      if {$setup <= $::eco_delay_setup_min} {
+        puts "$::eco_prefix: $end left as it is, setup [format %.1f $setup] ps"
+        continue
+      }
+      set inst [$block findInst [file dirname $end]]
+      set term [$inst findITerm [file tail $end]]
+      set net [$term getNet]
+      lassign [$inst getLocation] x y
+      # a delay cell, or a buffer where no delay cell is in reach
+      if {[catch {nearest_spare BUF R $x $y HB*} found]} {
+        set found [nearest_spare BUF R $x $y BUF*]
+      }
+      lassign $found spare distance
+      claim_spare $spare
+      $term disconnect
+      touch_net $net
+      connect_inputs $spare [list A $net]
+      set delayed [eco_net ${::eco_prefix}_hold${index}_y]
+      [$spare findITerm Y] connect $delayed
+      $term connect $delayed
+      puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it, setup [format %.1f $setup] ps"
+      incr index
+      incr delayed_ends
     }
-    set inst [$block findInst [file dirname $end]]
-    set term [$inst findITerm [file tail $end]]
-    set net [$term getNet]
-    lassign [$inst getLocation] x y
-    lassign [nearest_spare BUF R $x $y HB*] spare distance
-    claim_spare $spare
-    $term disconnect
-    touch_net $net
-    connect_inputs $spare [list A $net]
-    set delayed [eco_net ${::eco_prefix}_hold${index}_y]
-    [$spare findITerm Y] connect $delayed
-    $term connect $delayed
-    puts "$::eco_prefix: [$spare getName] ([[$spare getMaster] getName]) delays $end, [format %.1f $distance] um from it, setup [format %.1f $setup] ps"
-    incr index
+    puts "$::eco_prefix: round $round, [llength $ends] ends under [format %.1f $target] ps, $delayed_ends of them behind a spare delay cell"
+    route_touched
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    read_layout_constraints constraints/scw_top.func.sdc 1
+    eco_report "routed after hold repair,"
+    with_scan_enable_free {
+      eco_report "routed after hold repair, scan_en free,"
+      set ends [expr {$delayed_ends && [worst_slack -min] < $target ? [hold_ends $target] : {}}]
+    }
   }
-  puts "$::eco_prefix: [llength $ends] ends under [format %.1f $target] ps, $index of them behind a spare delay cell"
-  route_touched
-  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-  read_layout_constraints constraints/scw_top.func.sdc 1
-  eco_report "routed after hold repair,"
   with_scan_enable_free {
-    eco_report "routed after hold repair, scan_en free,"
     if {[worst_slack -min] < 0} {
       error "$::eco_prefix: hold still fails by [format %.1f [worst_slack -min]] ps after the spares' repair"
     }

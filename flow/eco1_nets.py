@@ -1,4 +1,3 @@
-import argparse
 import sys
 from pathlib import Path
 
@@ -51,40 +50,7 @@ def functions():
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-
-    netlist, values = eco_nets.load(arguments.netlist, eco_nets.read_liberty(arguments.liberty), arguments.lef)
-    by_value = {}
-    for net, value in values.items():
-        by_value.setdefault(value, []).append(net)
-
-    # A root is a net of the function, or of its inverse, that is not a buffer or inverter of
-    # another such net. The patch goes in at each root, so every copy below it follows.
-    lines = []
-    missing = []
-    for name, value in functions().items():
-        nets = [(net, 1) for net in by_value.get(value, [])] + [(net, 0) for net in by_value.get(MASK ^ value, [])]
-        members = {net for net, _ in nets}
-        roots = []
-        for net, polarity in nets:
-            instance, _ = netlist.driver.get(net, (None, None))
-            master, pins = netlist.instances.get(instance, (None, {}))
-            inputs = [pin_net for pin, pin_net in pins.items() if pin in ("A",)]
-            if not (inputs and inputs[0] in members):
-                roots.append((net, polarity))
-        print(f"eco1_nets: {name}: {len(nets)} nets, roots {roots}")
-        if not roots:
-            missing.append(name)
-        lines.append(f"set eco_roots({name}) {{{' '.join(f'{{{net} {polarity}}}' for net, polarity in roots)}}}")
-        lines.append(f"set eco_nets({name}) {{{' '.join(f'{{{net} {polarity}}}' for net, polarity in nets)}}}")
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
-    if missing:
-        print(f"eco1_nets: no net found for {', '.join(missing)}")
+    eco_nets.roots_main("eco1_nets", functions)
 
 
 if __name__ == "__main__":

@@ -297,6 +297,50 @@ def load(netlist_path, liberty, lefs):
     return netlist, netlist.signatures()
 
 
+# nets of given functions in a frozen netlist, for a patch script
+# A root is a net of the function, or of its inverse, that is not a buffer or inverter of
+# another such net. A patch goes in at each root, so every copy below it follows. Each function
+# gives Tcl lines with its roots and all its nets, as {net polarity} with 0 where the net holds
+# the inverse, and the names of functions with no net.
+def roots_lines(label, functions, netlist, values):
+    by_value = {}
+    for net, value in values.items():
+        by_value.setdefault(value, []).append(net)
+    lines = []
+    missing = []
+    for name, value in functions.items():
+        nets = [(net, 1) for net in by_value.get(value, [])] + [(net, 0) for net in by_value.get(MASK ^ value, [])]
+        members = {net for net, _ in nets}
+        roots = []
+        for net, polarity in nets:
+            instance, _ = netlist.driver.get(net, (None, None))
+            master, pins = netlist.instances.get(instance, (None, {}))
+            inputs = [pin_net for pin, pin_net in pins.items() if pin in ("A",)]
+            if not (inputs and inputs[0] in members):
+                roots.append((net, polarity))
+        print(f"{label}: {name}: {len(nets)} nets, roots {roots}")
+        if not roots:
+            missing.append(name)
+        lines.append(f"set eco_roots({name}) {{{' '.join(f'{{{net} {polarity}}}' for net, polarity in roots)}}}")
+        lines.append(f"set eco_nets({name}) {{{' '.join(f'{{{net} {polarity}}}' for net, polarity in nets)}}}")
+    return lines, missing
+
+
+def roots_main(label, functions):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    netlist, values = load(arguments.netlist, read_liberty(arguments.liberty), arguments.lef)
+    lines, missing = roots_lines(label, functions(), netlist, values)
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    if missing:
+        print(f"{label}: no net found for {', '.join(missing)}")
+    return missing
+
+
 # comparison of a patched layout with the resynthesized revision
 def endpoint_signatures(netlist, values):
     endpoints = {}

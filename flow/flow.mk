@@ -43,12 +43,6 @@ build/scw_slice/scw_slice_%.lib: $$(SLICE_VIEW_INPUTS) constraints/scw_slice.fun
 
 build/scw_slice/scw_slice.lef: build/scw_slice/scw_slice_SS.lib
 
-# views of the routed top for chip integration
-build/scw_top/scw_top_%.lib: build/scw_top/6_final.odb build/scw_top/6_final_%.spef constraints/scw_top.func.sdc flow/abstract.tcl $(FLOW_COMMON)
-	$(call run_stage,scw_top,abstract,CORNER=$* STAGE=6_final,abstract_$*)
-
-build/scw_top/scw_top.lef: build/scw_top/scw_top_SS.lib
-
 # pictures
 build/%/2_place.png: build/%/2_place.def flow/picture.tcl
 	env LEVEL=$* STAGE=2_place FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
@@ -60,16 +54,16 @@ build/%/6_final.png: build/%/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_final.log 2>&1 < /dev/null \
 	    || { tail -20 build/$*/picture_final.log; exit 1; }
 
-# picture of the routed top for the README
-doc/images/scw_top.png: build/scw_top/6_final.def flow/picture.tcl
+# picture of the base's routed top, with the reset fix, for the README
+doc/images/scw_top.png: $(BASE_TOP)/6_final.def flow/picture.tcl
 	mkdir -p $(@D)
-	env LEVEL=scw_top STAGE=6_final WIDTH=1000 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_readme.log 2>&1 < /dev/null \
-	    || { tail -20 build/scw_top/picture_readme.log; exit 1; }
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=$(BASE_TOP) WIDTH=1000 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BASE_TOP)/picture_readme.log 2>&1 < /dev/null \
+	    || { tail -20 $(BASE_TOP)/picture_readme.log; exit 1; }
 
 # picture of the whole strip from the merged GDS, with the cells inside the slices
 # STRIP_GDS and STRIP_IMAGE draw a revision's GDS the same way.
-STRIP_GDS ?= build/scw_top/6_final.gds
+STRIP_GDS ?= $(BASE_TOP)/6_final.gds
 STRIP_IMAGE ?= doc/images/scw_strip.png
 $(STRIP_IMAGE): $(STRIP_GDS) flow/strip_picture.py
 	mkdir -p $(@D)
@@ -86,12 +80,12 @@ runs/images/scw_slice_final.png: build/scw_slice/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_slice/picture_record.log 2>&1 < /dev/null \
 	    || { tail -20 build/scw_slice/picture_record.log; exit 1; }
 
-# pictures of the routed top, and of each level's spares, for the run records
-runs/images/scw_top_final.png: build/scw_top/6_final.def flow/picture.tcl
+# pictures of the base's routed top, and of each level's spares, for the run records
+runs/images/scw_top_final.png: $(BASE_TOP)/6_final.def flow/picture.tcl
 	mkdir -p $(@D)
-	env LEVEL=scw_top STAGE=6_final WIDTH=1600 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > build/scw_top/picture_record.log 2>&1 < /dev/null \
-	    || { tail -20 build/scw_top/picture_record.log; exit 1; }
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=$(BASE_TOP) WIDTH=1600 IMAGE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BASE_TOP)/picture_record.log 2>&1 < /dev/null \
+	    || { tail -20 $(BASE_TOP)/picture_record.log; exit 1; }
 
 runs/images/%_spares.png: build/%/6_final.def flow/picture.tcl
 	mkdir -p $(@D)

@@ -3,7 +3,7 @@
 # take the base's routed slice and constraints. The speed grade has its own slice and functional
 # constraints, which keep the base's names in its folder, and the base's shift constraints.
 VIEW_DESIGNS := base eco1 eco2 $(SPEED_GRADE)
-VIEW_TOP_base := build/scw_top
+VIEW_TOP_base := $(BASE_TOP)
 VIEW_TOP_eco1 := build/eco1/scw_top
 VIEW_TOP_eco2 := build/eco2/scw_top
 VIEW_TOP_$(SPEED_GRADE) := $(GRADE_DIR)/scw_top
@@ -21,7 +21,7 @@ define copy_view
 endef
 
 # abstract of a revised top, one session a corner
-# The base top's rule stands in flow/flow.mk. A revision reads its own database folder and the
+# The base's top, with the reset fix, and each revision read their own database folders and the
 # shared slice's views.
 define revision_abstract
 $(1)/scw_top_%.lib: $(1)/6_final.odb $(1)/6_final_%.spef constraints/scw_top.func.sdc flow/abstract.tcl $(FLOW_COMMON)
@@ -68,7 +68,7 @@ views-$(1): $(2)/6_final.odb $(addprefix build/views/$(1)/,$(VIEW_NAMES)) tests/
 endef
 
 # the grade's abstract reads its own constraints, in grade/grade.mk
-$(foreach design,$(filter-out base $(SPEED_GRADE),$(VIEW_DESIGNS)),$(eval $(call revision_abstract,$(VIEW_TOP_$(design)))))
+$(foreach design,$(filter-out $(SPEED_GRADE),$(VIEW_DESIGNS)),$(eval $(call revision_abstract,$(VIEW_TOP_$(design)))))
 $(foreach design,$(VIEW_DESIGNS),$(eval $(call design_views,$(design),$(VIEW_TOP_$(design)),$(or $(VIEW_SLICE_$(design)),$(VIEW_SLICE)),$(VIEW_SDC_SUFFIX_$(design)))))
 
 .PHONY: views views-broken

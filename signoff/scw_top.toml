@@ -5,9 +5,9 @@ design = "designs/scw_top.json"
 stage = "6_final"
 
 [files]
-synth = "build/scw_top/synth.v"
-def = "build/scw_top/$stage.def"
-gds = "build/scw_top/6_final.gds"
+synth = "build/eco_reset/scw_top/synth.v"
+def = "build/eco_reset/scw_top/$stage.def"
+gds = "build/eco_reset/scw_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -83,3 +83,16 @@ reason = "request data and read data, held in their registers until the synchron
 module = "scw_ahb_slave"
 text = ["default: state <= READY;"]
 reason = "the state register only ever holds the five encoded states, so the default arm is a defensive recovery that no input reaches"
+
+[frozen]
+start = "build/scw_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the slave's reset fix is a metal-only change on the routed database of release 1.2: its gate is a spare cell that the base placed, so every cell, fill and tap keeps its place, and the clock tree keeps its cells and sinks"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

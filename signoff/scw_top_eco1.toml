@@ -85,7 +85,7 @@ text = ["default: state <= READY;"]
 reason = "the state register only ever holds the five encoded states, so the default arm is a defensive recovery that no input reaches"
 
 [frozen]
-start = "build/scw_top/6_final.def"
+start = "build/eco_reset/scw_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 reason = "the revision is a metal-only change on the routed database of the base: every gate it needs is a spare cell that the base placed, so every cell, fill and tap keeps its place, and the clock tree keeps its cells and sinks. The four turn flops are spare flops of the clock leaf beside the router, already sinks of the tree, and join the scan chain by metal after a flop of that leaf"
 

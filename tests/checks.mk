@@ -16,10 +16,11 @@ FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_RUN)
 # missing one fails. The grade carries both revisions, so it takes no REVISION.
 LEVELS_BUILD = build$(if $(GRADE),/$(GRADE))
 SLICE_BUILD = $(LEVELS_BUILD)/scw_slice
-TOP_BUILD = build/$(if $(GRADE),$(GRADE)/,$(if $(REVISION),$(REVISION)/))scw_top
+# the base's final top is its frozen layout with the reset fix (eco/eco.mk); its placement is the frozen one
+TOP_BUILD = $(if $(GRADE),build/$(GRADE)/scw_top,$(if $(REVISION),build/$(REVISION)/scw_top,$(if $(filter 6_final,$(CHECK_STAGE)),$(BASE_TOP),build/scw_top)))
 TOP_SIGNOFF = build/signoff/scw_top$(if $(REVISION),_$(REVISION))
 PATCHED_SOURCES = $(if $(GRADE),build/$(GRADE)/src/,$(if $(REVISION),build/$(REVISION)/src/))
-top_input = $(if $(REVISION)$(GRADE),,build/scw_top/$(CHECK_STAGE).$(1))
+top_input = $(if $(REVISION)$(GRADE),,$(TOP_BUILD)/$(CHECK_STAGE).$(1))
 slice_input = $(if $(GRADE),,build/scw_slice/$(CHECK_STAGE).$(1))
 grade_input = $(if $(GRADE),$(1))
 
@@ -53,7 +54,7 @@ check-targets-all: $(call slice_input,def) $(call top_input,def)
 	        $(if $(GRADE),--slice-build $(SLICE_BUILD) --base-build build/$$level) || status=1; \
 	done; \
 	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) \
-	    $(if $(REVISION),--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) \
+	    $(if $(GRADE),,--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) \
 	    $(if $(GRADE),--build $(LEVELS_BUILD) --signoff $(GRADE_SIGNOFF)) || status=1; \
 	exit $$status
 
@@ -78,11 +79,11 @@ BREAKDOWN_DIR = $(CHECKS_DIR)/breakdown_$(CHECK_STAGE)
 
 # leakage and clock-pin power of each level's spares on its routed wires, at TT and SS
 .PHONY: spare-power
-spare-power: build/scw_slice/6_final.odb build/scw_top/6_final.odb
+spare-power: build/scw_slice/6_final.odb $(BASE_TOP)/6_final.odb
 	mkdir -p $(BREAKDOWN_DIR)
 	for level in scw_slice scw_top; do \
 	    for corner in TT SS; do \
-	        env LEVEL=$$level CORNER=$$corner $(PNR) tests/spare_power.tcl > $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log 2>&1 \
+	        env LEVEL=$$level BUILD_DIR=$$([ $$level = scw_top ] && echo $(BASE_TOP) || echo build/$$level) CORNER=$$corner $(PNR) tests/spare_power.tcl > $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log 2>&1 \
 	            || { tail -20 $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log; exit 1; }; \
 	        grep '^spare_power:' $(BREAKDOWN_DIR)/spare_power_$${level}_$$corner.log; \
 	    done; \
@@ -273,9 +274,9 @@ include tests/formal/formal.mk
 
 # earliest clock-to-port delays at FF, the largest minimum that each output group can promise
 .PHONY: port-min-delays
-port-min-delays: build/scw_slice/6_final.odb build/scw_top/6_final.odb
+port-min-delays: build/scw_slice/6_final.odb $(BASE_TOP)/6_final.odb
 	for level in scw_slice scw_top; do \
-	    env LEVEL=$$level CORNER=FF FLOW_HOME=$(FLOW_HOME) $(PNR) tests/port_min_delays.tcl > build/$$level/port_min_delays.log 2>&1 \
+	    env LEVEL=$$level BUILD_DIR=$$([ $$level = scw_top ] && echo $(BASE_TOP) || echo build/$$level) CORNER=FF FLOW_HOME=$(FLOW_HOME) $(PNR) tests/port_min_delays.tcl > build/$$level/port_min_delays.log 2>&1 \
 	        || { tail -20 build/$$level/port_min_delays.log; exit 1; }; \
 	    grep '^port_min_delays:' build/$$level/port_min_delays.log; \
 	done
