@@ -32,10 +32,11 @@ build/scw_slice/synth.v: $(SLICE_FILES) constraints/scw_slice.func.sdc tools/syn
 build/scw_slice_fwd%/synth.v: $(SLICE_FILES) constraints/scw_slice.func.sdc tools/synth.tcl
 	$(call synthesize,scw_slice,constraints/scw_slice.func.sdc,$(SLICE_FILES),,,SCW_FWD_DEPTH=$*)
 
-build/scw_top/synth.v: $(TOP_FILES) constraints/scw_top.func.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
-	$(call synthesize,scw_top,constraints/scw_top.func.sdc,$(TOP_FILES),scw_slice,$(SLICE_SLOW_VIEW),)
+# the frozen top of the base's layout, from release 1.2's sources (eco/eco.mk)
+build/scw_top/synth.v: build/frozen/src/applied constraints/scw_top.func.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
+	$(call synthesize,scw_top,constraints/scw_top.func.sdc,$(addprefix build/frozen/src/,$(TOP_FILES)),scw_slice,$(SLICE_SLOW_VIEW),)
 
-# a revision's top from its patched copy, for the equivalence of its layout
+# a revision's top, and the base's with the reset fix, from its copy of the sources, for the equivalence of its layout
 build/eco%/scw_top/synth.v: build/eco%/src/applied constraints/scw_top.func.sdc tools/synth.tcl $(SLICE_SLOW_VIEW)
 	$(call synthesize,scw_top,constraints/scw_top.func.sdc,$(addprefix build/eco$*/src/,$(TOP_FILES)),scw_slice,$(SLICE_SLOW_VIEW),)
 
