@@ -28,10 +28,12 @@ Clocks and resets
        cut by the reset is never finished
    * - ``fabric_rst_n``
      - active low, asserted asynchronously, released inside through a
-       synchronizer. While it is asserted the slave performs no transfer and
+       synchronizer. From the first rising edge of ``fabric_clk`` after
+       ``fabric_rst_n`` falls until it rises the slave performs no transfer and
        drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB master
        is expected to drive IDLE. A transfer may start in the first cycle after
-       it rises
+       it rises. A reset that falls in the cycle after a transfer that the slave
+       took in that first cycle acts from the second edge
 
 Each reset may be applied alone, and each must be held for at least 8 cycles
 of the slower clock with both clocks running, because the flops have
@@ -125,8 +127,9 @@ The sequencer port stands on the west edge with 515 ps of input and output
 delay. ``seq_idle`` rises a fixed number of cycles after the last write, which
 the interface specification gives for each slice. The AHB-Lite slave stands on
 the west edge with 1.1 ns of input and output delay, in a 256-byte region.
-Accesses to core-side registers wait for the crossing, which adds a few cycles
-of each clock to the data phase.
+Accesses to core-side registers wait for the crossing, which stretches the
+data phase of a core-side access by at most 8 ``fabric_clk`` cycles plus 6
+``core_clk`` cycles.
 
 Scan
 ----

@@ -246,7 +246,8 @@ Contribution ports
 Each port accepts at most one contribution a cycle. ``contrib*_ready`` comes
 from the port's two-entry skid buffer and is high while the buffer has room, the
 core is out of reset and no tile-done has been accepted whose flush is still
-running. A port may hold ``contrib*_valid`` high with ready low. The base
+running. A port may hold ``contrib*_valid`` high with ready low. It may also
+lower valid, or change the key and partial sums, while ready is low. The base
 design never drops an accepted contribution except by a core reset. The
 revised design also drops a contribution with the padding key (Revisions).
 
@@ -294,6 +295,10 @@ of all of the tile's lines, spill lines included, have been accepted. A tile
 that writes no line, because it has no contribution or, in the revised design,
 only padding contributions, is still drained slot by slot, and
 ``seq_flush_done`` pulses once the drain ends, with no B response to wait for.
+Without backpressure full lines leave on W at one a cycle but for a gap of two
+cycles at each change of slice, so a full table's 512 lines take 518 cycles,
+and an empty tile's ``seq_flush_done`` pulses in cycle 529 after a tile-done
+transfer taken while the block is idle.
 
 ``seq_idle`` is a register output. It is low from the cycle after any
 contribution transfer until every accepted contribution has been written, and
@@ -427,11 +432,13 @@ the core side answers.
 
 Every core-side register resets to 0 with ``core_rst_n``. A read returns the
 value in the core cycle in which the request is taken. CONTRIB_COUNT includes a
-port transfer from the second cycle after it, and SPILL_COUNT and LINE_COUNT
-include a W transfer from the cycle after it. AXI_ERROR is set by an
-error response and cleared by a write with bit 0 set. When both happen in one
-core cycle, the bit is set. TILE_ACTIVE and FLUSHING read as the tile state
-below.
+port transfer, and SPILL_COUNT and LINE_COUNT a W transfer, from the second
+cycle after it. AXI_ERROR is set by an error response and cleared by a write
+with bit 0 set. AXI_ERROR is set from the second cycle after the B transfer of
+an error response, so a clear taken in the cycle of that B transfer or the next
+leaves it set. An access that gets ERROR has no effect. The crossing stretches
+the data phase of a core-side access by at most 8 ``fabric_clk`` cycles plus 6
+``core_clk`` cycles. TILE_ACTIVE and FLUSHING read as the tile state below.
 
 Tile registers
 --------------
@@ -499,8 +506,9 @@ behind it is in reset.
      - no effect
    * - AHB, ID register
      - OKAY
-     - no transfer is performed. ``ahb_hreadyout`` is high and ``ahb_hresp``
-       low
+     - from the first rising edge of ``fabric_clk`` after ``fabric_rst_n``
+       falls until it rises, no transfer is performed, ``ahb_hreadyout`` is
+       high and ``ahb_hresp`` low
    * - AHB, core-side registers
      - ERROR, also for an access already waiting in its data phase
      - not sampled. An access in progress is abandoned
@@ -510,7 +518,10 @@ staging state, the AXI writer, STATUS, the counters and both tile register
 sets. SRAM contents are not cleared, and no output depends on them until a slot
 has been written again. A fabric reset clears the AHB slave and the crossing,
 and leaves the core domain and its traffic running. A core-side write that is
-in the crossing when either reset is asserted is applied once or not at all.
+in the crossing when ``fabric_rst_n`` is asserted is applied once or not at
+all. A write in the crossing when ``core_rst_n`` is asserted never lands after
+the reset, so every core-side register reads 0 after a core reset until it is
+written again.
 
 For the AHB port a fabric reset ends when ``fabric_rst_n`` rises. A transfer
 whose address phase lies in the first ``fabric_clk`` cycle after that is
@@ -518,11 +529,12 @@ served: an ID read gets OKAY with the ID, an illegal access gets ERROR, and a
 core-side access gets ERROR because the crossing is not yet idle. After either
 reset, a core-side access gets ERROR until the crossing is idle again. Any access that starts 16 ``fabric_clk`` cycles or more after
 the later of the two resets is released gets OKAY. An earlier one gets ERROR or
-OKAY, and an OKAY read returns the register's value. The slices leave reset one
-after another, ``u_slice3`` last, at the sixth rising edge of ``core_clk``
-after ``core_rst_n`` rises, and the contribution ports, ``seq_done_ready`` and
-``axi_bready`` are first high after the seventh. A contribution offered in the
-first cycle with ready high is accepted and belongs to a new tile.
+OKAY, and an OKAY read returns the register's value. The top's core logic is
+in reset through the second rising edge of ``core_clk`` after ``core_rst_n``
+rises and every slice through the third, and the contribution ports,
+``seq_done_ready``, ``axi_bready`` and ``seq_idle`` are first high after the
+third. A contribution offered in the first cycle with ready high is accepted
+and belongs to a new tile.
 
 Requests that meet
 ------------------
@@ -560,12 +572,18 @@ Requests that meet
        of that tile, and both are issued before any line of the next tile
    * - spills of different voxels, and full lines of different voxels
      - the order is free
+   * - spill lines of different slices
+     - a slice puts a spill line on the drain chain only in a cycle with no
+       entry from the east, so it waits, without bound, while slices east of
+       it put a line on the chain in every cycle
    * - AHB access to core-side registers with a crossing in reset
      - ERROR, as in the reset table above
    * - AHB write to a tile register while a tile is active
      - the pending register takes it. The running tile keeps its active values
    * - STATUS clear and a new error in one core cycle
-     - AXI_ERROR stays set
+     - AXI_ERROR stays set: it is set from the second cycle after the B
+       transfer of an error response, so a clear taken in the cycle of that B
+       transfer or the next leaves it set
 
 Scan ports
 ----------

@@ -1686,7 +1686,9 @@ that the testbench checks keep the base's values, for the reasons below.
    * - a drain response in cycle r+3, a line on ``axi_wvalid`` 4 cycles after
        ``u_slice0``'s ``west_drain``
      - the drain read does not pass through the read data register
-   * - slices out of reset at the sixth edge, ports open after the seventh
+   * - the top's core logic in reset through the second edge after
+       ``core_rst_n`` rises, every slice through the third, ports open after
+       the third
      - the reset synchronizers and slice reset registers are unchanged
    * - a padding contribution's ``seq_idle`` lag of 2 cycles, the counters'
        timing, the send cycles of the round-robin cases
