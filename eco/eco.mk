@@ -8,11 +8,13 @@
 # fix's patch reversed, in build/frozen/src, so that make still rebuilds it byte for byte; its
 # stages stay in build/scw_top. The base that sign-off, the checks and the views take is the
 # patched layout in build/eco_reset/scw_top.
+# BASE_ECO and BASE_TOP stand in flow/flow.mk, which the checks read before this file.
 REVISIONS := eco1 eco2
-BASE_ECO := eco_reset
 LAYOUT_ECOS := $(BASE_ECO) $(REVISIONS)
-BASE_TOP := build/$(BASE_ECO)/scw_top
 REVISION_CHAIN_eco_reset :=
+# release 1.2's sources: the reverse patches come off first, then the chain goes on
+REVISION_REVERSE_frozen := $(BASE_ECO)
+REVISION_CHAIN_frozen :=
 REVISION_CHAIN_eco1 := eco1
 REVISION_CHAIN_eco2 := eco1 eco2
 REVISION_INPUTS := $(shell find rtl tb model designs -type f -not -name '*.pyc')
@@ -20,11 +22,16 @@ REVISION_INPUTS := $(shell find rtl tb model designs -type f -not -name '*.pyc')
 patch_dir = $(or $(PATCH_DIR_$(1)),eco/$(1))
 
 .SECONDEXPANSION:
-build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$*),$$(sort $$(wildcard $$(call patch_dir,$$(revision))/*.patch))) eco/revision_paths.py
+build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_REVERSE_$$*) $$(REVISION_CHAIN_$$*),$$(sort $$(wildcard $$(call patch_dir,$$(revision))/*.patch))) eco/revision_paths.py
 	rm -rf build/$*/src
 	mkdir -p build/$*/src
 	cp -r rtl tb model designs build/$*/src/
 	find build/$*/src -name '__pycache__' -prune -exec rm -rf {} +
+	for directory in $(foreach revision,$(REVISION_REVERSE_$*),$(call patch_dir,$(revision))); do \
+	    for patch in $$(ls $$directory/*.patch | sort -r); do \
+	        patch -R -d build/$*/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	    done; \
+	done
 	for directory in $(foreach revision,$(REVISION_CHAIN_$*),$(call patch_dir,$(revision))); do \
 	    for patch in $$(ls $$directory/*.patch | sort); do \
 	        patch -d build/$*/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
@@ -34,17 +41,7 @@ build/%/src/applied: $(REVISION_INPUTS) $$(foreach revision,$$(REVISION_CHAIN_$$
 	touch $@
 
 .PHONY: revision-sources
-revision-sources: $(foreach revision,$(LAYOUT_ECOS),build/$(revision)/src/applied) build/frozen/src/applied
-
-# release 1.2's sources, for the frozen layout's synthesis
-build/frozen/src/applied: $(REVISION_INPUTS) eco/$(BASE_ECO)/rtl.patch eco/revision_paths.py
-	rm -rf build/frozen/src
-	mkdir -p build/frozen/src
-	cp -r rtl tb model designs build/frozen/src/
-	find build/frozen/src -name '__pycache__' -prune -exec rm -rf {} +
-	patch -R -d build/frozen/src -p1 --no-backup-if-mismatch -s < eco/$(BASE_ECO)/rtl.patch
-	$(PYTHON) eco/revision_paths.py build/frozen/src
-	touch $@
+revision-sources: $(foreach revision,$(LAYOUT_ECOS) frozen,build/$(revision)/src/applied)
 
 # testbench of a revision, as the sign-off command runs it
 .PHONY: revision-bench

@@ -3,6 +3,8 @@
 # revision's prefix, and a gate's output net adds _y to its name. Every net whose pins change is
 # kept in a list, and only those nets lose their wires before the incremental route.
 set eco_prefix $::env(ECO)
+# the top's functional constraints, a speed grade's where SDC names them
+set ::eco_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/scw_top.func.sdc"}]
 set start_db $::env(START_DB)
 set ::eco_gates {}
 set ::eco_touched_nets {}
@@ -72,7 +74,7 @@ proc eco_start {} {
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-  read_layout_constraints constraints/scw_top.func.sdc 1
+  read_layout_constraints $::eco_sdc 1
   with_scan_enable_free {
     set ::base_hold [worst_slack -min]
   }
@@ -465,7 +467,7 @@ proc hold_ends {target} {
 
 proc eco_hold {block} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-  read_layout_constraints constraints/scw_top.func.sdc 1
+  read_layout_constraints $::eco_sdc 1
   eco_report "routed"
   set target [expr {min($::hold_margin, $::base_hold)}]
   with_scan_enable_free {
@@ -514,7 +516,7 @@ proc eco_hold {block} {
     puts "$::eco_prefix: round $round, [llength $ends] ends under [format %.1f $target] ps, $delayed_ends of them behind a spare delay cell"
     route_touched
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-    read_layout_constraints constraints/scw_top.func.sdc 1
+    read_layout_constraints $::eco_sdc 1
     eco_report "routed after hold repair,"
     with_scan_enable_free {
       eco_report "routed after hold repair, scan_en free,"
@@ -543,12 +545,12 @@ proc eco_finish {} {
   write_def $build_dir/6_final.def
   write_verilog $build_dir/6_final.v
 
-  read_layout_constraints constraints/scw_top.func.sdc 1
+  read_layout_constraints $::eco_sdc 1
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   foreach spef_corner {SS TT FF} {
     write_spef $build_dir/6_final_$spef_corner.spef
   }
-  read_layout_constraints constraints/scw_top.func.sdc 1
+  read_layout_constraints $::eco_sdc 1
   eco_report "final"
   set used [lmap inst [lsort -unique $::eco_used_spares] {$inst getName}]
   puts "$::eco_prefix: spares used: [join $used]"

@@ -11,6 +11,11 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 # stage outputs are kept even where make sees them as intermediate
 .PRECIOUS: build/%/2_place.odb build/%/3_cts.odb build/%/3_cts.def build/%/4_route.odb build/%/4_route.def build/%/5_power.odb build/%/6_final.odb
 
+# the base's top as sign-off, the checks and the views take it: release 1.2's frozen layout with the
+# slave's reset fix, a metal-only ECO (eco/eco.mk)
+BASE_ECO := eco_reset
+BASE_TOP := build/$(BASE_ECO)/scw_top
+
 SLICE_VIEWS := build/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),build/scw_slice/scw_slice_$(corner).lib)
 
 define run_stage

@@ -2,24 +2,33 @@
 # The grade's sources are the repository's rtl, tb, model and designs with both revisions' patches
 # and then the grade's own applied, in a copy under build/9600/src. Its layouts stand under
 # build/9600/<level>, built by the same stage scripts with the grade's constraints.
+# The grade's top was signed off before the slave's reset fix, so it takes the fix as the base does:
+# its layout in build/9600/scw_top is synthesized from the grade's sources with the fix's patch
+# reversed (build/9600/frozen/src), and the same metal-only ECO writes the grade's top with the
+# fix in build/9600/eco_reset/scw_top, which sign-off, the checks and the views take. The slice
+# holds no part of the slave.
 SPEED_GRADE := 9600
 GRADE_DIR := build/$(SPEED_GRADE)
 REVISION_CHAIN_$(SPEED_GRADE) := eco1 eco2 $(SPEED_GRADE)
 PATCH_DIR_$(SPEED_GRADE) := grade/$(SPEED_GRADE)
+REVISION_REVERSE_$(SPEED_GRADE)/frozen := $(BASE_ECO)
+REVISION_CHAIN_$(SPEED_GRADE)/frozen := $(REVISION_CHAIN_$(SPEED_GRADE))
 GRADE_SOURCES := $(GRADE_DIR)/src/applied
+GRADE_FROZEN_SOURCES := $(GRADE_DIR)/frozen/src/applied
+GRADE_TOP := $(GRADE_DIR)/$(BASE_ECO)/scw_top
 GRADE_SETTINGS := grade/$(SPEED_GRADE)/settings.tcl
 GRADE_FLOW_COMMON := $(FLOW_COMMON) $(GRADE_SETTINGS)
 GRADE_SLICE_VIEWS := $(GRADE_DIR)/scw_slice/scw_slice.lef $(foreach corner,$(CORNERS),$(GRADE_DIR)/scw_slice/scw_slice_$(corner).lib)
 
-# files of a level in the grade's copy, read when the recipe runs
-grade_files = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DIR)/src/designs/$(1).json)
+# files of a level in the grade's copy, or in its frozen copy, read when the recipe runs
+grade_files = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(2),$(GRADE_DIR))/src/designs/$(1).json)
 
 .PHONY: grade-sources synth-slice-$(SPEED_GRADE) synth-top-$(SPEED_GRADE) place-slice-$(SPEED_GRADE) place-top-$(SPEED_GRADE)
-grade-sources: $(GRADE_SOURCES)
+grade-sources: $(GRADE_SOURCES) $(GRADE_FROZEN_SOURCES)
 
 # synthesis
 synth-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/synth.v
-synth-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/synth.v
+synth-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/synth.v $(GRADE_TOP)/synth.v
 
 $(GRADE_DIR)/scw_slice/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(SPEED_GRADE).func.sdc tools/synth.tcl
 	$(call synthesize,scw_slice,constraints/scw_slice_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_slice),,,)
@@ -28,7 +37,11 @@ $(GRADE_DIR)/scw_slice/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(SPEED_G
 $(GRADE_DIR)/scw_slice_fwd%/synth.v: $(GRADE_SOURCES) constraints/scw_slice_$(SPEED_GRADE).func.sdc tools/synth.tcl
 	$(call synthesize,scw_slice,constraints/scw_slice_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_slice),,,SCW_FWD_DEPTH=$*)
 
-$(GRADE_DIR)/scw_top/synth.v: $(GRADE_SOURCES) constraints/scw_top_$(SPEED_GRADE).func.sdc tools/synth.tcl $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
+# the frozen top of the grade's layout, and the top with the reset fix for the equivalence of its ECO
+$(GRADE_DIR)/scw_top/synth.v: $(GRADE_FROZEN_SOURCES) constraints/scw_top_$(SPEED_GRADE).func.sdc tools/synth.tcl $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
+	$(call synthesize,scw_top,constraints/scw_top_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_top,$(GRADE_DIR)/frozen),scw_slice,$(GRADE_DIR)/scw_slice/scw_slice_SS.lib,)
+
+$(GRADE_TOP)/synth.v: $(GRADE_SOURCES) constraints/scw_top_$(SPEED_GRADE).func.sdc tools/synth.tcl $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
 	$(call synthesize,scw_top,constraints/scw_top_$(SPEED_GRADE).func.sdc,$(call grade_files,scw_top),scw_slice,$(GRADE_DIR)/scw_slice/scw_slice_SS.lib,)
 
 # layout stages, as in flow/flow.mk, with the grade's folders and constraints
@@ -84,10 +97,31 @@ $(GRADE_DIR)/scw_slice/scw_slice_%.lib: $$(GRADE_SLICE_VIEW_INPUTS) constraints/
 
 $(GRADE_DIR)/scw_slice/scw_slice.lef: $(GRADE_DIR)/scw_slice/scw_slice_SS.lib
 
-$(GRADE_DIR)/scw_top/scw_top_%.lib: $(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final_%.spef constraints/scw_top_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(GRADE_FLOW_COMMON)
-	$(call run_grade_stage,scw_top,abstract,CORNER=$* STAGE=6_final,abstract_$*)
+$(GRADE_TOP)/scw_top_%.lib: $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final_%.spef constraints/scw_top_$(SPEED_GRADE).func.sdc flow/abstract.tcl $(GRADE_FLOW_COMMON)
+	env LEVEL=scw_top BUILD_DIR=$(GRADE_TOP) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/scw_top_$(SPEED_GRADE).func.sdc \
+	    GRADE_SETTINGS=$(GRADE_SETTINGS) CORNER=$* STAGE=6_final FLOW_HOME=$(FLOW_HOME) $(PNR) flow/abstract.tcl \
+	    > $(GRADE_TOP)/abstract_$*.log 2>&1 || { tail -30 $(GRADE_TOP)/abstract_$*.log; exit 1; }
 
-$(GRADE_DIR)/scw_top/scw_top.lef: $(GRADE_DIR)/scw_top/scw_top_SS.lib
+$(GRADE_TOP)/scw_top.lef: $(GRADE_TOP)/scw_top_SS.lib
+
+# the reset fix on the grade's routed top, as eco/eco.mk puts it on the base's
+GRADE_ECO_LEFS := $(GRADE_DIR)/scw_slice/scw_slice.lef $(filter-out build/scw_slice/scw_slice.lef,$(ECO_LEFS))
+.PRECIOUS: $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.v \
+	$(GRADE_TOP)/6_final_SS.spef $(GRADE_TOP)/6_final_TT.spef $(GRADE_TOP)/6_final_FF.spef
+
+$(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.v \
+$(GRADE_TOP)/6_final_SS.spef $(GRADE_TOP)/6_final_TT.spef $(GRADE_TOP)/6_final_FF.spef &: \
+	$(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final.v flow/$(BASE_ECO).tcl flow/$(BASE_ECO)_nets.py $(ECO_SCRIPTS) \
+	$(GRADE_SETTINGS) $(GRADE_SLICE_VIEWS)
+	mkdir -p $(GRADE_TOP)
+	$(PYTHON) flow/$(BASE_ECO)_nets.py --netlist $(GRADE_DIR)/scw_top/6_final.v --liberty $(ECO_LIBERTY) --lef $(GRADE_ECO_LEFS) \
+	    --out $(GRADE_TOP)/$(BASE_ECO)_nets.tcl > $(GRADE_TOP)/eco_nets.log 2>&1 || { cat $(GRADE_TOP)/eco_nets.log; exit 1; }
+	cat $(GRADE_TOP)/eco_nets.log
+	env LEVEL=scw_top BUILD_DIR=$(GRADE_TOP) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/scw_top_$(SPEED_GRADE).func.sdc \
+	    GRADE_SETTINGS=$(GRADE_SETTINGS) TIMING_CORNERS="$(REPAIR_CORNERS)" ECO=$(BASE_ECO) START_DB=$(GRADE_DIR)/scw_top/6_final.odb \
+	    PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) $(PNR) flow/$(BASE_ECO).tcl > $(GRADE_TOP)/6_final.log 2>&1 \
+	    || { tail -30 $(GRADE_TOP)/6_final.log; exit 1; }
+	grep -E '^$(BASE_ECO):' $(GRADE_TOP)/6_final.log || true
 
 # GDS, with the grade's routed slices at the top
 $(GRADE_DIR)/scw_slice/6_final.gds: $(GRADE_DIR)/scw_slice/6_final.def flow/gds.py
@@ -96,26 +130,26 @@ $(GRADE_DIR)/scw_slice/6_final.gds: $(GRADE_DIR)/scw_slice/6_final.def flow/gds.
 	    || { tail -20 $(GRADE_DIR)/scw_slice/gds.log; exit 1; }
 	cat $(GRADE_DIR)/scw_slice/gds.log
 
-$(GRADE_DIR)/scw_top/6_final.gds: $(GRADE_DIR)/scw_top/6_final.def $(GRADE_DIR)/scw_slice/6_final.gds flow/gds.py
+$(GRADE_DIR)/scw_top/6_final.gds $(GRADE_TOP)/6_final.gds: %/6_final.gds: %/6_final.def $(GRADE_DIR)/scw_slice/6_final.gds flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --top scw_top --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    $(foreach lef,$(GDS_LEFS) $(GRADE_DIR)/scw_slice/scw_slice.lef,--lef $(lef)) \
-	    $(foreach gds,$(KIT_GDS) $(GRADE_DIR)/scw_slice/6_final.gds,--gds $(gds)) --out $@ > $(GRADE_DIR)/scw_top/gds.log 2>&1 \
-	    || { tail -20 $(GRADE_DIR)/scw_top/gds.log; exit 1; }
-	cat $(GRADE_DIR)/scw_top/gds.log
+	    $(foreach gds,$(KIT_GDS) $(GRADE_DIR)/scw_slice/6_final.gds,--gds $(gds)) --out $@ > $*/gds.log 2>&1 \
+	    || { tail -20 $*/gds.log; exit 1; }
+	cat $*/gds.log
 
 # constraints and taps before routing, as make early-slice and early-top for the base
 .PHONY: early-slice-$(SPEED_GRADE) early-top-$(SPEED_GRADE) signoff-slice-$(SPEED_GRADE) signoff-top-$(SPEED_GRADE)
 early-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/2_place.def
 	$(SIGNOFF) run signoff/scw_slice_$(SPEED_GRADE).toml --early $< --out build/signoff/scw_slice_$(SPEED_GRADE).early
 
-early-top-$(SPEED_GRADE): $(GRADE_DIR)/scw_top/synth.v $(GRADE_SLICE_VIEWS)
+early-top-$(SPEED_GRADE): $(GRADE_TOP)/synth.v $(GRADE_SLICE_VIEWS)
 	$(SIGNOFF) run signoff/scw_top_$(SPEED_GRADE).toml --early $< --out build/signoff/scw_top_$(SPEED_GRADE).early
 
 # sign-off of both levels, slice first
 signoff-slice-$(SPEED_GRADE): $(GRADE_DIR)/scw_slice/6_final.def $(GRADE_DIR)/scw_slice/6_final.gds
 	$(SIGNOFF) run signoff/scw_slice_$(SPEED_GRADE).toml --out build/signoff/scw_slice_$(SPEED_GRADE)
 
-signoff-top-$(SPEED_GRADE): signoff-slice-$(SPEED_GRADE) $(GRADE_DIR)/scw_top/6_final.def $(GRADE_DIR)/scw_top/6_final.gds
+signoff-top-$(SPEED_GRADE): signoff-slice-$(SPEED_GRADE) $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.gds $(GRADE_TOP)/synth.v $(GRADE_SOURCES)
 	$(SIGNOFF) run signoff/scw_top_$(SPEED_GRADE).toml --out build/signoff/scw_top_$(SPEED_GRADE)
 
 # final timing reports, as make timing-report for the base, one session a mode and corner
@@ -179,15 +213,16 @@ check-targets-$(SPEED_GRADE)-broken: $(GRADE_DIR)/scw_slice/2_place.def build/sc
 
 # pins of each level's abstract against the base's, name, direction, layer, shape and place
 # PIN_LEVELS=scw_slice with GRADE_SLICE_VIEW_STAGE=2_place compares a placed slice alone, as CI does.
+# Each top's abstract comes from its layout with the reset fix.
 PIN_LEVELS ?= scw_slice scw_top
 PIN_DIR := $(CHECKS_DIR)/pins_$(SPEED_GRADE)
+pin_base = $(if $(filter scw_top,$(1)),$(BASE_TOP),build/$(1))/$(1).lef
+pin_grade = $(if $(filter scw_top,$(1)),$(GRADE_TOP),$(GRADE_DIR)/$(1))/$(1).lef
 
 .PHONY: check-pins-$(SPEED_GRADE) check-pins-$(SPEED_GRADE)-broken
-check-pins-$(SPEED_GRADE): $(foreach level,$(PIN_LEVELS),build/$(level)/$(level).lef $(GRADE_DIR)/$(level)/$(level).lef) tests/compare_pins.py
+check-pins-$(SPEED_GRADE): $(foreach level,$(PIN_LEVELS),$(call pin_base,$(level)) $(call pin_grade,$(level))) tests/compare_pins.py
 	status=0; \
-	for level in $(PIN_LEVELS); do \
-	    $(PYTHON) tests/compare_pins.py build/$$level/$$level.lef $(GRADE_DIR)/$$level/$$level.lef || status=1; \
-	done; \
+	$(foreach level,$(PIN_LEVELS),$(PYTHON) tests/compare_pins.py $(call pin_base,$(level)) $(call pin_grade,$(level)) || status=1;) \
 	exit $$status
 
 # a copy of the slice's abstract with one pin moved must fail on that pin alone
@@ -215,8 +250,8 @@ runs/images/scw_slice_$(SPEED_GRADE)_final.png: $(GRADE_DIR)/scw_slice/6_final.d
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > $(GRADE_DIR)/scw_slice/picture_record.log 2>&1 < /dev/null || { tail -20 $(GRADE_DIR)/scw_slice/picture_record.log; exit 1; }
 
-runs/images/scw_top_$(SPEED_GRADE)_final.png: $(GRADE_DIR)/scw_top/6_final.def flow/picture.tcl
+runs/images/scw_top_$(SPEED_GRADE)_final.png: $(GRADE_TOP)/6_final.def flow/picture.tcl
 	mkdir -p $(@D)
-	env LEVEL=scw_top STAGE=6_final BUILD_DIR=$(GRADE_DIR)/scw_top SLICE_DIR=$(GRADE_DIR)/scw_slice WIDTH=1600 IMAGE=$@ \
+	env LEVEL=scw_top STAGE=6_final BUILD_DIR=$(GRADE_TOP) SLICE_DIR=$(GRADE_DIR)/scw_slice WIDTH=1600 IMAGE=$@ \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
-	    > $(GRADE_DIR)/scw_top/picture_record.log 2>&1 < /dev/null || { tail -20 $(GRADE_DIR)/scw_top/picture_record.log; exit 1; }
+	    > $(GRADE_TOP)/picture_record.log 2>&1 < /dev/null || { tail -20 $(GRADE_TOP)/picture_record.log; exit 1; }

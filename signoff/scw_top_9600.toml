@@ -7,9 +7,9 @@ design = "build/9600/src/designs/scw_top.json"
 stage = "6_final"
 
 [files]
-synth = "build/9600/scw_top/synth.v"
-def = "build/9600/scw_top/$stage.def"
-gds = "build/9600/scw_top/6_final.gds"
+synth = "build/9600/eco_reset/scw_top/synth.v"
+def = "build/9600/eco_reset/scw_top/$stage.def"
+gds = "build/9600/eco_reset/scw_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -86,3 +86,16 @@ reason = "request data and read data, held in their registers until the synchron
 module = "scw_ahb_slave"
 text = ["default: state <= READY;"]
 reason = "the state register only ever holds the five encoded states, so the default arm is a defensive recovery that no input reaches"
+
+[frozen]
+start = "build/9600/scw_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the slave's reset fix is a metal-only change on the grade's routed database, as on the base's: its gate is a spare cell that the grade placed, so every cell, fill and tap keeps its place, and the clock tree keeps its cells and sinks"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -16,8 +16,9 @@ FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_RUN)
 # missing one fails. The grade carries both revisions, so it takes no REVISION.
 LEVELS_BUILD = build$(if $(GRADE),/$(GRADE))
 SLICE_BUILD = $(LEVELS_BUILD)/scw_slice
-# the base's final top is its frozen layout with the reset fix (eco/eco.mk); its placement is the frozen one
-TOP_BUILD = $(if $(GRADE),build/$(GRADE)/scw_top,$(if $(REVISION),build/$(REVISION)/scw_top,$(if $(filter 6_final,$(CHECK_STAGE)),$(BASE_TOP),build/scw_top)))
+# the base's and the grade's final tops are their frozen layouts with the reset fix (eco/eco.mk,
+# grade/grade.mk); their placement is the frozen one
+TOP_BUILD = $(if $(REVISION),build/$(REVISION)/scw_top,$(if $(filter 6_final,$(CHECK_STAGE)),$(if $(GRADE),$(GRADE_TOP),$(BASE_TOP)),build/$(if $(GRADE),$(GRADE)/)scw_top))
 TOP_SIGNOFF = build/signoff/scw_top$(if $(REVISION),_$(REVISION))
 PATCHED_SOURCES = $(if $(GRADE),build/$(GRADE)/src/,$(if $(REVISION),build/$(REVISION)/src/))
 top_input = $(if $(REVISION)$(GRADE),,$(TOP_BUILD)/$(CHECK_STAGE).$(1))
@@ -54,7 +55,7 @@ check-targets-all: $(call slice_input,def) $(call top_input,def)
 	        $(if $(GRADE),--slice-build $(SLICE_BUILD) --base-build build/$$level) || status=1; \
 	done; \
 	$(PYTHON) tests/check_targets.py --stage $(CHECK_STAGE) --flat $(FLAT_DIR) \
-	    $(if $(GRADE),,--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF)) \
+	    --top-build $(TOP_BUILD) $(if $(GRADE),,--top-signoff $(TOP_SIGNOFF)) \
 	    $(if $(GRADE),--build $(LEVELS_BUILD) --signoff $(GRADE_SIGNOFF)) || status=1; \
 	exit $$status
 
@@ -230,6 +231,38 @@ x-check-broken:
 	    echo "the skid buffers without reset were not found"; exit 1; \
 	fi
 	grep 'control output unknown after reset' $(XCHECK_DIR)/broken/run.log
+
+# the same smoke run on the final netlists of the top and its four slices, in four states from
+# unknown flops with the kit's cell models; scan_out is left out, since no reset clears the chains'
+# last flops. The broken run takes the base's frozen top, whose slave never leaves an unknown state
+# (its reset waited on the state it clears), and must fail on the AHB outputs.
+XNET_DIR = $(XCHECK_DIR)/netlist
+xnet_files = printf '%s\n' -f $(CHECKS_DIR)/cells.f $(PATCHED_SOURCES)rtl/scw_pkg.sv rtl/macros/fakeram7_64x256.sv \
+	rtl/macros/fakeregfile_64x64.sv $(1)/scw_slice.v $(1)/scw_top.v tests/unit/scw_top_unit_tb.sv > $(1)/files.f
+
+.PHONY: x-check-netlist x-check-netlist-broken
+
+x-check-netlist: $(CHECKS_DIR)/cells.f $(call slice_input,v) $(call top_input,v)
+	$(call check_inputs,$(TOP_BUILD)/$(CHECK_STAGE).v $(PATCHED_SOURCES)applied $(call grade_input,$(SLICE_BUILD)/$(CHECK_STAGE).v))
+	rm -rf $(XNET_DIR)
+	mkdir -p $(XNET_DIR)
+	cp $(SLICE_BUILD)/$(CHECK_STAGE).v $(XNET_DIR)/scw_slice.v
+	cp $(TOP_BUILD)/$(CHECK_STAGE).v $(XNET_DIR)/scw_top.v
+	$(call xnet_files,$(XNET_DIR))
+	$(call simulate,scw_top_unit_tb,$(XNET_DIR)/files.f,$(SIM_NETLIST) +netlist +test=smoke,$(XNET_DIR)/run.log)
+	tail -1 $(XNET_DIR)/run.log
+	grep -qx 'BENCH PASS' $(XNET_DIR)/run.log
+
+x-check-netlist-broken: $(CHECKS_DIR)/cells.f build/scw_slice/6_final.v build/scw_top/6_final.v
+	rm -rf $(XCHECK_DIR)/netlist_broken
+	mkdir -p $(XCHECK_DIR)/netlist_broken
+	cp build/scw_slice/6_final.v $(XCHECK_DIR)/netlist_broken/scw_slice.v
+	cp build/scw_top/6_final.v $(XCHECK_DIR)/netlist_broken/scw_top.v
+	$(call xnet_files,$(XCHECK_DIR)/netlist_broken)
+	if ( $(call simulate,scw_top_unit_tb,$(XCHECK_DIR)/netlist_broken/files.f,$(SIM_NETLIST) +netlist +test=smoke,$(XCHECK_DIR)/netlist_broken/run.log) ) > /dev/null; then \
+	    echo "the frozen top's slave left reset known"; exit 1; \
+	fi
+	grep -m1 'control output unknown after reset' $(XCHECK_DIR)/netlist_broken/run.log | grep 'hreadyout x, hresp x'
 
 # reset pin against the top's and the slices' resets
 # A sub-cycle pulse must reset the top and every slice at the next edge, with the slices released

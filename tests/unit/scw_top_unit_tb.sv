@@ -419,9 +419,13 @@ module scw_top_unit_tb;
     repeat (10) @(posedge core_clk);
     if (seq_idle !== 1'b1)
       fail("seq_idle not high after reset");
+    // a netlist run (+netlist) leaves out scan_out, which the RTL ties low and a netlist takes from a chain's
+    // last flop, which no reset clears
     if ($isunknown({contrib0_ready, contrib1_ready, axi_awvalid, axi_wvalid, axi_bready, seq_done_ready, seq_flush_done,
-                    ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out}))
-      fail("control output unknown after reset");
+                    ahb_hreadyout, ahb_hresp, ahb_hrdata}) || !$test$plusargs("netlist") && $isunknown(scan_out))
+      fail($sformatf("control output unknown after reset: ready %b%b, awvalid %b, wvalid %b, bready %b, done_ready %b, flush_done %b, hreadyout %b, hresp %b, hrdata %h",
+                     contrib0_ready, contrib1_ready, axi_awvalid, axi_wvalid, axi_bready, seq_done_ready, seq_flush_done,
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata));
 
     case (test_name)
       "smoke": begin
