@@ -377,14 +377,14 @@ crossing when the reset is asserted is applied once or not at all, never with
 other data. The AHB master drives IDLE while ``fabric_rst_n`` is low and may
 start a transfer in the first cycle after it rises, two edges before the
 synchronizer releases the slave, and that transfer is served. So the slave's
-synchronized reset is held off at an edge with a valid address phase, and at the
-edge after one that it took under the reset, so that the response runs on. That
-edge is marked by ``window_idle_q``, which loads ``!(fabric_rst && transfer)``
-at every edge and has no reset. The slave's reset therefore depends on the bus
-and that register alone, never on the state that it clears: from the first
-rising edge after ``fabric_rst_n`` falls until it rises the slave is reset at
-every edge, whatever its state, and from an unknown start it is reset from the
-second edge. The synchronized reset cannot tell an edge with the pin low from
+synchronized reset is held off at an edge with a valid address phase, and, for
+an ERROR response under way, at the edge after one that it took under the
+reset, so that the response runs on. That edge is marked by ``window_idle_q``,
+which loads ``!(fabric_rst && transfer)`` at every edge and has no reset, and
+only at that edge does the reset read the slave's state: from the first rising
+edge after ``fabric_rst_n`` falls until it rises the slave is reset at every
+edge, whatever its state, and from an unknown start it is reset from the second
+edge. The synchronized reset cannot tell an edge with the pin low from
 the two edges after its rise, so a transfer that broke the IDLE rule while the
 pin is low would be served, and a reset that falls in the cycle after a
 transfer that the slave took under the previous one acts from its second edge.
@@ -637,7 +637,10 @@ at its point, and legalisation keeps it within a few um of it. ASAP7 has no
 MUX2, so a revision writes a multiplexer as AO22 and INV. A slice change lands
 in all four slices, because the slice is placed four times, and is signed off
 as a new slice layout and timing view. A revision that needs a new port or
-slice pin cannot be metal-only and needs a new base.
+slice pin cannot be metal-only and needs a new base. The slave's reset fix
+(Resets) takes the fabric group's flop, inverter, NAND2 and both delay cells,
+and both delay cells of the west grid group east of it, on the base's top and
+on the grade's.
 
 .. list-table::
    :header-rows: 1

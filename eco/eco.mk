@@ -55,6 +55,9 @@ ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,$(wildcar
 	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
 ECO_LEFS := build/scw_slice/scw_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 ECO_START_eco_reset := build/scw_top
+# the reset fix's net finder holds the patched netlist to the synthesis of the fixed RTL
+ECO_NETS_INPUTS_eco_reset := $(BASE_TOP)/synth.v
+ECO_NETS_ARGS_eco_reset := --reference $(BASE_TOP)/synth.v
 ECO_START_eco1 := $(BASE_TOP)
 ECO_START_eco2 := build/eco1/scw_top
 ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.py $(FLOW_COMMON)
@@ -63,9 +66,10 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.py $(FLOW_COMMON)
 
 build/eco%/scw_top/6_final.odb build/eco%/scw_top/6_final.def build/eco%/scw_top/6_final.v \
 build/eco%/scw_top/6_final_SS.spef build/eco%/scw_top/6_final_TT.spef build/eco%/scw_top/6_final_FF.spef &: \
-	$$(ECO_START_eco$$*)/6_final.odb $$(ECO_START_eco$$*)/6_final.v flow/eco$$*.tcl flow/eco$$*_nets.py $(ECO_SCRIPTS) $(SLICE_VIEWS)
+	$$(ECO_START_eco$$*)/6_final.odb $$(ECO_START_eco$$*)/6_final.v flow/eco$$*.tcl flow/eco$$*_nets.py $(ECO_SCRIPTS) $(SLICE_VIEWS) \
+	$$(ECO_NETS_INPUTS_eco$$*)
 	mkdir -p build/eco$*/scw_top
-	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
+	$(PYTHON) flow/eco$*_nets.py --netlist $(ECO_START_eco$*)/6_final.v $(ECO_NETS_ARGS_eco$*) --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
 	    --out build/eco$*/scw_top/eco$*_nets.tcl > build/eco$*/scw_top/eco_nets.log 2>&1 || { cat build/eco$*/scw_top/eco_nets.log; exit 1; }
 	cat build/eco$*/scw_top/eco_nets.log
 	$(call run_stage,scw_top,eco$*,TIMING_CORNERS="$(REPAIR_CORNERS)" ECO=eco$* START_DB=$(ECO_START_eco$*)/6_final.odb BUILD_DIR=build/eco$*/scw_top,../eco$*/scw_top/6_final)

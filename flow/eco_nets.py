@@ -174,7 +174,9 @@ class Netlist:
         step = -1 if high >= low else 1
         return range(high, low + step, step)
 
-    def signatures(self):
+    # overrides gives nets whose value is set, as a patch would drive them, in place of their gate's
+    def signatures(self, overrides=None):
+        overrides = overrides or {}
         driver = {}
         sources = {}
         for name in self.inputs:
@@ -226,7 +228,7 @@ class Netlist:
                 for pin, net in pins.items():
                     direction, function = cell["pins"].get(pin, ("", None))
                     if direction == "output" and function is not None:
-                        values[net] = evaluate(compile_cached(function), local)
+                        values[net] = overrides.get(net, evaluate(compile_cached(function), local))
                         driver[net] = (name, pin)
             if len(waiting) == len(pending):
                 raise ValueError(f"{len(waiting)} gates in a loop or on undriven nets, first {waiting[0][0]}")
@@ -302,7 +304,8 @@ def load(netlist_path, liberty, lefs):
 # another such net. A patch goes in at each root, so every copy below it follows. Each function
 # gives Tcl lines with its roots and all its nets, as {net polarity} with 0 where the net holds
 # the inverse, and the names of functions with no net.
-def roots_lines(label, functions, netlist, values):
+def roots_lines(label, functions, netlist, values, found=None):
+    found = {} if found is None else found
     by_value = {}
     for net, value in values.items():
         by_value.setdefault(value, []).append(net)
@@ -318,6 +321,7 @@ def roots_lines(label, functions, netlist, values):
             inputs = [pin_net for pin, pin_net in pins.items() if pin in ("A",)]
             if not (inputs and inputs[0] in members):
                 roots.append((net, polarity))
+        found[name] = roots
         print(f"{label}: {name}: {len(nets)} nets, roots {roots}")
         if not roots:
             missing.append(name)

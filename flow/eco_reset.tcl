@@ -1,9 +1,13 @@
-# the slave's reset fix on the base's frozen top
+# the slave's reset fix on the base's frozen top, and on the grade's
 # The frozen slave resets at an edge with fabric_rst high, no transfer on the bus and a state other
 # than ERROR_FIRST: one OR3 forms the inverse of that from the synchronizer's output, the transfer
-# and the ERROR_FIRST decode. The fix puts window_idle_q, low at the edge after a transfer taken under
-# fabric_rst, in the decode's place. It is a spare flop of the slave's group, loaded with
-# !(fabric_rst && transfer), whose QN goes to the OR3's pin that held the decode.
+# and the ERROR_FIRST decode. The fix lets the decode through only while window_idle_q, low at the edge
+# after a transfer taken under fabric_rst, is low. window_idle_q is a spare flop of the slave's group,
+# loaded with !(fabric_rst && transfer), and an AND of its QN and the decode takes the OR3's pin that
+# held the decode. A slave register
+# whose next state synthesis formed from ERROR_FIRST without that reset, since it never acted there,
+# gets a gate with the new reset in front of its D (eco_reset_nets.py finds them against the
+# synthesis of the fixed RTL).
 source flow/settings.tcl
 source flow/read.tcl
 source flow/eco.tcl
@@ -18,6 +22,7 @@ set hold_n [single_root hold 0]
 set synchronized [single_root synchronized 1]
 set transfer [single_root transfer 1]
 set error_first [single_root error_first 1]
+set hold [net_of_polarity hold 1]
 
 # the OR3 that forms the old reset's inverse, and its pin on the ERROR_FIRST decode
 set gate [[driver_of $hold_n] getInst]
@@ -43,6 +48,31 @@ close_scan $scan
 
 set fabric_rst [eco_gate INVx2_ASAP7_75t_R eco_reset_fabric_rst [list A $synchronized]]
 eco_gate_to NAND2x1_ASAP7_75t_R eco_reset_window_idle [list A $fabric_rst B $transfer] $window_idle_d
-connect_inputs $gate [list $decode_pin $window_idle_n]
+set spared [eco_gate AND2x2_ASAP7_75t_R eco_reset_spared [list A $error_first B $window_idle_n]]
+connect_inputs $gate [list $decode_pin $spared]
+
+# the registers that took their next state from ERROR_FIRST without the reset
+set index 0
+foreach entry $eco_unreset {
+  lassign $entry name reset
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "eco_reset: no register $name"
+  }
+  set data_pin [$register findITerm D]
+  set data [$data_pin getNet]
+  set gated [expr {$reset ? [eco_gate OR2x2_ASAP7_75t_R eco_reset_set$index [list A $hold B $data]]
+                           : [eco_gate AND2x2_ASAP7_75t_R eco_reset_clear$index [list A $hold_n B $data]]}]
+  $data_pin disconnect
+  touch_net $data
+  $data_pin connect $gated
+  puts "eco_reset: [$register getName] takes its next state through [expr {$reset ? "an OR with the reset" : "an AND with the reset's inverse"}]"
+  incr index
+}
 
 eco_finish

@@ -112,9 +112,10 @@ GRADE_ECO_LEFS := $(GRADE_DIR)/scw_slice/scw_slice.lef $(filter-out build/scw_sl
 $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.v \
 $(GRADE_TOP)/6_final_SS.spef $(GRADE_TOP)/6_final_TT.spef $(GRADE_TOP)/6_final_FF.spef &: \
 	$(GRADE_DIR)/scw_top/6_final.odb $(GRADE_DIR)/scw_top/6_final.v flow/$(BASE_ECO).tcl flow/$(BASE_ECO)_nets.py $(ECO_SCRIPTS) \
-	$(GRADE_SETTINGS) $(GRADE_SLICE_VIEWS)
+	$(GRADE_SETTINGS) $(GRADE_SLICE_VIEWS) $(GRADE_TOP)/synth.v
 	mkdir -p $(GRADE_TOP)
-	$(PYTHON) flow/$(BASE_ECO)_nets.py --netlist $(GRADE_DIR)/scw_top/6_final.v --liberty $(ECO_LIBERTY) --lef $(GRADE_ECO_LEFS) \
+	$(PYTHON) flow/$(BASE_ECO)_nets.py --netlist $(GRADE_DIR)/scw_top/6_final.v --reference $(GRADE_TOP)/synth.v \
+	    --liberty $(ECO_LIBERTY) --lef $(GRADE_ECO_LEFS) \
 	    --out $(GRADE_TOP)/$(BASE_ECO)_nets.tcl > $(GRADE_TOP)/eco_nets.log 2>&1 || { cat $(GRADE_TOP)/eco_nets.log; exit 1; }
 	cat $(GRADE_TOP)/eco_nets.log
 	env LEVEL=scw_top BUILD_DIR=$(GRADE_TOP) SLICE_DIR=$(GRADE_DIR)/scw_slice SDC=constraints/scw_top_$(SPEED_GRADE).func.sdc \
