@@ -9,7 +9,8 @@ standard-cell area of the level in um2, without macros or fill. Paths through th
 typical-only views, so every slack is an estimate. ``runs/signoff.csv`` holds the main figures
 of the last recorded sign-off of each level, written by the sign-off command's ``--record``. The
 revisions' rows report the flow's timing of their final databases (``make timing-report``); their
-global routing is incremental and keeps no overflow figure. The clean clone's rows rebuilt every
+global routing is incremental and keeps no overflow figure. The reset fix's rows (``runs/eco_reset.rst``) are the
+ECO stage's final figures on the frozen tops, and their sign-off runs were made in the working tree. The clean clone's rows rebuilt every
 database from an empty build folder, and each came out the same file as the one that the working
 tree held before; its figures equal those of the ``2b75ab5`` and ``413c1ac`` rows and of the
 revisions.
@@ -491,3 +492,69 @@ revisions.
      - 0
      - 5009
      - sign-off PASS, 29 checks
+   * - slice sign-off with the reset fix's RTL, --record (eco_reset)
+     - e431798
+     - slice
+     - signed off
+     - +9.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5869
+     - sign-off PASS, 28 checks
+   * - reset fix on release 1.2's top (eco_reset)
+     - e431798
+     - top
+     - final, ECO
+     - +73.7
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - 5019
+     - sign-off PASS, 30 checks (+71.0 / +1.7)
+   * - ECO 1 on the fixed base (eco_reset)
+     - e431798
+     - top
+     - final, ECO
+     - +73.7
+     - 0
+     - +5.1
+     - not kept
+     - 0
+     - 5019
+     - sign-off PASS, 30 checks (+71.0 / +1.7)
+   * - ECO 2 on ECO 1 (eco_reset)
+     - e431798
+     - top
+     - final, ECO
+     - +54.7
+     - 0
+     - +5.4
+     - not kept
+     - 0
+     - 5019
+     - sign-off PASS, 30 checks (+59.8 / +1.7)
+   * - grade slice sign-off with the reset fix's RTL, --record (eco_reset)
+     - e431798
+     - slice
+     - signed off
+     - +9.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6316
+     - sign-off PASS, 28 checks
+   * - reset fix on the grade's top (eco_reset)
+     - e431798
+     - top
+     - final, ECO
+     - +20.1
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - 5008
+     - sign-off PASS, 30 checks (+21.1 / +2.0)
