@@ -33,7 +33,8 @@ Clocks and resets
        drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB master
        is expected to drive IDLE. A transfer may start in the first cycle after
        it rises. A reset that falls in the cycle after a transfer that the slave
-       took in that first cycle acts from the second edge
+       took in that first cycle lets an ERROR response to that transfer finish,
+       and acts from the next edge
 
 Each reset may be applied alone, and each must be held for at least 8 cycles
 of the slower clock with both clocks running, because the flops have
@@ -315,9 +316,9 @@ SPEF, or a clock in an SDC. ``make views-broken`` runs the same check on a copy
 of the base views in which seven views are spoilt, one of each kind, and
 passes only when the check fails on those seven and no others.
 
-``make views`` built the views of the base and both revisions again from the
-layouts of release 1.2 (commit ``3dd341b``), and all 17 of each design passed
-the check. ``make views-broken`` passed.
+``make views`` built the views of the base, both revisions and the speed grade
+from the layouts with the reset fix (commit ``e431798``), and all 17 of each
+design passed the check. ``make views-broken`` passed.
 
 Revised design
 ~~~~~~~~~~~~~~
@@ -364,6 +365,18 @@ design must allow for:
   other.
 
 The views in ``eco1`` carry the first change only.
+
+Reset fix
+~~~~~~~~~
+
+Every design carries the slave's reset fix (design specification, Resets), which
+release 1.2 lacks: the slave now resets at every ``fabric_clk`` edge while
+``fabric_rst_n`` is low, also when the reset cuts an ERROR response, and leaves
+an unknown start at the second edge. It is a metal-only change on release 1.2's
+top, and on the speed grade's top, that wires nine spare cells by the AHB pins,
+so against release 1.2 the LEF, SDC and slice views are the same, the top's
+netlist, SPEF and Liberty are new, and the top's GDS changes in M1 to M7 and V1
+to V6 only (``make mask-layers REVISION=eco_reset``).
 
 Both revisions are metal-only changes on spare cells that the base places
 (design specification, Spare cells), so a later stepping that takes them

@@ -387,7 +387,8 @@ edge, whatever its state, and from an unknown start it is reset from the second
 edge. The synchronized reset cannot tell an edge with the pin low from
 the two edges after its rise, so a transfer that broke the IDLE rule while the
 pin is low would be served, and a reset that falls in the cycle after a
-transfer that the slave took under the previous one acts from its second edge.
+transfer that the slave took under the previous one lets an ERROR response to
+that transfer finish and acts from the next edge.
 The two synchronizer stages feed nothing but each other, which the sign-off
 crossing check requires of every reset synchronizer, so no faster view of the
 pin is at hand. Every port therefore accepts nothing while the logic behind it
