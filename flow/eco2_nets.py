@@ -1,5 +1,3 @@
-import argparse
-import re
 import sys
 from pathlib import Path
 
@@ -26,17 +24,8 @@ def pick(netlist, by_value, value, ports):
     return None
 
 
-def register_instance(netlist, register):
-    return next(name for name in netlist.instances if re.sub(r"\$_[A-Z_]+_$", "", name) == register)
-
-
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    arguments = eco_nets.patch_parser().parse_args()
 
     netlist, values = eco_nets.load(arguments.netlist, eco_nets.read_liberty(arguments.liberty), arguments.lef)
     by_value = {}
@@ -76,7 +65,7 @@ def main():
             continue
 
         # gates between the valid and the three registers
-        targets = {(register_instance(netlist, f"{skid}.{register}"), "D") for register in REGISTERS}
+        targets = {(eco_nets.register_instance(netlist, f"{skid}.{register}"), "D") for register in REGISTERS}
         forward = set()
         pending = [valid]
         while pending:

@@ -39,6 +39,15 @@ def read_liberty(paths):
     return cells
 
 
+# a register's name: its flop instance's without the synthesis suffix ($_DFFE_PP_ and the like)
+def register_name(instance):
+    return re.sub(r"\$_[A-Z_]+_$", "", instance)
+
+
+def register_instance(netlist, register):
+    return next(name for name in netlist.instances if register_name(name) == register)
+
+
 def compile_function(expression):
     # liberty operators: ! and postfix ' invert, * or & or space is and, + or | is or, ^ is xor
     tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^]", expression)
@@ -189,7 +198,7 @@ class Netlist:
             cell = self.cells.get(master)
             if cell is None or cell["sequential"]:
                 # registers, clock gates, macros and slices start new patterns at their outputs
-                register = re.sub(r"\$_[A-Z_]+_$", "", name)
+                register = register_name(name)
                 for pin, net in pins.items():
                     direction = cell["pins"].get(pin, ("", None))[0] if cell else ""
                     if cell is None and not self._blackbox_output(master, pin):
@@ -330,13 +339,19 @@ def roots_lines(label, functions, netlist, values, found=None):
     return lines, missing
 
 
-def roots_main(label, functions):
+# the arguments of a patch script's net finder: the frozen netlist, the cells' Liberty, the LEFs of
+# the macros and slices, and the Tcl file to write; a script adds its own
+def patch_parser():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    return parser
+
+
+def roots_main(label, functions):
+    arguments = patch_parser().parse_args()
     netlist, values = load(arguments.netlist, read_liberty(arguments.liberty), arguments.lef)
     lines, missing = roots_lines(label, functions(), netlist, values)
     Path(arguments.out).write_text("\n".join(lines) + "\n")
@@ -352,7 +367,7 @@ def endpoint_signatures(netlist, values):
         cell = netlist.cells.get(master)
         if master == "assign":
             continue
-        register = re.sub(r"\$_[A-Z_]+_$", "", name)
+        register = register_name(name)
         if cell is None:
             for pin, net in pins.items():
                 if not netlist._blackbox_output(master, pin) and net in values:

@@ -4,10 +4,9 @@
 # and the ERROR_FIRST decode. The fix lets the decode through only while window_idle_q, low at the edge
 # after a transfer taken under fabric_rst, is low. window_idle_q is a spare flop of the slave's group,
 # loaded with !(fabric_rst && transfer), and an AND of its QN and the decode takes the OR3's pin that
-# held the decode. A slave register
-# whose next state synthesis formed from ERROR_FIRST without that reset, since it never acted there,
-# gets a gate with the new reset in front of its D (eco_reset_nets.py finds them against the
-# synthesis of the fixed RTL).
+# held the decode. A slave register whose next state synthesis formed from ERROR_FIRST without that
+# reset, since it never acted there, gets a gate with the new reset in front of its D
+# (eco_reset_nets.py finds them against the synthesis of the fixed RTL).
 source flow/settings.tcl
 source flow/read.tcl
 source flow/eco.tcl
@@ -59,6 +58,7 @@ foreach entry $eco_unreset {
   foreach inst [$block getInsts] {
     if {[string map {\\ ""} [$inst getName]] eq $name} {
       set register $inst
+      break
     }
   }
   if {$register eq ""} {

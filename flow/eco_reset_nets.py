@@ -1,5 +1,3 @@
-import argparse
-import re
 import sys
 from pathlib import Path
 
@@ -44,7 +42,6 @@ def patch_plan(netlist, root, found, reference):
     window_data = expected.get(f"{SLAVE}window_idle_q/D")
     if window_data != MASK ^ ((MASK ^ found["synchronized"]) & found["transfer"]):
         failed.append("the reference's window_idle_q does not load !(fabric_rst && transfer)")
-    instances = {re.sub(r"\$_[A-Z_]+_$", "", name): name for name in netlist.instances}
     gates = []
     for name in sorted(set(patched) & set(expected)):
         if patched[name] == expected[name] or name.startswith("scan_out"):
@@ -53,9 +50,9 @@ def patch_plan(netlist, root, found, reference):
         if not register.startswith(SLAVE) or pin != "D":
             failed.append(f"{name} differs outside the slave's registers")
         elif root_new & patched[name] == expected[name]:
-            gates.append((instances[register], 0))
+            gates.append((eco_nets.register_instance(netlist, register), 0))
         elif hold_new | patched[name] == expected[name]:
-            gates.append((instances[register], 1))
+            gates.append((eco_nets.register_instance(netlist, register), 1))
         else:
             failed.append(f"{name} differs and no gate with the new reset mends it")
     missing = sorted(set(expected) - set(patched) - {f"{SLAVE}window_idle_q/D"})
@@ -64,12 +61,8 @@ def patch_plan(netlist, root, found, reference):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser = eco_nets.patch_parser()
     parser.add_argument("--reference", required=True, help="the synthesis of the fixed RTL")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     liberty = eco_nets.read_liberty(arguments.liberty)
     netlist, values = eco_nets.load(arguments.netlist, liberty, arguments.lef)
