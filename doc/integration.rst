@@ -32,9 +32,10 @@ Clocks and resets
        ``fabric_rst_n`` falls until it rises the slave performs no transfer and
        drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB master
        is expected to drive IDLE. A transfer may start in the first cycle after
-       it rises. A reset that falls in the cycle after a transfer that the slave
-       took in that first cycle lets an ERROR response to that transfer finish,
-       and acts from the next edge
+       it rises. An ERROR response to a transfer that the slave took at the
+       first or second rising edge of ``fabric_clk`` after a fabric reset ended
+       finishes if the next fabric reset falls in its first cycle (Interfaces,
+       section Resets at the ports)
 
 Each reset may be applied alone, and each must be held for at least 8 cycles
 of the slower clock with both clocks running, because the flops have
@@ -372,8 +373,11 @@ Reset fix
 Every design carries the slave's reset fix (design specification, Resets), which
 release 1.2 lacks: the slave now resets at every ``fabric_clk`` edge while
 ``fabric_rst_n`` is low, also when the reset cuts an ERROR response, and leaves
-an unknown start at the second edge. It is a metal-only change on release 1.2's
-top, and on the speed grade's top, that wires nine spare cells by the AHB pins,
+an unknown start at the second edge. The one exception is a reset that falls
+in the first cycle of an ERROR response to a transfer taken at the first or
+second edge after the previous fabric reset, which lets that response finish
+(Interfaces, section Resets at the ports). It is a metal-only change on release
+1.2's top, and on the speed grade's top, that wires nine spare cells by the AHB pins,
 so against release 1.2 the LEF, SDC and slice views are the same, the top's
 netlist, SPEF and Liberty are new, and the top's GDS changes in M1 to M7 and V1
 to V6 only (``make mask-layers REVISION=eco_reset``).

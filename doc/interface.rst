@@ -508,7 +508,11 @@ behind it is in reset.
      - OKAY
      - from the first rising edge of ``fabric_clk`` after ``fabric_rst_n``
        falls until it rises, no transfer is performed, ``ahb_hreadyout`` is
-       high and ``ahb_hresp`` low
+       high and ``ahb_hresp`` low. The master must drive IDLE. If the reset
+       falls in the first cycle of an ERROR response to a transfer that the
+       slave took at the first or second rising edge of ``fabric_clk`` after
+       the previous fabric reset ended, that response finishes at the first
+       edge, and 1 and 0 follow from the second
    * - AHB, core-side registers
      - ERROR, also for an access already waiting in its data phase
      - not sampled. An access in progress is abandoned

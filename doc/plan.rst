@@ -381,18 +381,19 @@ synchronized reset is held off at an edge with a valid address phase, and, for
 an ERROR response under way, at the edge after one that it took under the
 reset, so that the response runs on. That edge is marked by ``window_idle_q``,
 which loads ``!(fabric_rst && transfer)`` at every edge and has no reset, and
-only at that edge does the reset read the slave's state: from the first rising
-edge after ``fabric_rst_n`` falls until it rises the slave is reset at every
-edge, whatever its state, and from an unknown start it is reset from the second
-edge. The synchronized reset cannot tell an edge with the pin low from
-the two edges after its rise, so a transfer that broke the IDLE rule while the
-pin is low would be served, and a reset that falls in the cycle after a
-transfer that the slave took under the previous one lets an ERROR response to
-that transfer finish and acts from the next edge.
-The two synchronizer stages feed nothing but each other, which the sign-off
-crossing check requires of every reset synchronizer, so no faster view of the
-pin is at hand. Every port therefore accepts nothing while the logic behind it
-is in reset, given the bus's IDLE rule.
+only at that edge does the reset read the slave's state. From the first rising
+edge after ``fabric_rst_n`` falls until it rises the slave is therefore reset
+at every edge whatever its state, except in the case below, and from an unknown
+start it is reset from the second edge. The synchronized reset cannot tell an
+edge with the pin low from the two edges after its rise, so a transfer that
+broke the IDLE rule while the pin is low would be served. For the same reason a
+reset that falls in the first cycle of an ERROR response to a transfer that the
+slave took under the previous reset, at the first or second edge after its end,
+is not applied at its first edge, and the response finishes (Interfaces,
+section Resets at the ports). The two synchronizer stages feed nothing but each
+other, which the sign-off crossing check requires of every reset synchronizer,
+so no faster view of the pin is at hand. Every port therefore accepts nothing
+while the logic behind it is in reset, given the bus's IDLE rule.
 
 With ``scan_mode`` = 1 the reset pins bypass the synchronizers and the slice
 reset registers, so a low level on a pin clears its domain as a functional

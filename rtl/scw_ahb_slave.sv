@@ -70,8 +70,8 @@ module scw_ahb_slave (
   // The bus may start a transfer in the first cycle after fabric_rst_n rises, two edges before the synchronizer
   // releases this slave, and that transfer is served. window_idle_q is low at the edge after one was taken under
   // fabric_rst, and only then does the reset spare an error response already begun. The register loads at every
-  // edge, so with the master driving IDLE while fabric_rst_n is low, the slave is reset at every edge of the
-  // reset whatever its state.
+  // edge, so with the master driving IDLE while fabric_rst_n is low, the slave is reset at each edge of the
+  // reset but that one, whatever its state.
   logic window_idle_q;
   logic hold_reset;
 

@@ -48,12 +48,14 @@ The design
 The slave's reset is now ``fabric_rst && !transfer && (window_idle_q || state != ERROR_FIRST)``,
 where ``window_idle_q`` loads ``!(fabric_rst && transfer)`` at every edge and has no reset
 (``doc/plan.rst``, Resets). It is low only at the edge after the slave took a transfer under
-``fabric_rst``, so only there does the reset spare an ERROR response already begun, and the
-response to a transfer in the first cycle after the rise runs on as before. With the master
-driving IDLE while the pin is low, the slave is reset at every edge of a fabric reset, whatever
-its state, and from an unknown start from the second edge. On the RTL all twelve runs of the
-bench pass, the crossing check of the synthesized top passes (8 of 8 items), and the RTL
-four-state and reset checks pass.
+``fabric_rst``, so only there does the reset spare an ERROR response already begun, and the response
+to a transfer in the first cycle after the rise runs on as before. With the master driving IDLE
+while the pin is low, the slave is reset at every edge of a fabric reset, whatever its state, and
+from an unknown start from the second edge. The exception is the first edge of a reset that falls in
+the first cycle of an ERROR response to a transfer taken under the previous reset, where the
+response finishes (``doc/interface.rst``, Resets at the ports). On the RTL all twelve runs of the
+bench pass, the crossing check of the synthesized top passes (8 of 8 items), and the RTL four-state
+and reset checks pass.
 
 A first form, ``fabric_rst && !transfer && window_idle_q``, also passed the bench, but it changes
 the old reset in states other than ERROR_FIRST, where synthesis of the grade's frozen top had
