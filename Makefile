@@ -59,12 +59,13 @@ SIGNOFF_LAYOUTS := build/scw_slice/6_final.def build/scw_slice/6_final.gds $(BAS
 	$(GRADE_DIR)/scw_slice/6_final.def $(GRADE_DIR)/scw_slice/6_final.gds $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.gds \
 	$(GRADE_TOP)/synth.v $(GRADE_SOURCES)
 OWN_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken x-check-netlist x-check-netlist-broken \
-	reset-check reset-check-broken \
+	reset-check reset-check-broken barrier-check barrier-check-broken \
 	check-targets-cases check-targets-all mutant-proofs mutant-proofs-broken
-REVISION_CHECKS := scan-shift-top flat-timing x-check x-check-netlist check-targets-all
+REVISION_CHECKS := scan-shift-top flat-timing x-check x-check-netlist barrier-check check-targets-all
 # The mutant proofs cover mutants that survived the base's sign-off, in the base's RTL. The grade's
 # survivors are known only from its own sign-off, so the proofs are not run on it.
 GRADE_CHECKS := flat-timing scan-shift scan-shift-broken x-check x-check-broken x-check-netlist reset-check reset-check-broken \
+	barrier-check barrier-check-broken \
 	check-targets-all check-targets-$(SPEED_GRADE)-broken check-pins-$(SPEED_GRADE) check-pins-$(SPEED_GRADE)-broken \
 	check-sources-$(SPEED_GRADE)
 

@@ -232,6 +232,38 @@ x-check-broken:
 	fi
 	grep 'control output unknown after reset' $(XCHECK_DIR)/broken/run.log
 
+# flush barrier
+# The unit testbench's barrier run ends a tile while back-to-back reads of one bank hold u_slice0's
+# write-backs, so every credit is back at the router while the slice is still busy, and checks every
+# flushed line. The broken run lets the credits alone open the barrier, in a copy of scw_top.sv, and
+# must fail on the lines that the flush drains first. A revision or the grade runs both on its
+# patched copy of rtl.
+BARRIER_DIR = $(CHECKS_DIR)/barrier$(if $(REVISION),_$(REVISION))$(if $(GRADE),_$(GRADE))
+BARRIER_TOP = $(PATCHED_SOURCES)rtl/scw_top.sv
+
+.PHONY: barrier-check barrier-check-broken
+
+barrier-check:
+	$(call check_inputs,$(PATCHED_SOURCES)applied)
+	mkdir -p $(BARRIER_DIR)
+	$(unit_files) > $(BARRIER_DIR)/files.f
+	$(call simulate,scw_top_unit_tb,$(BARRIER_DIR)/files.f,+test=barrier,$(BARRIER_DIR)/rtl.log)
+	grep -E '^(flush of|[0-9]+ hits)' $(BARRIER_DIR)/rtl.log
+	grep -qx 'BENCH PASS' $(BARRIER_DIR)/rtl.log
+
+barrier-check-broken:
+	$(call check_inputs,$(PATCHED_SOURCES)applied)
+	mkdir -p $(BARRIER_DIR)/broken
+	sed '/assign pipeline_quiet = /s/!chain_busy\[0\] && credits_full;/!chain_busy[0] || credits_full;/' $(BARRIER_TOP) \
+	    > $(BARRIER_DIR)/broken/scw_top.sv
+	test "$$(diff $(BARRIER_TOP) $(BARRIER_DIR)/broken/scw_top.sv | grep -c '^>')" = 1
+	$(unit_files) | sed 's#^$(BARRIER_TOP)$$#$(BARRIER_DIR)/broken/scw_top.sv#' > $(BARRIER_DIR)/broken/files.f
+	grep -q broken/scw_top.sv $(BARRIER_DIR)/broken/files.f
+	if ( $(call simulate,scw_top_unit_tb,$(BARRIER_DIR)/broken/files.f,+test=barrier,$(BARRIER_DIR)/broken/run.log) ) > /dev/null; then \
+	    echo "the barrier opened by the credits alone was not found"; exit 1; \
+	fi
+	grep -m2 'FAIL line for key .* wrong' $(BARRIER_DIR)/broken/run.log
+
 # the same smoke run on the final netlists of the top and its four slices, in four states from
 # unknown flops with the kit's cell models; scan_out is left out, since no reset clears the chains'
 # last flops. The broken run takes the base's frozen top, whose slave never leaves an unknown state

@@ -304,6 +304,13 @@ module scw_top_unit_tb;
 
   logic [39:0] address_of [logic [KEY_W-1:0]];
 
+  // port 0's transfers, by cycle
+  int port0_accepts [$];
+
+  always @(posedge core_clk)
+    if (contrib0_valid && contrib0_ready)
+      port0_accepts.push_back(cycle);
+
   task automatic check_line(input logic [39:0] address, input logic user, input logic [ACC_LINE_W-1:0] data);
     logic found;
     found = 1'b0;
@@ -407,6 +414,62 @@ module scw_top_unit_tb;
       fail("crowded set gave no spill line");
   endtask
 
+  // A tile ends while back-to-back reads of bank 0 hold u_slice0's write-backs. Sixteen slots lie in
+  // the even sets 0 to 14 of u_slice0, more than the forwarding window holds, so every hit reads the
+  // bank, and the hits run from set 14 down to set 0, whose lines the flush drains first. u_slice0 then
+  // takes one contribution in two cycles, port 0 is held back by the credits, and the slice's queue is
+  // full at the last transfer, two cycles before the tile-done. Every credit is back at the router
+  // while the last updates still wait in the slice's window, so the flush must wait for the slice's
+  // busy as well, or it reads those lines before their write-back.
+  task automatic run_barrier();
+    localparam int ROUNDS = 3;
+    logic [KEY_W-1:0] slots [$];
+    logic [KEY_W-1:0] at [logic [39:0]];
+    int flush_cycles;
+    int span;
+    for (int set = 14; set >= 0; set -= 2)
+      for (int way = 0; way < 2; way++) begin
+        logic [KEY_W-1:0] key;
+        key = key_for(0, set, 24'h2000 + 2 * set + way);
+        slots.push_back(key);
+        address_of[key] = address_for(key);
+        if (at.exists(address_of[key]))
+          fail($sformatf("keys %h and %h share the line at %h", at[address_of[key]], key, address_of[key]));
+        at[address_of[key]] = key;
+      end
+
+    // new slots first, all written before the hits start
+    foreach (slots[i])
+      offer(0, slots[i]);
+    wait (accepted == slots.size());
+    repeat (40) @(posedge core_clk);
+
+    // hits, back to back on port 0, then the tile-done
+    port0_accepts.delete();
+    for (int r = 0; r < ROUNDS; r++)
+      foreach (slots[i])
+        offer(0, slots[i]);
+    wait (accepted == slots.size() * (ROUNDS + 1));
+    tile_done(flush_cycles);
+    $display("flush of %0d keys took %0d cycles", slots.size(), flush_cycles);
+
+    // all 48 hits were taken on port 0. A cycle between two of its transfers is one in which u_slice0
+    // had no credit, so eight transfers in twelve cycles or more show that the slice was short of
+    // credits up to the tile-done
+    span = port0_accepts[$] - port0_accepts[$ - 7] + 1;
+    $display("%0d hits in %0d cycles, the last eight in %0d", port0_accepts.size(),
+             port0_accepts[$] - port0_accepts[0] + 1, span);
+    if (span < 12)
+      fail($sformatf("port 0's last eight transfers took %0d cycles, so u_slice0 held no backlog", span));
+
+    repeat (20) @(posedge core_clk);
+    foreach (slots[i])
+      if (!written.exists(address_of[slots[i]]))
+        fail($sformatf("key %h never written", slots[i]));
+    if (full_lines != slots.size() || spill_lines != 0)
+      fail($sformatf("%0d full lines and %0d spill lines, expected %0d and 0", full_lines, spill_lines, slots.size()));
+  endtask
+
   initial begin
     int flush_cycles;
     if (!$value$plusargs("test=%s", test_name))
@@ -494,6 +557,10 @@ module scw_top_unit_tb;
               fail($sformatf("seq_idle fell again after a contribution to slice %0d", slice));
           end
         end
+      end
+      "barrier": begin
+        configure();
+        run_barrier();
       end
       "fabric_reset": begin
         configure();
