@@ -89,8 +89,9 @@ check that covers it.
      - everything accepted at or before the tile-done transfer belongs to the
        tile. The router keeps sending, and the flush waits for empty skid
        buffers, every credit, no pending spill and an idle busy chain
-     - ``tile_done`` (tile-done in the same cycle as a port 1 conflict) and
-       the message model
+     - ``tile_done`` (tile-done in the same cycle as a port 1 conflict), the
+       message model, and the top's unit testbench's ``barrier`` run (every
+       credit back while ``u_slice0`` still holds updates)
    * - 8
      - with synchronous resets, ``contrib0_ready`` stays high until the next
        edge after ``core_rst_n`` falls, so the array retires a transfer that

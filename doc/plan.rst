@@ -298,9 +298,19 @@ contribution, or with ECO 2 only padding contributions) is flushed the same
 way. The barrier and all 512 drain requests run, every answer has hit = 0, and
 ``seq_flush_done`` pulses once the last answer is back, with no B response to
 wait for. In the top's unit testbench
-(``tests/unit/scw_top_unit_tb.sv``), with a behavioural stand-in for the
-slices, a flush of a full table took 536 cycles without stalls and 1,638 with
+(``tests/unit/scw_top_unit_tb.sv``), which runs the top with its four slices,
+a flush of a full table took 536 cycles without stalls and 1,638 with
 AW and W stalled in 40% of the cycles.
+
+The credits alone do not show that the slices are done. Once the last credit is
+back, the slice that took the last contribution can still hold updates in its
+pipeline and its forwarding window, behind back-to-back reads of one bank, and
+the flush drains ``u_slice0``'s set 0 first. The unit testbench's ``barrier`` run
+(``make barrier-check``) ends a tile in that state: 48 hits to sixteen slots in
+the even sets 0 to 14 of ``u_slice0``, from set 14 down to set 0, on port 0,
+which the credits hold back to one transfer in two cycles by the end. It checks
+every flushed line. A barrier that the credits alone open reads the two lines of
+set 0 before their last write-back (``make barrier-check-broken``).
 
 Cut-through and staging
 ~~~~~~~~~~~~~~~~~~~~~~~

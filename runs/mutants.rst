@@ -189,3 +189,54 @@ so an AHB access ends before the acknowledge), has no proof and no test: the ``a
 with ``core_clk`` at 1.0 ns, where the core end takes the read data after the next fabric edge,
 but passes at 0.937 and 0.833 ns, and the grade's bench runs at 0.833 ns only. It is listed in the
 README as open, with the W ring's copy.
+
+Flush barrier opened by the credits
+-----------------------------------
+
+A one-line fault joins the barrier's credit term with OR (``rtl/scw_top.sv``,
+``pipeline_quiet``)::
+
+    assign pipeline_quiet = !top_busy && !chain_busy[0] || credits_full;
+
+All twelve runs of the bench pass with it, in a build of the bench on a copy of the RTL with the
+fault, made for this record. With it, the barrier counts its four quiet cycles as soon as every
+credit is back, while the slice that took the last contributions can still hold them in its
+pipeline and forwarding window. Drain requests then read lines before their last write-back. The
+bench is locked, so the test is a run of the top's unit testbench (``tests/unit/scw_top_unit_tb.sv``,
+run ``barrier``), which runs the top with its four slices. It ends a tile with 48 hits, back to back
+on port 0, to sixteen slots in the even sets 0 to 14 of ``u_slice0``, from set 14 down to set 0.
+Sixteen slots are more than the window holds, so every hit reads bank 0 and the write-backs wait
+for the reads. The drain starts at set 0. The run checks every flushed line against the sum of its
+contributions. It also checks that port 0's last eight transfers took at least twelve cycles: the
+credits held port 0 back, so the slice still had a backlog when the tile ended.
+
+``make barrier-check`` runs it on the RTL, and ``make barrier-check-broken`` on a copy of
+``scw_top.sv`` with the fault, which must fail on the lines of set 0. CI runs both on the base and
+the grade, and the first on both revisions, each on its patched sources. Results at the commit
+that adds this section::
+
+    barrier-check                 flush of 16 keys took 556 cycles
+                                  48 hits in 71 cycles, the last eight in 15
+    barrier-check-broken          FAIL line for key 00200800 wrong at 260000
+                                  FAIL line for key 00200900 wrong at 261000
+    barrier-check REVISION=eco1   flush of 16 keys took 556 cycles
+                                  48 hits in 71 cycles, the last eight in 15
+    barrier-check REVISION=eco2   flush of 16 keys took 556 cycles
+                                  48 hits in 71 cycles, the last eight in 15
+    barrier-check GRADE=9600      flush of 16 keys took 557 cycles
+                                  48 hits in 70 cycles, the last eight in 14
+    barrier-check-broken GRADE=9600
+                                  FAIL line for key 00200800 wrong at 259000
+                                  FAIL line for key 00200900 wrong at 260000
+
+Keys ``00200800`` and ``00200900`` are ways 0 and 1 of set 0. The broken run also fails on both
+revisions' sources, as it must (run by hand, not in CI). The run's own checks were each seen to
+fail once, on a copy outside the repository:
+
+* sixteen slots in sets 15 to 0, one a set, so that the reads alternate banks: ``48 hits in 48
+  cycles, the last eight in 8`` and ``FAIL port 0's last eight transfers took 8 cycles, so u_slice0
+  held no backlog``
+* every key given the line of set 0's way 0: ``FAIL keys 0020143f and 0020153f share the line at
+  0132bf5400``
+* the flush unit dropping every answer from set 2: ``FAIL key 00200c09 never written`` and ``FAIL
+  14 full lines and 0 spill lines, expected 16 and 0``
